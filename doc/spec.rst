@@ -1,0 +1,330 @@
+Godwit-FDD specification
+========================
+
+Godwit-FDD computes, for one knot point of the solver's horizon, the Jacobians
+of joint acceleration with respect to joint position and joint velocity,
+dqdd/dq and dqdd/dqd, for a kinematic tree of 1 to 12 revolute joints. It runs
+on core_clk at 1.125 GHz (0.888 ns) in ASAP7. Twelve identical tiles, one per
+link, hold all multiply-accumulate arithmetic. The top holds the tree
+sequencer, the spine between tiles, the reciprocal unit, the two solver
+streams, the register port and eight SRAM macros.
+
+This document is the plan with its floorplan and clocking. What is seen at the
+ports and registers is in the Godwit-FDD interface description
+(doc/interface.rst), which the testbenches are written from.
+
+Function
+--------
+
+For each knot point the unit takes the state of every link (joint transform,
+joint rate, joint acceleration at the linearization point and the link's
+constant inertia) and computes:
+
+1. RNEA forward and backward sweeps with their derivatives, giving the torque
+   partials dtau/dq and dtau/dqd (two NxN matrices).
+2. The three-sweep recursion for the inverse joint-space inertia matrix Minv.
+   Its backward sweep builds the articulated inertia of every link from the
+   constant link inertias and needs 1/D at every joint, where D is the
+   articulated inertia about the joint axis. The reciprocal unit at the top
+   provides it.
+3. The dense product dqdd/dq = -Minv dtau/dq and dqdd/dqd = -Minv dtau/dqd.
+
+The linearization point is (q, qd, qdd) with qdd the forward-dynamics
+acceleration at that point. The identity d(qdd)/dx = -Minv d(tau)/dx holds
+only when RNEA is evaluated at that qdd, which is why the record carries qdd
+for every joint.
+
+Conventions follow Featherstone's spatial algebra. Link k has parent p(k)
+(p(k) < k, or the base). Its joint turns about the link's own z axis, so the
+motion subspace is S = (0, 0, 1, 0, 0, 0) with angular part first. The record
+gives the parent-to-link transform as the rotation E (link coordinates from
+parent coordinates) and the position r of the link origin in parent
+coordinates, both for the current q. Gravity enters as a base acceleration of
+(0, 0, 0, gx, gy, gz) taken from the BASE_ACCEL registers.
+
+Arithmetic
+----------
+
+Every word is Q16.16 two's complement (range -32768.0 to +32767.99998, step
+2^-16).
+
+============================  =====================================================
+step                          rule
+============================  =====================================================
+product                       exact signed 32 x 32 -> 64 bits (Q32.32)
+negation                      the operation may negate the product (exact in 64 bits)
+accumulate                    64-bit sum, saturated to [-2^63, 2^63 - 1] on every add;
+                              a saturated add sets the lane's sticky flag
+write-back                    shift right by 16 with round to nearest, ties to even,
+                              then saturate to [-2^31, 2^31 - 1]; a clamped result
+                              sets the same sticky flag
+reciprocal                    R = round_to_nearest_even(2^32 / D) for D > 2;
+                              D <= 2 (including zero and negative D) gives
+                              0x7FFFFFFF and sets the reciprocal range flag
+============================  =====================================================
+
+Two full-scale products already overflow a 64-bit sum. For example
+(-32768.0 x -32768.0) + (-32768.0 x -32768.0) is 2^63, which saturates to
+2^63 - 1 and writes back as 0x7FFFFFFF (+32767.99998), not as a negative
+number.
+
+Input record
+------------
+
+One knot record is 6N beats of 128 bits on the solver input stream, six beats
+per link in link order 0 to N-1, with solver_in_last on the final beat. Word w
+of a link (0 to 23) is in beat w/4, bits 32*(w mod 4)+31 down to 32*(w mod 4).
+
+=====  ========================================================================
+word   contents (link k)
+=====  ========================================================================
+0-8    rotation E, row-major (E00 E01 E02 E10 ... E22)
+9-11   translation r (rx ry rz)
+12     joint rate qd
+13     joint acceleration qdd at the linearization point
+14     mass m
+15-17  first moment h = m c (hx hy hz), c the centre of mass in link coordinates
+18-23  rotational inertia about the link origin (Ixx Iyy Izz Ixy Ixz Iyz)
+=====  ========================================================================
+
+Words 14 to 23 are constant for a robot, but the solver sends them with every
+record so that a record is complete on its own.
+
+A record whose solver_in_last comes before beat 6N-1 is short, and one whose
+beat 6N-1 has no solver_in_last is long. Both set RECORD_ERROR in STATUS. A
+short record is dropped at its last beat. A long record is dropped, and beats
+are discarded up to and including the next beat with solver_in_last. The
+buffer being loaded is not handed to the sequencer in either case.
+
+Output format
+-------------
+
+For each knot point the unit sends N rows, each of six beats: beats 0 to 2 hold
+dqdd/dq row i (columns 0 to 11, four words a beat, column 4b+w in word w of
+beat b), beats 3 to 5 hold dqdd/dqd row i. Columns N to 11 are zero.
+solver_out_last marks beat 5 of row N-1.
+
+Tile (fdd_tile)
+---------------
+
+A tile holds the register file, two MAC lanes and tile control. It is driven
+only by decoded operations on its op_* inputs, one operation word a cycle,
+which the sequencer computes for every tile separately. Every input is
+registered at the tile's edge and every output comes straight from a register.
+
+Operation word
+~~~~~~~~~~~~~~
+
+The fields below are all inputs of the tile, registered into the operation
+register. ENTRY_BITS is 5. Lane B has the same fields as lane A with the
+prefix op_b_.
+
+==================  =====  ===============================================================
+field               bits   meaning
+==================  =====  ===============================================================
+op_a_en             1      issue one product on lane A
+op_a_src            1      operand 0: 0 register-file entry op_a_rd0, 1 broadcast register
+op_a_rd0            5      register-file entry of operand 0
+op_a_one            1      operand 1 is the constant 1.0 (0x00010000) instead of op_a_rd1
+op_a_rd1            5      register-file entry of operand 1
+op_a_acc            1      add the product to the accumulator; 0 starts a new sum
+op_a_neg            1      negate the product
+op_a_last           1      this product ends the sum: round it into the write-back register
+op_a_wr             1      with op_a_last: write the result into entry op_a_wr_addr
+op_a_wr_addr        5      destination entry
+op_out_sel          2      load the output register: 0 no, 1 entry op_out_addr, 2 lane A
+                           write-back register, 3 lane B write-back register
+op_out_addr         5      entry read through the spine read port
+op_in_wr            1      write the spine input register into entry op_in_addr
+op_in_addr          5      destination entry of the spine input
+op_clear_status     1      clear the sticky status flags
+==================  =====  ===============================================================
+
+Fields of a lane are ignored while its op_X_en is low. Entries at or above
+ENTRIES read as zero and are never written.
+
+Pipeline
+~~~~~~~~
+
+An operation registered at edge t moves as follows.
+
+=====  ===========================  ==============================================
+edge   register                     content
+=====  ===========================  ==============================================
+t      operation register (OP)      operation fields; broadcast and spine input
+                                    registers load in the same edge
+t+1    operand registers (RD)       register-file read through decode, entry
+                                    select and bypass, or the broadcast register
+t+2    multiplier stage 1 (M1)      partial products
+t+3    product register (M2)        exact 64-bit product, negated if asked
+t+4    accumulator (AC)             64-bit saturating sum
+t+5    write-back register (WB)     rounded and saturated result (op_a_last)
+t+6    register-file entry          lane write; output register if selected
+=====  ===========================  ==============================================
+
+A result written back at t+5 is read, through the bypass, by an operation
+registered at t+5, so a dependent operation issues five cycles after the last
+product of its sum. The write-back register keeps its value until the lane's
+next last product reaches it, so op_out_sel 2 or 3 may pick it up in any
+later cycle until then.
+
+The spine input register loads spine_in_data whenever spine_in_valid is high.
+op_in_wr in the operation registered at edge t writes the spine input register
+that was loaded at the same edge into the register file at edge t+1. The
+output register loads at edge t+1 for op_out_sel in the operation registered
+at t, and spine_out_valid is high for that one cycle.
+
+Register file
+~~~~~~~~~~~~~
+
+ENTRIES 32-bit entries, a parameter of 16 to 32 (24 as synthesised, see Sizes).
+Five read ports: lane A operands 0 and 1, lane B operands 0 and 1, and the spine
+read port. Three write ports: lane A write-back, lane B write-back and the
+spine input. Write data always comes from a register.
+
+A read in the cycle of a write to the same entry returns the new data. When
+two or three write ports name one entry in one cycle, the spine input wins
+over lane A, and lane A wins over lane B, and STATUS_WRITE_CLASH is set.
+
+Status outputs
+~~~~~~~~~~~~~~
+
+===================  =================================================================
+output               meaning (sticky, cleared by reset or op_clear_status)
+===================  =================================================================
+status_sat[1:0]      lane B, lane A: an accumulate or write-back saturated
+status_write_clash   two write ports named one entry in one cycle
+===================  =================================================================
+
+Product mapping
+~~~~~~~~~~~~~~~
+
+During the dense product tile j holds column j of dtau/dq in entries 0 to 11
+and column j of dtau/dqd in entries 12 to 23. Row i takes N cycles: in cycle k
+the broadcast carries Minv[i][k] and every tile issues lane A with operand 0
+from the broadcast and operand 1 from entry k, and lane B likewise with entry
+12 + k, both negated, with op_X_acc low at k = 0 and op_X_last high at
+k = N - 1. The two write-back registers then go to the output register in two
+consecutive cycles, lane A first. The product therefore uses exactly the 24
+column entries (DR3), and entries 24 and up (when ENTRIES is larger) are free
+for the next knot point's sweeps.
+
+Top (godwit_fdd)
+----------------
+
+==================  ========================================================================
+module              contents
+==================  ========================================================================
+godwit_fdd          the top: twelve fdd_tile instances (tile_0 to tile_11) and the units below
+fdd_sequencer       sweep order from the parent table, kernel issue to every tile, product
+                    rows, knot-buffer and row-credit bookkeeping
+fdd_kernel_rom      the sweep kernels (generated from model/kernels.py by
+                    model/gen_kernel_rom.py)
+fdd_spine           spine registers between tiles, SRAMs, the reciprocal unit and stream
+                    out, and the broadcast register
+fdd_recip           reciprocal unit
+fdd_stream_in       input skid buffer and knot-record loader
+fdd_stream_out      result gather (two row slots) and output skid buffer
+fdd_csr_port        cfg_clk side of the register-port handshake
+fdd_csr_block       control, status and parent-table registers (core_clk)
+fdd_sram_256x64     wrapper of fakeram_256x64 with its read-data register
+fdd_sram_256x128    wrapper of fakeram_256x128 with its read-data register
+fdd_sync2           two-stage synchronizer
+fdd_reset_sync      reset synchronizer, asserted asynchronously and released in two stages
+==================  ========================================================================
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+All of these are in the core_clk domain and registered on the sending side.
+
+Knot buffers. fdd_stream_in keeps buf_full[1:0]. It fills buffer 0, then 1,
+then 0 again, each only while its flag is low, writing link k's words 2w and
+2w+1 (w = 0 to 11) into row 16k + w of that buffer's link-transform macro
+(ld_we, ld_buf, ld_addr[7:0], ld_wdata[63:0], word 2w in bits 31:0). It sets
+the flag at the end of a good record. fdd_sequencer takes buffers in the same
+order, reads them only while their flag is high, and pulses buf_release[b] when
+the sweeps no longer need link-transform buffer b, which clears the flag. The
+link-transform macros' ports are given to the loader while a buffer's flag is
+low and to the spine while it is high.
+
+Result rows. The spine presents product results as res_valid, res_lane (0:
+dqdd/dq from lane A, 1: dqdd/dqd from lane B), res_data[383:0] (column j in
+bits 32j+31:32j, columns N and up already zero) and res_last (the knot's last
+row). Lane A's words come in one cycle and lane B's in the next. fdd_stream_out
+holds two row slots of 24 words and pulses row_free when a row's six beats
+have left. fdd_sequencer starts a product row only after it has reserved a row
+slot, counting from two and adding one at each row_free. Other lane operations
+are issued only between product rows, so a stalled output never splits a sum.
+
+Registers. fdd_csr_block gives cfg_enable, cfg_joints[3:0], cfg_parent
+(twelve 4-bit fields), cfg_base_accel_x, _y, _z and a cfg_clear pulse, and
+takes the sticky events that STATUS collects.
+
+Memories
+~~~~~~~~
+
+=====================  =======================  ==============================================
+instance               macro                    contents
+=====================  =======================  ==============================================
+u_lt0, u_lt1           fakeram_256x64           knot records of buffers 0 and 1 (12 rows a link)
+u_ii0, u_ii1           fakeram_256x64           articulated inertia blocks and Minv of the
+                                                knot points that use buffers 0 and 1
+u_fp0 to u_fp3         fakeram_256x128          per-link derivative terms; 0 and 1 for
+                                                buffer 0, 2 and 3 for buffer 1
+=====================  =======================  ==============================================
+
+Each wrapper drives the macro from registers and registers rd_out in the
+cycle after the macro's edge, so read data is ready two edges after the
+request register. The macros are single-port: the knot-interval derivation
+counts each macro's read and write cycles per knot point.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==============  ==========  =======  ==========================================
+clock      port            func        shift    domain
+=========  ==============  ==========  =======  ==========================================
+core_clk   core_clk        0.888 ns    10 ns    everything except the cfg side of the
+                                                register port
+cfg_clk    cfg_clk         5.0 ns      10 ns    fdd_csr_port
+=========  ==============  ==========  =======  ==========================================
+
+The clocks are asynchronous. The only crossing is the register port: the
+request and the acknowledge each pass a two-stage synchronizer, and address,
+write data and read data cross as held data, stable while they are sampled.
+
+Each domain has an active-low reset port. fdd_reset_sync asserts the domain's
+reset at once (asynchronously) and releases it after two edges of its clock.
+Functional flops take the released reset synchronously, since ASAP7 scan
+flops have no asynchronous reset. Only the reset synchronizers use flops with
+an asynchronous clear (DFFASRHQNx1), and they are kept out of the scan chains.
+solver_in_ready and solver_out_valid are also gated by a copy of the core
+reset synchronizer at the west edge, so neither stream transfers in the cycle
+in which core_rst_n falls (DR8).
+
+The tiles take core_rst_n as a synchronous input through a register stage at
+the top, so a core reset reaches every tile register three edges after the
+port falls.
+
+Minimum reset lengths, which the testbench uses:
+
+==============  ====================  ==============================================
+reset           minimum low time      what must clear
+==============  ====================  ==============================================
+core_rst_n      8 core_clk cycles     2 synchronizer edges, 1 tile reset register, the
+                                      sequencer, spine and tile pipelines (one edge
+                                      each under synchronous reset), with margin
+cfg_rst_n       4 cfg_clk cycles      2 synchronizer edges and the cfg-side handshake
+==============  ====================  ==============================================
+
+Both resets may be asserted together, in either order, and released in
+either order.
+
+In func mode scan_mode and scan_en are low. In shift mode both are high and
+each clock runs at 100 MHz from its own port. Each tile has two scan chains.
+The top stitches them with its own flops into eight chains, chains 0 to 6 in
+the core_clk domain and chain 7 in the cfg_clk domain. Clock gates are ASAP7
+ICG cells inserted in synthesis on register enables, with their test enable
+on scan_en.
+
