@@ -319,7 +319,8 @@ cfg_rst_n       4 cfg_clk cycles      2 synchronizer edges and the cfg-side hand
 ==============  ====================  ==============================================
 
 Both resets may be asserted together, in either order, and released in
-either order.
+either order. At power-up both must be asserted once, because the core side
+of the register port takes its idle state from the cfg side's request.
 
 In func mode scan_mode and scan_en are low. In shift mode both are high and
 each clock runs at 100 MHz from its own port. Each tile has two scan chains.
@@ -328,3 +329,52 @@ the core_clk domain and chain 7 in the cfg_clk domain. Clock gates are ASAP7
 ICG cells inserted in synthesis on register enables, with their test enable
 on scan_en.
 
+
+Sizes
+-----
+
+The register file is the size driver. The first synthesis of the tile with
+the flow's settings gave these counts (runs/sizing_rf_entries.rst):
+
+=======  =======================
+ENTRIES  cells at synthesis
+=======  =======================
+23       25,545
+24       25,620
+25       27,064
+26       28,308
+=======  =======================
+
+24 entries come nearest the planned 26,000 cells and hold exactly the
+product's 24 column words, so ENTRIES is 24. The top's count, its outline and
+the tile's outline are derived in the floorplan document (doc/floorplan.rst).
+
+Verification
+------------
+
+The reference model in model/ is bit-exact at the operation level and runs
+the same kernel program as the sequencer. It is checked against a
+floating-point computation of the same quantities, with the tolerance derived
+in the schedule document (doc/schedule.rst). The testbenches are written from
+this specification and the interface description and read the model's
+vectors from tests/cases.
+
+===================================  ==========================================================
+bench run                            what it shows
+===================================  ==========================================================
+tile: operations and bypass          every operand source, sums of every length, dependent
+                                     issue at five cycles, write-back to entry and output
+tile: saturation                     DR6 and write-back clamps, sticky flags and their clear
+tile: clashes and reset              write priority, WRITE_CLASH, reset in mid-operation
+tile: product rows                   the Product mapping at 24 entries (DR3)
+top: workload                        12-joint chain over several knot points, FIGURE
+                                     knot_cycles, activity for power (DR1, DR5)
+top: trees                           branched 12-joint tree, 1 and 7 joints (R1, R2)
+top: full range                      saturating operands through the whole unit (DR6)
+top: back-pressure                   valid and ready toggling, stalls of 40 cycles and more
+                                     during a product (R3)
+top: register port                   every register with cfg_clk at 5 ns during operation
+top: resets                          each reset alone in mid-traffic (DR7, DR8), access in the
+                                     first cycle after each reset, minimum-length resets alone
+                                     and together in each cycle of a register-port transfer
+===================================  ==========================================================

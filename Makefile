@@ -1,0 +1,129 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+OPENROAD ?= openroad
+
+export FLOW_HOME THREADS
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. DFFHQx4 has no scan twin, which leaves DFFHQNx1 for every flop.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
+	WORK_HOME=build/$(1) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+stage = LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	-log build/$(1)/logs/$(2).log flow/tcl/$(2).tcl
+
+TILE_RTL := $(wildcard rtl/fdd_tile*.sv rtl/fdd_mac_lane.sv rtl/fdd_mult32.sv rtl/fdd_round_sat.sv)
+TOP_RTL := $(wildcard rtl/*.sv)
+
+PLACE_SCRIPTS = scripts/scan_stitch.tcl scripts/check_flow.tcl scripts/read_constraints.tcl
+
+.PHONY: synth-tile place-tile abstract-tile synth-top place-top flow-ci check-floorplan \
+	check-floorplan-tile check-floorplan-top early-tile early-top clean-tile clean-top
+
+# fdd_tile
+TILE = build/fdd_tile
+TILE_ENV = MACRO_LEFS= MACRO_LIBS=
+
+$(TILE)/synth.v: $(TILE_RTL) flow/synth.tcl flow/fdd_tile/config.mk
+	$(call orfs,fdd_tile) $(TILE)/results/asap7/fdd_tile/base/1_2_yosys.v
+	cp $(TILE)/results/asap7/fdd_tile/base/1_2_yosys.v $@
+
+synth-tile: $(TILE)/synth.v
+
+$(TILE)/2_1_floorplan.odb: $(TILE)/synth.v flow/tcl/floorplan.tcl flow/fdd_tile/floorplan.tcl
+	mkdir -p $(TILE)/logs $(TILE)/reports
+	$(TILE_ENV) $(call stage,fdd_tile,floorplan)
+
+$(TILE)/2_2_macros_pins.odb: $(TILE)/2_1_floorplan.odb flow/tcl/macros_pins.tcl flow/fdd_tile/macros_pins.tcl
+	$(TILE_ENV) $(call stage,fdd_tile,macros_pins)
+
+$(TILE)/2_3_pdn.odb: $(TILE)/2_2_macros_pins.odb flow/tcl/pdn.tcl flow/fdd_tile/pdn.tcl
+	$(TILE_ENV) $(call stage,fdd_tile,pdn)
+
+$(TILE)/2_4_taps.odb: $(TILE)/2_3_pdn.odb flow/tcl/taps.tcl
+	$(TILE_ENV) $(call stage,fdd_tile,taps)
+
+$(TILE)/2_5_scan.odb: $(TILE)/2_4_taps.odb flow/tcl/scan.tcl scripts/scan_swap.tcl
+	$(TILE_ENV) $(call stage,fdd_tile,scan)
+
+$(TILE)/3_1_global_place.odb: $(TILE)/2_5_scan.odb flow/tcl/global_place.tcl $(PLACE_SCRIPTS) \
+		constraints/fdd_tile/func.sdc
+	$(TILE_ENV) $(call stage,fdd_tile,global_place)
+
+$(TILE)/3_2_detail_place.odb: $(TILE)/3_1_global_place.odb flow/tcl/detail_place.tcl scripts/report_placed.tcl
+	$(TILE_ENV) $(call stage,fdd_tile,detail_place)
+	cp $@ $(TILE)/placed.odb
+
+place-tile: $(TILE)/3_2_detail_place.odb
+
+# Abstract of the placed tile for the top, one corner per session
+$(TILE)/fdd_tile.lef: $(TILE)/3_2_detail_place.odb flow/tcl/abstract.tcl
+	$(TILE_ENV) CORNER=SS $(call stage,fdd_tile,abstract)
+	$(TILE_ENV) CORNER=FF $(call stage,fdd_tile,abstract)
+
+abstract-tile: $(TILE)/fdd_tile.lef
+
+clean-tile:
+	rm -rf $(TILE)/*
+
+# godwit_fdd
+TOP = build/godwit_fdd
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+TOP_ENV = MACRO_LEFS='$(SRAM_LEFS) $(TILE)/fdd_tile.lef' MACRO_LIBS='$(SRAM_LIBS) $(TILE)/fdd_tile_SS.lib'
+
+$(TOP)/synth.v: $(TOP_RTL) flow/synth.tcl flow/godwit_fdd/config.mk
+	$(call orfs,godwit_fdd) $(TOP)/results/asap7/godwit_fdd/base/1_2_yosys.v
+	cp $(TOP)/results/asap7/godwit_fdd/base/1_2_yosys.v $@
+
+synth-top: $(TOP)/synth.v
+
+$(TOP)/2_1_floorplan.odb: $(TOP)/synth.v $(TILE)/fdd_tile.lef flow/tcl/floorplan.tcl flow/godwit_fdd/floorplan.tcl
+	mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_ENV) $(call stage,godwit_fdd,floorplan)
+
+$(TOP)/2_2_macros_pins.odb: $(TOP)/2_1_floorplan.odb flow/tcl/macros_pins.tcl flow/godwit_fdd/macros_pins.tcl
+	$(TOP_ENV) $(call stage,godwit_fdd,macros_pins)
+
+$(TOP)/2_3_pdn.odb: $(TOP)/2_2_macros_pins.odb flow/tcl/pdn.tcl flow/godwit_fdd/pdn.tcl
+	$(TOP_ENV) $(call stage,godwit_fdd,pdn)
+
+$(TOP)/2_4_taps.odb: $(TOP)/2_3_pdn.odb flow/tcl/taps.tcl
+	$(TOP_ENV) $(call stage,godwit_fdd,taps)
+
+$(TOP)/2_5_scan.odb: $(TOP)/2_4_taps.odb flow/tcl/scan.tcl scripts/scan_swap.tcl
+	$(TOP_ENV) $(call stage,godwit_fdd,scan)
+
+$(TOP)/3_1_global_place.odb: $(TOP)/2_5_scan.odb flow/tcl/global_place.tcl $(PLACE_SCRIPTS) \
+		constraints/godwit_fdd/func.sdc
+	$(TOP_ENV) $(call stage,godwit_fdd,global_place)
+
+$(TOP)/3_2_detail_place.odb: $(TOP)/3_1_global_place.odb flow/tcl/detail_place.tcl scripts/report_placed.tcl
+	$(TOP_ENV) $(call stage,godwit_fdd,detail_place)
+	cp $@ $(TOP)/placed.odb
+
+place-top: $(TOP)/3_2_detail_place.odb
+
+clean-top:
+	rm -rf $(TOP)/*
+
+# Checks for CI
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+check-floorplan-tile: $(TILE)/3_2_detail_place.odb
+	$(TILE_ENV) LEVEL=fdd_tile BUILD=$(TILE) PLACED=$< $(OPENROAD) -exit -no_init \
+		-threads $(THREADS) scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP)/3_2_detail_place.odb
+	$(TOP_ENV) LEVEL=godwit_fdd BUILD=$(TOP) PLACED=$< $(OPENROAD) -exit -no_init \
+		-threads $(THREADS) scripts/check_floorplan.tcl
+
+flow-ci: $(TILE)/3_1_global_place.odb
+
+early-tile: $(TILE)/3_2_detail_place.odb
+	signoff run signoff/fdd_tile.toml --early $(TILE)/3_2_detail_place.odb --out build/signoff/fdd_tile.early
+
+early-top: $(TOP)/synth.v
+	signoff run signoff/godwit_fdd.toml --early $(TOP)/synth.v --out build/signoff/godwit_fdd.early

@@ -1,0 +1,275 @@
+Godwit-FDD floorplan and constraints
+====================================
+
+Godwit-FDD is hardened in two levels. The link tile (fdd_tile) is placed and
+routed once and instantiated twelve times in the top (godwit_fdd), which adds
+the sequencer, spine, streams, register port and the eight SRAM macros. Both
+levels are timed at SS (0.63 V, 100 C) on core_clk at 888 ps with 27 ps of
+setup uncertainty, 8 ps of hold uncertainty and 5% OCV.
+
+The flow runs ORFS for synthesis and our own OpenROAD stages after it, one
+database per stage under ``build/LEVEL``:
+
+=========================  ===============================================================
+stage                      what it does
+=========================  ===============================================================
+``synth.v``                Yosys through ORFS with ``flow/synth.tcl`` (clock gates, no adder map)
+``2_1_floorplan.odb``      outline, rows and tracks
+``2_2_macros_pins.odb``    tiles, SRAMs, keep-out and pins
+``2_3_pdn.odb``            power grid
+``2_4_taps.odb``           well taps and end caps
+``2_5_scan.odb``           DFFHQN swapped to SDFH, clock-gate test enables on scan_en
+``3_1_global_place.odb``   timing-driven global placement, scan stitching, flow checks, repair
+``3_2_detail_place.odb``   legal placement and the placed timing report
+=========================  ===============================================================
+
+``make place-tile`` and ``make place-top`` build each level through detailed
+placement, and ``make abstract-tile`` writes the tile's LEF and one Liberty
+view per corner for the top.
+
+Tile
+----
+
+Outline
+~~~~~~~
+
+The first synthesis of the tile (ENTRIES = 24) gave 25,620 cells and
+3,045 um2 of cell area, 1,698 of them flops. The scan step swaps every flop
+from DFFHQNx1 (0.292 um2) to SDFHx1 (0.365 um2), which adds 124 um2, so the
+tile starts placement with about 3,169 um2. At the specification's 54% that
+needs a core of 5,870 um2. We round to whole sites and rows:
+
+* core 64.80 x 90.18 um (1,200 sites by 334 rows), 5,844 um2, 54.2% at the start
+* die 66.96 x 92.34 um, with 1.08 um between core and die on every side
+
+The tile is portrait because the top stacks two rows of tiles around the
+spine band and wants the rows short in y and the band wide. Repair removes
+more buffers than it adds at this size, so the placed tile ends near 53%.
+
+Placement
+~~~~~~~~~
+
+All 166 signal pins sit on the south edge on M5, which faces the spine band
+when the tile is placed upright in the north row and mirrored (MX) in the
+south row. The pins are spread evenly, 0.384 um apart, in a fixed order from
+west to east: lane A and lane B operation fields, the remaining operation
+fields, spine input, core_clk and core_rst_n in the middle, broadcast, spine
+output, status and scan. Every tile has the same order, so the top can route
+each spine bus straight into its column.
+
+The register file is placed next to the port edge. Its write data and
+addresses come from the spine input and write-back registers, and its five
+read ports feed the operand registers of both lanes and the output register.
+The timing-driven placer puts it in the south-west of the tile, from the
+port edge up to about three quarters of the height, with lane A north of it
+and lane B along the east side (doc/img/fdd_tile_placed.png). Each lane's
+operand registers sit on its boundary with the register file. We tried
+regions that put the register file in a full-width band along the port
+edge and the lanes side by side beyond it, but global placement diverged
+with them (GPL-0305), so the tile is placed without regions.
+
+Power grid
+~~~~~~~~~~
+
+The tile grid has M1 and M2 rails on every row, M5 straps (0.12 um, 5.4 um
+pitch) and M6 straps (0.288 um, 5.4 um pitch). The M6 straps are the tile's
+supply pins, so the top reaches them from M7 without any tile pin on a layer
+above M6. Signals route on M2 to M6.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every tile input lands in a register and every output leaves from one, so a
+spine transfer is one register-to-register path through the top. We give the
+top 700 ps of the cycle and keep the rest for the tile:
+
+=========================  =======================================================
+item                       value
+=========================  =======================================================
+input and output delay     700 ps max, 0 ps min, against the mean clock arrival
+left inside the tile       888 - 27 - 700 = 161 ps, for the port buffer, the wire
+                           and setup (inputs) or clock-to-output (outputs)
+top's share                700 ps, for clock-to-output of its register, about 450 ps
+                           of repeated wire on the longest leg, and setup
+driver and load            BUFx2_ASAP7_75t_L on every input but the clock, 5 fF
+=========================  =======================================================
+
+The clock port has no driving cell, because the tile's Liberty view would
+otherwise count that cell into every arc. In shift mode every port has 2 ns
+at 10 ns.
+
+Top
+---
+
+Outline
+~~~~~~~
+
+The top's utilization counts standard cells, SRAMs and tiles over the core,
+as the placer does:
+
+=========================  ===============
+content                    area (um2)
+=========================  ===============
+12 tiles (66.96 x 92.34)   74,197
+4 fakeram_256x64           2,809
+4 fakeram_256x128          5,618
+top cells after scan       about 1,800
+total                      about 84,400
+=========================  ===============
+
+At 52% that is a core of 162,300 um2. At 2:1 we take 570.24 x 285.12 um
+(10,560 sites by 1,056 rows), with a 2.16 um margin to a die of
+574.56 x 289.44 um. The first top synthesis gave 10,116 cells (1,542 um2),
+below the 16,000 planned, because the sweep kernels were not in the ROM yet.
+The outline leaves that growth to the free area.
+
+Tiles and spine band
+~~~~~~~~~~~~~~~~~~~~
+
+The tiles stand in two rows of six. The north row (tile_0 to tile_5, west to
+east) is upright at y = 191.70 um and the south row (tile_6 to tile_11) is
+mirrored at y = 5.40 um, so both pin edges face the band between them. The
+band is 93.96 um high. Columns start at x = 113.184 um with a pitch of
+77.76 um, which leaves 10.8 um channels between tiles. Both numbers are
+multiples of 0.432 um, the common multiple of the site width (0.054 um) and
+the M5 pitch (0.048 um), so every tile pin lands on a top M5 track.
+
+The sequencer, spine and register block are left to the timing-driven placer,
+which puts them in the band where their wires to the twelve tiles meet.
+
+SRAM bank
+~~~~~~~~~
+
+The eight macros sit west of the tiles in two columns of four, with a 25 um
+channel between the columns for the wrappers' address, data and read-data
+registers. fakeram pins are all on the macro's left edge (M4), so the west
+column is mirrored (MY) and the east column upright, and both pin edges face
+the channel. Buffer 0 (u_fp0, u_fp1, u_lt0, u_ii0, bottom to top) is in the
+west column at x = 22.14 um and buffer 1 in the east column at x = 63.936 um.
+The 20 um strip between the west column and the die edge holds the solver
+ports' registers.
+
+Keep-out
+~~~~~~~~
+
+The process monitor and thermal sensor need 25 x 25 um with no cells and no
+wires below M8. It is placed at x = 406.32 to 431.32 um and
+y = 132.22 to 157.22 um, in the band east of the centre and over the channel
+between tile columns 4 and 5. A placement blockage keeps cells out, and
+routing blockages on M1 to M7 keep wires and straps out. The band is 94 um
+high there, so signals pass on either side.
+
+Pins
+~~~~
+
+=================================================  =======================  =========
+ports                                              edge                     layer
+=================================================  =======================  =========
+solver_in_*, solver_out_*                          west                     M4
+csr_*, core_clk, cfg_clk, core_rst_n, cfg_rst_n,   south, x = 335.9 to      M5
+scan_mode, scan_en, scan_in, scan_out              346.2 um (channel
+                                                   between tile_8 and
+                                                   tile_9)
+=================================================  =======================  =========
+
+Power grid
+~~~~~~~~~~
+
+=======  ===========================  ===========  ==================================
+layer    width (um)                   pitch (um)   role
+=======  ===========================  ===========  ==================================
+M1, M2   0.018                        0.54         rails
+M5       0.12                         5.4          cell straps (2.16 over SRAMs)
+M6       0.288                        5.4          cell straps, tiles' own pins
+M7       0.544                        10.8         over everything, joins tile M6 pins
+M8       1.6                          35           bump distribution
+M9       1.6                          35           bump distribution, supply pins
+=======  ===========================  ===========  ==================================
+
+The 35 um rail pitch is the bump pitch over the SRAM bank, whose 3 mW and
+5 mW macros give about 4 W/mm2. We keep it over the whole die. The V6 arrays
+between M6 and M7 use a cut pitch of 0.34 x 0.08 um and the V8 arrays
+between M8 and M9 0.114 um, because pdngen's default arrays break the deck's
+via spacing. M8 and M9 get the extraction rules' sheet resistance
+(8.4 and 8.9 mohm) for the grid analysis. Each SRAM gets M5 straps at
+2.16 um, so every one of its M4 supply stripes has a via stack of eight cuts.
+
+Constraints
+-----------
+
+The SDC files are in ps and fF, one per level and mode
+(``constraints/LEVEL/func.sdc`` and ``shift.sdc``).
+
+=================  ==========  ==========  ==========================================
+clock or group     func        shift       constraint
+=================  ==========  ==========  ==========================================
+core_clk           888 ps      10 ns       from its port
+cfg_clk (top)      5 ns        10 ns       from its port, asynchronous to core_clk
+solver_*           400 ps      2 ns        input and output delay on core_clk
+csr_*              2.5 ns      2 ns        input and output delay on cfg_clk
+scan_in/scan_out   400 ps or   2 ns        chain 7 on cfg_clk, the rest on core_clk
+                   2.5 ns
+core_rst_n,        888 ps      888 ps      set_max_delay -ignore_clock_latency, no hold
+cfg_rst_n
+crossings          888 ps      888 ps      set_max_delay -ignore_clock_latency both
+                                           ways between the clocks, no hold
+scan_mode,         0           1           set_case_analysis
+scan_en
+=================  ==========  ==========  ==========================================
+
+Every port delay counts from the mean clock arrival at the registers
+(``at_mean_arrival`` from the sign-off package), so the files must be sourced
+again after the clock tree is built, with ``::clock_tree_built`` set. Inputs
+are driven by BUFx2_ASAP7_75t_L (clocks too at the top), and outputs carry
+5 fF (10 fF on the register port). The SRAMs' Liberty views are typical only,
+so their cells carry a 10% derate in place of 5%, and every figure that
+depends on them is an estimate.
+
+The only exceptions are the register-port crossing and the two asynchronous
+resets. Both are bounded to one core cycle and have their hold check removed,
+with the reason written above each. There is no false path between the
+clocks as a whole, no multicycle path, and the register-file read is timed
+as a plain one-cycle path.
+
+Scan
+----
+
+The scan step runs after the taps. It replaces each DFFHQN flop by the SDFH
+flop of the same drive and Vt, ties SE to scan_en and moves each clock gate's
+test enable from its tie cell to scan_en. SDFHx1 has only QN, so the chains
+invert at every flop. After global placement the flops are stitched by
+location, up the west half of the chain's area and back down the east half,
+so each chain starts and ends near its pins on the south edge.
+
+=======  ======================================  ==========================
+chain    contents                                clock
+=======  ======================================  ==========================
+0, 1     tile: west and east halves               core_clk
+0 to 5   top: chain c runs through tile 2c and   core_clk
+         tile 2c+1, both chains of each (RTL)
+6        top flops on core_clk                   core_clk
+7        top flops on cfg_clk                    cfg_clk
+=======  ======================================  ==========================
+
+A synchronizer's second stage always follows its first stage in the chain,
+so no first stage drives anything else and no chain ends on one. The reset
+synchronizers use DFFASRHQN, which has no scan twin, and stay out of the
+chains.
+
+Checks
+------
+
+``scripts/check_flow.tcl`` runs inside the global placement stage and stops
+the flow on an unconstrained endpoint, a macro that is unplaced, turned,
+off the manufacturing grid, outside the core or overlapping another, and a
+supply pin that is not on its supply net. ``scripts/read_constraints.tcl``
+reads the SDC in every stage that times and stops on any warning it raises,
+such as a port or pin that matches nothing.
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on each placed
+database. It checks utilization within 4 points of the target, the pin edges
+and layers, the routing layer limit in the flow's settings and on the pins,
+the tile rows, orientations, channel widths and band height, the SRAM
+columns and orientations, the keep-out's size, place, routing blockages and
+emptiness, and that every scan flop is in exactly one chain from its scan_in
+to its scan_out pin with synchronizer stages kept together.

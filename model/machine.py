@@ -1,0 +1,511 @@
+"""Register-level model of the godwit_fdd engine: sequencer, spine, reciprocal
+unit, SRAM wrappers and twelve tiles, stepped one core_clk edge at a time.
+
+It runs the ROM words that model/kernels.py assembles, so its results are the
+bit-exact reference for the RTL. The solver streams are not modelled: a record
+is written straight into the link-transform macro, and a result row slot is
+returned eight cycles after its second word, as with a ready solver.
+"""
+
+import fixed
+import microcode as mc
+
+TILES = 12
+ENTRIES = 24
+BASE = 15
+
+
+class Lane:
+    def __init__(self):
+        self.rd = None
+        self.m1 = None
+        self.m2 = None
+        self.ac = None
+        self.accumulator = 0
+        self.wb_value = 0
+        self.wb_write = False
+        self.wb_addr = 0
+        self.saturated = False
+
+
+class Tile:
+    def __init__(self):
+        self.entries = [0] * ENTRIES
+        self.op = None
+        self.spine_in = 0
+        self.broadcast = 0
+        self.out_value = 0
+        self.out_valid = False
+        self.lanes = [Lane(), Lane()]
+        self.write_clash = False
+
+    def step(self, op, spine_valid, spine_data, broadcast_valid, broadcast_data):
+        cur = self.op
+        # register-file writes at this edge, spine over lane A over lane B
+        writes = {}
+        names = []
+        if cur is not None and cur["in_wr"]:
+            names.append(cur["in_addr"])
+            if cur["in_addr"] < ENTRIES:
+                writes[cur["in_addr"]] = self.spine_in
+        for lane in self.lanes:
+            if lane.wb_write:
+                names.append(lane.wb_addr)
+                if lane.wb_addr < ENTRIES and lane.wb_addr not in writes:
+                    writes[lane.wb_addr] = lane.wb_value
+        if len(names) != len(set(names)):
+            self.write_clash = True
+
+        def read(entry):
+            if entry >= ENTRIES:
+                return 0
+            return writes.get(entry, self.entries[entry])
+
+        held = [lane.wb_value for lane in self.lanes]
+
+        # lanes, oldest stage first
+        for index, lane in enumerate(self.lanes):
+            lane.wb_write = False
+            if lane.ac is not None and lane.ac["last"]:
+                lane.wb_value, clamped = fixed.round_saturate(lane.accumulator)
+                lane.wb_value = fixed.to_unsigned(lane.wb_value)
+                lane.saturated |= clamped
+                lane.wb_write = lane.ac["wr"]
+                lane.wb_addr = lane.ac["wr_addr"]
+            lane.ac = None
+            if lane.m2 is not None:
+                base = lane.accumulator if lane.m2["acc"] else 0
+                lane.accumulator, overflow = fixed.accumulate(base, lane.m2["product"])
+                lane.saturated |= overflow
+                lane.ac = lane.m2
+            lane.m2 = lane.m1
+            lane.m1 = None
+            if lane.rd is not None:
+                rd = lane.rd
+                rd["product"] = fixed.product(rd["op0"], rd["op1"], rd["neg"])
+                lane.m1 = rd
+            lane.rd = None
+            if cur is not None:
+                prefix = "a_" if index == 0 else "b_"
+                if cur[prefix + "en"]:
+                    op0 = self.broadcast if cur[prefix + "src"] else read(cur[prefix + "rd0"])
+                    op1 = fixed.ONE if cur[prefix + "one"] else read(cur[prefix + "rd1"])
+                    lane.rd = {"op0": op0, "op1": op1, "neg": cur[prefix + "neg"],
+                               "acc": cur[prefix + "acc"], "last": cur[prefix + "last"],
+                               "wr": cur[prefix + "wr"], "wr_addr": cur[prefix + "wr_addr"]}
+
+        # output register
+        self.out_valid = False
+        if cur is not None and cur["out_sel"]:
+            self.out_valid = True
+            if cur["out_sel"] == 1:
+                self.out_value = read(cur["out_addr"])
+            elif cur["out_sel"] == 2:
+                self.out_value = held[0]
+            else:
+                self.out_value = held[1]
+        if cur is not None and cur["clear_status"]:
+            for lane in self.lanes:
+                lane.saturated = False
+            self.write_clash = False
+
+        for entry, value in writes.items():
+            self.entries[entry] = value
+        if spine_valid:
+            self.spine_in = spine_data
+        if broadcast_valid:
+            self.broadcast = broadcast_data
+        self.op = op
+
+
+class Machine:
+    def __init__(self, words, passes, joints, parents, base_accel):
+        self.words = words
+        self.passes = passes
+        self.joints = joints
+        self.parents = list(parents) + [BASE] * (TILES - len(parents))
+        self.base_accel = [fixed.to_unsigned(x) for x in base_accel]
+        self.tiles = [Tile() for _ in range(TILES)]
+        self.lt = [[0] * 256, [0] * 256]
+        self.ii = [[0] * 256, [0] * 256]
+        self.fp = [[0] * 256 for _ in range(4)]
+        self.cycle = 0
+        self.recip_range = False
+        self.result_queue = {}
+
+    # --- helpers -------------------------------------------------------------
+
+    def load_record(self, buffer, link_words):
+        """link_words[k][w] for w = 0..23, written two words a row as the loader does."""
+        for k, words in enumerate(link_words):
+            for w in range(12):
+                low = fixed.to_unsigned(words[2 * w])
+                high = fixed.to_unsigned(words[2 * w + 1])
+                self.lt[buffer][16 * k + w] = low | (high << 32)
+
+    def ancestors(self):
+        sets = []
+        for k in range(TILES):
+            p = self.parents[k]
+            if p >= k or k >= self.joints:
+                sets.append(set())
+            else:
+                sets.append(sets[p] | {p})
+        return sets
+
+    # --- one knot point ------------------------------------------------------
+
+    def run_knot(self, buffer, max_cycles=200000):
+        """Run the passes and the product on knot buffer `buffer`; return the rows."""
+        n = self.joints
+        ancestry = self.ancestors()
+        schedule = self._issue_schedule(n, ancestry)
+        return self._simulate(buffer, schedule, max_cycles)
+
+    def _issue_schedule(self, n, ancestry):
+        """Expand passes into the sequencer's issue slots (one entry per cycle)."""
+        slots = [None] * (1 + 12)          # IDLE -> ANCESTRY takes 12 edges
+        for start, order in self.passes:
+            slots.append(None)             # PASS_SETUP
+            if order == mc.ORDER_ONCE:
+                links = [0]
+            elif order == mc.ORDER_BACKWARD:
+                links = list(range(n - 1, -1, -1))
+            else:
+                links = list(range(n))
+            for link in links:
+                slots.append(None)         # instruction register fill
+                pc = start
+                iteration = 0
+                loop_pc = start
+                while True:
+                    word = self.words[pc]
+                    slots.append((word, link, iteration))
+                    slots.extend([None] * word["wait"])
+                    if word["loop"] == mc.LOOP_BEGIN:
+                        loop_pc = pc
+                    pc += 1
+                    if word["loop"] == mc.LOOP_NEXT:
+                        slots.append(None)     # loop test
+                        if iteration != mc.LOOP_COUNT - 1:
+                            iteration += 1
+                            pc = loop_pc
+                            slots.append(None)     # instruction register fill
+                        else:
+                            iteration = 0
+                        continue
+                    if word["end"]:
+                        break
+                slots.append(None)         # at_end cycle
+        slots.append(None)                 # PASS_SETUP that finds no pass
+        return slots
+
+    def _simulate(self, buffer, schedule, max_cycles):
+        n = self.joints
+        ancestry = self.ancestors()
+        tiles = self.tiles
+        zero_op = {name: 0 for name in
+                   ["a_" + f for f, _ in mc.LANE_FIELDS] + ["b_" + f for f, _ in mc.LANE_FIELDS]
+                   + ["out_sel", "out_addr", "in_wr", "in_addr", "clear_status"]}
+
+        def macro_array(macro):
+            if macro == mc.MACRO_LT:
+                return self.lt[buffer]
+            if macro == mc.MACRO_II:
+                return self.ii[buffer]
+            return self.fp[2 * buffer + (macro - mc.MACRO_FP0)]
+
+        def role_tiles(role, link):
+            parent = self.parents[link]
+            subtree = {t for t in range(TILES) if t == link or link in ancestry[t]}
+            if role == mc.ROLE_SELF:
+                return {link}
+            if role == mc.ROLE_PARENT:
+                return set() if parent == BASE else {parent}
+            if role == mc.ROLE_ALL:
+                return set(range(TILES))
+            if role == mc.ROLE_SUBTREE:
+                return subtree
+            if role == mc.ROLE_ANCESTORS:
+                return set(ancestry[link])
+            if role == mc.ROLE_OTHER:
+                return set(range(TILES)) - subtree - set(ancestry[link])
+            return set()
+
+        # sequencer registers
+        tile_ops = [dict(zero_op) for _ in range(TILES)]
+        move_reg = None
+        sram_reg = None
+        in_pipe = [(set(), 0)] * 4
+        issue_index = 0
+        state = "sweeps"
+        credit = 2
+        product_row = 0
+        product_column = 0
+        row_length = max(n, 2)
+        lane_pipe = [None, None, None]
+        out_a_pipe = [None] * 5
+        out_b = None
+        release_edge = None
+        done_edge = None
+
+        # spine and SRAM registers
+        move_pipe = [None, None]
+        spine_q = 0
+        repeat_tiles = set()
+        tile_in = {}
+        broadcast_reg = None
+        broadcast_value = 0
+        recip_start = None
+        recip_result = fixed.WORD_MAX
+        recip_pending = None
+        stage = [0, 0, 0, 0]
+        gather = [0] * TILES
+        macro_out = {}
+        read_pending = None
+        rdata = {}
+        rows = []
+        current_row = {}
+        row_free_edges = []
+
+        edge = 0
+        while True:
+            edge += 1
+            if edge > max_cycles:
+                raise RuntimeError("knot point did not finish")
+
+            # decode in the cycle before this edge
+            new_ops = [dict(zero_op) for _ in range(TILES)]
+            new_move = None
+            new_sram = None
+            dst_tiles = set()
+            maddr = 0
+            slot = None
+            if state == "sweeps":
+                if issue_index < len(schedule):
+                    slot = schedule[issue_index]
+                    issue_index += 1
+                if issue_index >= len(schedule):
+                    state = "product"
+                    release_edge = edge
+            product_move = None
+            if state == "product" and (product_column != 0 or credit > 0):
+                product_move = (product_row, product_column)
+
+            if lane_pipe[2] is not None:
+                column, last, _ = lane_pipe[2]
+                for t in range(n):
+                    for prefix, entry in (("a_", column), ("b_", column + 12)):
+                        new_ops[t].update({prefix + "en": 1, prefix + "src": 1, prefix + "rd1": entry,
+                                           prefix + "acc": int(column != 0), prefix + "neg": 1,
+                                           prefix + "last": int(last)})
+            elif slot is not None:
+                word, link, iteration = slot
+                for t in role_tiles(word["lrole"], link):
+                    for prefix in ("a_", "b_"):
+                        for f, _ in mc.LANE_FIELDS:
+                            new_ops[t][prefix + f] = word[prefix + f]
+            result_move = None
+            if out_a_pipe[4] is not None or out_b is not None:
+                lane = 0 if out_a_pipe[4] is not None else 1
+                for t in range(n):
+                    new_ops[t]["out_sel"] = 2 + lane
+                result_move = (lane, (out_a_pipe[4] if lane == 0 else out_b))
+            elif slot is not None:
+                word, link, iteration = slot
+                for t in role_tiles(word["orole"], link):
+                    new_ops[t]["out_sel"] = word["osel"]
+                    new_ops[t]["out_addr"] = word["oaddr"]
+
+            if product_move is not None:
+                row, column = product_move
+                if column < n:
+                    new_sram = ("read", mc.MACRO_II, 16 * row + 8 + column // 2, 0)
+                    new_move = {"src": mc.SRC_SRAM, "word": column % 2, "tile": 0,
+                                "dst": mc.DST_BROADCAST, "macro": mc.MACRO_II,
+                                "stage_word": 0, "gather": 0, "dst_tiles": set()}
+            elif slot is not None:
+                word, link, iteration = slot
+                parent = self.parents[link]
+                row = word["saddr"] + {mc.STEP_ONE: iteration,
+                                       mc.STEP_FOUR: 4 * iteration}.get(word["astep"], 0)
+                if word["mdst"] == mc.DST_SELF:
+                    dst_tiles = {link}
+                elif word["mdst"] == mc.DST_PARENT:
+                    dst_tiles = role_tiles(mc.ROLE_PARENT, link)
+                maddr = word["maddr"]
+                if word["smode"] == mc.ADDR_SELF:
+                    address = 16 * link + (row & 15)
+                elif word["smode"] == mc.ADDR_PARENT:
+                    address = (16 * parent + (row & 15)) & 255
+                else:
+                    address = row & 255
+                if word["sop"] == mc.SRAM_READ:
+                    new_sram = ("read", word["smacro"], address, 0)
+                elif word["sop"] == mc.SRAM_WRITE:
+                    new_sram = ("write", word["smacro"], address, word["mword"] & 3)
+                mask = word["mmask"]
+                column = (word["mcol"] + (2 * iteration if word["cstep"] else 0)) & 15
+                subtree = column < TILES and (column == link or link in ancestry[column])
+                passes_mask = {mc.MASK_NONE: True,
+                               mc.MASK_SUBTREE: subtree,
+                               mc.MASK_STRICT_SUBTREE: subtree and column != link,
+                               mc.MASK_ANCESTOR: column < TILES and column in ancestry[link],
+                               mc.MASK_SELF: column == link,
+                               mc.MASK_HAS_PARENT: parent != BASE}[mask]
+                if word["sop"] == mc.SRAM_WRITE and not passes_mask:
+                    new_sram = None
+                new_move = {"src": word["msrc"] if passes_mask else mc.SRC_NONE,
+                            "word": word["mword"],
+                            "tile": parent if word["orole"] == mc.ROLE_PARENT else link,
+                            "dst": word["mdst"], "macro": word["smacro"],
+                            "stage_word": word["maddr"] & 3, "gather": word["gather"],
+                            "dst_tiles": dst_tiles}
+            in_tiles, in_addr = in_pipe[3]
+            for t in range(TILES):
+                new_ops[t]["in_wr"] = int(t in in_tiles)
+                new_ops[t]["in_addr"] = in_addr
+            new_in_pipe = [(dst_tiles, maddr)] + in_pipe[:3]
+
+            # product pipelines
+            new_lane_pipe = [None, lane_pipe[0], lane_pipe[1]]
+            if product_move is not None and product_move[1] < n:
+                row, column = product_move
+                new_lane_pipe[0] = (column, column == n - 1, row == n - 1)
+            new_out_a = [None] + out_a_pipe[:4]
+            if lane_pipe[2] is not None and lane_pipe[2][1]:
+                new_out_a[0] = lane_pipe[2][2]
+            new_out_b = out_a_pipe[4]
+
+            # spine action of the move registered three edges ago
+            new_spine_q = spine_q
+            new_repeat = set()
+            new_broadcast = None
+            new_recip = None
+            new_stage = list(stage)
+            new_gather = list(gather)
+            mv = move_pipe[1]
+            if mv is not None:
+                select = mv["word"]
+                const = {1: fixed.ONE, 2: self.base_accel[0], 3: self.base_accel[1],
+                         4: self.base_accel[2]}.get(select, 0)
+                src = mv["src"]
+                value = 0
+                if src == mc.SRC_TILE:
+                    value = tiles[mv["tile"]].out_value if mv["tile"] < TILES else const
+                elif src == mc.SRC_SRAM:
+                    value = (rdata.get(mv["macro"], 0) >> (32 * (select & 3))) & 0xFFFFFFFF
+                elif src == mc.SRC_RECIP:
+                    value = recip_result
+                elif src == mc.SRC_CONST:
+                    value = const
+                dst = mv["dst"]
+                if dst in (mc.DST_SELF, mc.DST_PARENT):
+                    new_spine_q = value
+                    new_repeat = set(mv["dst_tiles"])
+                elif dst == mc.DST_BROADCAST:
+                    new_broadcast = value
+                elif dst == mc.DST_RECIP:
+                    new_recip = value
+                elif dst == mc.DST_STAGE:
+                    new_stage[mv["stage_word"]] = value
+                if mv["gather"]:
+                    new_gather = [tiles[t].out_value if t < n else 0 for t in range(TILES)]
+            res = result_pipe_get(self, edge)
+            if res is not None:
+                lane, final = res
+                words = [tiles[t].out_value if t < n else 0 for t in range(TILES)]
+                new_gather = list(words)
+                current_row[lane] = words
+                if lane == 1:
+                    rows.append((current_row[0], current_row[1]))
+                    current_row = {}
+                    row_free_edges.append(edge + 8)
+            new_tile_in = {t: spine_q for t in repeat_tiles}
+
+            # reciprocal unit
+            if recip_start is not None:
+                result, error = fixed.reciprocal(recip_start)
+                self.recip_range |= error
+                if error:
+                    recip_result = fixed.to_unsigned(result)
+                    recip_pending = None
+                else:
+                    recip_pending = (edge + 18, fixed.to_unsigned(result))
+            if recip_pending is not None and recip_pending[0] == edge:
+                recip_result = recip_pending[1]
+                recip_pending = None
+
+            # SRAM wrappers: macro edge, then the read-data register
+            new_rdata = dict(rdata)
+            if read_pending is not None:
+                new_rdata[read_pending] = macro_out[read_pending]
+            new_read_pending = None
+            if sram_reg is not None:
+                kind, macro, address, wsel = sram_reg
+                array = macro_array(macro)
+                macro_out[macro] = array[address]
+                if kind == "read":
+                    new_read_pending = macro
+                else:
+                    chunk = stage if wsel == 0 else gather[4 * (wsel - 1): 4 * wsel]
+                    data = chunk[0] | chunk[1] << 32 | chunk[2] << 64 | chunk[3] << 96
+                    if macro in (mc.MACRO_LT, mc.MACRO_II):
+                        data &= (1 << 64) - 1
+                    array[address] = data
+
+            # tiles
+            for t in range(TILES):
+                tiles[t].step(tile_ops[t], t in tile_in, tile_in.get(t, 0),
+                              broadcast_reg is not None,
+                              broadcast_reg if broadcast_reg is not None else 0)
+
+            # commit
+            tile_ops = new_ops
+            in_pipe = new_in_pipe
+            move_pipe = [move_reg, move_pipe[0]]
+            move_reg = new_move
+            sram_reg = new_sram
+            result_pipe_push(self, edge, result_move)
+            spine_q = new_spine_q
+            repeat_tiles = new_repeat
+            tile_in = new_tile_in
+            broadcast_reg = new_broadcast
+            recip_start = new_recip
+            stage = new_stage
+            gather = new_gather
+            rdata = new_rdata
+            read_pending = new_read_pending
+            lane_pipe = new_lane_pipe
+            out_a_pipe = new_out_a
+            out_b = new_out_b
+
+            if product_move is not None:
+                row, column = product_move
+                if column == 0:
+                    credit -= 1
+                if column == row_length - 1:
+                    product_column = 0
+                    product_row += 1
+                    if product_row == n:
+                        state = "drain"
+                        done_edge = edge + 16
+                else:
+                    product_column += 1
+            while row_free_edges and row_free_edges[0] <= edge:
+                row_free_edges.pop(0)
+                credit += 1
+            if state == "drain" and edge >= done_edge:
+                break
+        return rows, {"cycles": edge, "release": release_edge}
+
+
+
+def result_pipe_push(machine, edge, result_move):
+    """Result captures act three edges after the sequencer registers them."""
+    if result_move is not None:
+        machine.result_queue[edge + 3] = result_move
+
+
+def result_pipe_get(machine, edge):
+    return machine.result_queue.pop(edge, None)

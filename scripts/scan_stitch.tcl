@@ -1,0 +1,171 @@
+# Stitch the scan flops into chains by placed location
+set block [ord::get_db_block]
+
+# Order flops up the west half and back down the east half, in 5.4 um bands
+# that alternate direction, so that a chain starts and ends at the south
+# edge where its pins are.
+proc chain_order {flops} {
+  set band [ord::microns_to_dbu 5.4]
+  set xs [lsort -integer [lmap flop $flops {lindex [$flop getLocation] 0}]]
+  set split [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    if {$x < $split} {
+      lappend west [list $row $along $flop]
+    } else {
+      lappend east [list $row [expr {-$along}] $flop]
+    }
+  }
+  set west [lsort -integer -index 1 $west]
+  set west [lsort -integer -index 0 $west]
+  set east [lsort -integer -index 1 $east]
+  set east [lsort -integer -decreasing -index 0 $east]
+  return [lmap entry [concat $west $east] {lindex $entry 2}]
+}
+
+# The clock port that a flop's clock pin comes from, through gates and buffers
+proc clock_source {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      set clock_pin [$inst findITerm A]
+    }
+    if {$clock_pin eq "NULL"} {
+      break
+    }
+    set net [$clock_pin getNet]
+  }
+  error "scan stitch: no clock port found for [$flop getName]"
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The second stage of a synchronizer follows its first stage directly, so no
+# first stage ever drives anything but its own second stage.
+proc pair_synchronizers {block order} {
+  set second {}
+  foreach flop $order {
+    if {![string match *meta* [$flop getName]]} {
+      continue
+    }
+    set net [[$flop findITerm QN] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend loads $inst
+      } elseif {[$inst findITerm Y] ne "NULL"} {
+        foreach next [[[$inst findITerm Y] getNet] getITerms] {
+          if {![$next isOutputSignal] && [[$next getMTerm] getName] eq "D"} {
+            lappend loads [$next getInst]
+          }
+        }
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "scan stitch: synchronizer [$flop getName] drives [llength $loads] flops"
+    }
+    dict set second $flop [lindex $loads 0]
+  }
+  set partners [dict values $second]
+  set paired {}
+  foreach flop $order {
+    if {$flop in $partners} {
+      continue
+    }
+    lappend paired $flop
+    if {[dict exists $second $flop]} {
+      lappend paired [dict get $second $flop]
+    }
+  }
+  return $paired
+}
+
+proc stitch {block chain flops} {
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${chain}_[$flop getName]"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties this output low until now.
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$out getNet]
+  $out disconnect
+  $out connect $previous
+  if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+    set driver [$old getFirstOutput]
+    if {[llength [$old getITerms]] == 1 && $driver ne "NULL" &&
+        [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+    }
+    if {[llength [$old getITerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  puts "scan chain $chain: [llength $flops] flops"
+}
+
+# Scan flops by clock domain
+set domains {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict lappend domains [clock_source $inst] $inst
+  }
+}
+
+if {$level eq "fdd_tile"} {
+  # Two chains, split at the middle of the tile
+  set flops [dict get $domains core_clk]
+  set xs [lsort -integer [lmap flop $flops {lindex [$flop getLocation] 0}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach flop $flops {
+    if {[lindex [$flop getLocation] 0] < $middle} {
+      lappend west $flop
+    } else {
+      lappend east $flop
+    }
+  }
+  stitch $block 0 [chain_order $west]
+  stitch $block 1 [chain_order $east]
+} else {
+  # Chains 0 to 5 run through the tiles as the RTL wires them. The top's own
+  # flops form chain 6 (core_clk) and chain 7 (cfg_clk).
+  stitch $block 6 [pair_synchronizers $block [chain_order [dict get $domains core_clk]]]
+  stitch $block 7 [pair_synchronizers $block [chain_order [dict get $domains cfg_clk]]]
+}

@@ -1,0 +1,70 @@
+include = "signoff/godwit_fdd.limits.toml"
+design = "designs/godwit_fdd.json"
+patience = 3
+
+[files]
+synth = "build/godwit_fdd/synth.v"
+odb = "build/godwit_fdd/final.odb"
+gds = "build/godwit_fdd/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/godwit_fdd/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/godwit_fdd/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fdd_tile"
+lef = "build/fdd_tile/fdd_tile.lef"
+gds = "build/fdd_tile/final.gds"
+lib = { slow = "build/fdd_tile/fdd_tile_SS.lib", fast = "build/fdd_tile/fdd_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_mode = 0, scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, clock-gate test enables and chains 6 and 7 are added by the placement scripts"
+
+# Register-port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_port.cross_req*"]
+reason = "the request level enters the core side through fdd_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_block.cross_ack*"]
+reason = "the acknowledge level returns to the cfg side through fdd_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_port.cross_we*", "u_csr_port.cross_addr*", "u_csr_port.cross_wdata*"]
+reason = "held from before the request rises until after the acknowledge, and sampled after the request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_block.cross_rdata*"]
+reason = "held from before the acknowledge rises, and sampled after the acknowledge's synchronizer"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through fdd_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "resets are held inactive by the tester while the chains shift"
