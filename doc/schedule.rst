@@ -9,10 +9,13 @@ reciprocal unit and the broadcast bus, one word a cycle. Tiles hold only
 scratch values, because 24 entries are not enough to keep a link's state
 between kernels. Everything that outlives a kernel is stored in the link's
 own SRAM rows, and a child reads its parent's words from the parent's rows.
+The sequencer takes JOINTS, PARENT_k and BASE_ACCEL_* at the start of each
+knot point, so a knot point in progress keeps its tree when ENABLE is cleared
+and those registers are written before it ends.
 
 The kernels are written in ``model/kernels.py`` and assembled by
 ``model/assembler.py``, which gives every named value an entry and places each
-operation at the earliest issue slot that its operands and the shared
+operation at the earliest issue slot that its operands and the common
 resources allow. ``model/gen_kernel_rom.py`` writes the result into
 ``rtl/fdd_kernel_rom.sv``. The register-level model in ``model/machine.py``
 runs the same ROM words, edge by edge, and is the bit-exact reference for the
@@ -77,19 +80,19 @@ matches differences of forward dynamics to 1e-6.
 Passes
 ------
 
-==============  ========  ====================================================  ===========
-pass            order     work                                                  slots/link
-==============  ========  ====================================================  ===========
-base            once      identity, zero velocity, base acceleration (base rows) 53
-forward         forward   R, o, S, v, a, Psi-dot, Psi-ddot                       126
-inertia         forward   world inertia, momentum, force, inertia rate, IA = I   206
-backward        backward  torque, then F, I^C, h^C, C^C into the parent's rows   127
-minv_backward   backward  U, D, 1/D, IA of the parent, column carries, rows      434
-minv_forward    forward   final Minv rows                                        272
-derivative      forward   G and H, then alpha, 2 alpha, beta, S in entries 0-23  337
-pairs           forward   broadcast of link j, dtau column j gathered to SRAM    52
-fill            forward   column j of dtau/dq and dtau/dqd into entries 0-23     33
-==============  ========  ====================================================  ===========
+==============  ========  ======================================================  ==========
+pass            order     work                                                    slots/link
+==============  ========  ======================================================  ==========
+base            once      identity, zero velocity, base acceleration              53
+forward         forward   R, o, S, v, a, Psi-dot, Psi-ddot                        126
+inertia         forward   world inertia, momentum, force, inertia rate, IA = I    206
+backward        backward  torque, then F, I^C, h^C, C^C into the parent's rows    127
+minv_backward   backward  U, D, 1/D, IA of the parent, column carries, rows       434
+minv_forward    forward   final Minv rows                                         272
+derivative      forward   G and H, then alpha, 2 alpha, beta, S in entries 0-23   337
+pairs           forward   broadcast of link j, dtau column j gathered to SRAM     52
+fill            forward   column j of dtau/dq and dtau/dqd into entries 0-23      33
+==============  ========  ======================================================  ==========
 
 A slot count includes the kernel's drain and the two cycles in which the
 sequencer refills its instruction register and steps to the next link, so a
@@ -124,7 +127,7 @@ fp0       7-9                   m, h_w, I_W, summed over the subtree
 fp0       10-11                 f, then F
 fp0       12-13                 U, 1/D
 fp0       14-15                 G
-fp0       0xC0-0xD7 (shared)    Minv column carries, two rows a column
+fp0       0xC0-0xD7             Minv column carries of all links, two rows a column
 fp1       0-5                   S, Psi-dot, Psi-ddot
 fp1       6-7                   momentum, summed over the subtree
 fp1       8                     torque (not used by the outputs)
@@ -286,23 +289,24 @@ a uniform error of up to half a step added wherever a kernel stores a word
 (the record words, every forward-sweep vector, the inertias, each composite
 sum, U, D, 1/D, every Minv update and the product). About 140 roundings lie on
 the longest path of a 12-joint chain. The tolerance of each matrix is six
-standard deviations of the largest entry's spread plus one step. It scales by
+standard deviations of the largest entry's spread plus one step. Peak is the
+largest magnitude of the reference matrix. It scales by
 itself with 1/D, which is what amplifies the errors: the smallest D of the
 test robots is about 0.006 kg m^2, so 1/D reaches 166.
 
-================  ====  ==========  ========  ========  ==========  ========  ========
-robot             knot  max |J_q|   error     tol       max |J_qd|  error     tol
-================  ====  ==========  ========  ========  ==========  ========  ========
-12-joint chain    0     33.3        0.020     0.150     2.77        0.0042    0.019
-12-joint chain    1     32.1        0.033     0.224     9.00        0.0062    0.047
-12-joint chain    2     53.2        0.117     0.367     11.9        0.0115    0.070
-branched tree     0     90.6        0.225     1.91      2.92        0.0083    0.029
-branched tree     1     159         0.437     2.51      5.39        0.0172    0.100
-1 joint           0     9.21        0.0007    0.0078    0         0         0.0006
-1 joint           1     24.5        0.0006    0.0110    0         0         0.0006
-7 joints          0     1708        18.3      52.2      2.21        0.027     0.090
-7 joints          1     237         0.028     1.79      4.24        0.0033    0.038
-================  ====  ==========  ========  ========  ==========  ========  ========
+==============  ====  ========  ======  ======  =========  ======  ======
+robot           knot  peak J_q  error   tol     peak J_qd  error   tol
+==============  ====  ========  ======  ======  =========  ======  ======
+12-joint chain  0     33.3      0.020   0.150   2.77       0.0042  0.019
+12-joint chain  1     32.1      0.033   0.224   9.00       0.0062  0.047
+12-joint chain  2     53.2      0.117   0.367   11.9       0.0115  0.070
+branched tree   0     90.6      0.225   1.91    2.92       0.0083  0.029
+branched tree   1     159       0.437   2.51    5.39       0.0172  0.100
+1 joint         0     9.21      0.0007  0.0078  0          0       0.0006
+1 joint         1     24.5      0.0006  0.0110  0          0       0.0006
+7 joints        0     1708      18.3    52.2    2.21       0.027   0.090
+7 joints        1     237       0.028   1.79    4.24       0.0033  0.038
+==============  ====  ========  ======  ======  =========  ======  ======
 
 The first 7-joint state is nearly singular, which is why its Jacobian is large
 and its error is 1% of it. The check fails as it should when a single kernel
@@ -330,8 +334,9 @@ Open
   synthesis gives 25,400 gates for the top without tiles and macros, 13,200 of
   them in the sequencer and about 10,200 in the ROM, against the 16,000 cells
   planned for the top (32,000 at most). The column loops of the Minv kernels
-  are unrolled twelve times, and a loop counter in the sequencer would remove
-  about 400 words.
+  are unrolled twelve times. A sequencer loop over column pairs removes 330
+  words (1,152 words of 101 bits), but every iteration then drains, which adds
+  about 2,800 cycles a knot point, so the kernels stay unrolled.
 
 References
 ----------

@@ -268,11 +268,16 @@ Memories
 instance               macro                    contents
 =====================  =======================  ==============================================
 u_lt0, u_lt1           fakeram_256x64           knot records of buffers 0 and 1 (12 rows a link)
-u_ii0, u_ii1           fakeram_256x64           articulated inertia blocks and Minv of the
+u_ii0, u_ii1           fakeram_256x64           Minv rows and subtree inertia rates of the
                                                 knot points that use buffers 0 and 1
-u_fp0 to u_fp3         fakeram_256x128          per-link derivative terms; 0 and 1 for
-                                                buffer 0, 2 and 3 for buffer 1
+u_fp0 to u_fp3         fakeram_256x128          per-link sweep and derivative terms and the
+                                                articulated inertias; 0 and 1 for buffer 0,
+                                                2 and 3 for buffer 1
 =====================  =======================  ==============================================
+
+The articulated inertias (21 words a link) sit in the force-partial macros,
+because they do not fit below a link's Minv rows. The row-by-row map is in
+the schedule document (doc/schedule.rst, Memory map).
 
 Each wrapper drives the macro from registers and registers rd_out in the
 cycle after the macro's edge, so read data is ready two edges after the
@@ -304,8 +309,8 @@ reset synchronizer at the west edge, so neither stream transfers in the cycle
 in which core_rst_n falls (DR8).
 
 The tiles take core_rst_n as a synchronous input through a register stage at
-the top, so a core reset reaches every tile register three edges after the
-port falls.
+the top, so a core reset reaches every tile register at the second edge after
+the port falls.
 
 Minimum reset lengths, which the testbench uses:
 

@@ -4,7 +4,7 @@ A kernel is a straight-line program for the link's own tile. Values have
 names; the assembler gives each one a register-file entry from its first
 definition to its last use (in program order), and then places every
 operation at the earliest issue slot that its operands, its entries and the
-shared resources allow (two lanes, the output port, one spine move and one
+common resources allow (two lanes, the output port, one spine move and one
 SRAM request a slot). Timing rules come from microcode.py.
 """
 
@@ -25,8 +25,8 @@ class Kernel:
 
     # --- program -------------------------------------------------------------
 
-    def load(self, name, macro, mode, row, word, mask=None, entry=None, step=None):
-        self.ops.append(("load", name, (macro, mode, row, word, mask, step), entry))
+    def load(self, name, macro, mode, row, word, mask=None, entry=None):
+        self.ops.append(("load", name, (macro, mode, row, word, mask), entry))
 
     def const(self, name, code, mask=None):
         self.ops.append(("const", name, (code, mask)))
@@ -47,8 +47,8 @@ class Kernel:
     def copy(self, name, source):
         self.dot(name, [(source, ONE)])
 
-    def store(self, macro, mode, row, values, mask=None, step=None):
-        self.ops.append(("store", None, (macro, mode, row, list(values), mask, step)))
+    def store(self, macro, mode, row, values, mask=None):
+        self.ops.append(("store", None, (macro, mode, row, list(values), mask)))
 
     def recip(self, name, source):
         self.ops.append(("recip", name, source))
@@ -57,20 +57,12 @@ class Kernel:
         """Leave values in their entries when the kernel ends."""
         self.ops.append(("keep", None, list(names)))
 
-    def begin_loop(self):
-        """Start a body that runs LOOP_COUNT times. Words of the body move on
-        with the iteration through step= and through masks (kind, column, True)."""
-        self.ops.append(("loop_begin", None, None))
-
-    def end_loop(self):
-        self.ops.append(("loop_end", None, None))
-
     # --- allocation ----------------------------------------------------------
 
     def _uses(self, op):
         kind, _, arg = op[:3]
-        if kind in ("keep", "loop_end"):
-            return list(arg or [])
+        if kind == "keep":
+            return list(arg)
         if kind == "dot":
             return [v for x, y, _ in arg for v in (x, y) if v != ONE]
         if kind == "store":
@@ -79,29 +71,7 @@ class Kernel:
             return [arg]
         return []
 
-    def _mark_loop_inputs(self):
-        """Values read in a loop body but defined before it stay until its end."""
-        defined = set()
-        body_start = None
-        outside = set()
-        for index, op in enumerate(self.ops):
-            kind, name = op[0], op[1]
-            if kind == "loop_begin":
-                body_start = index
-                outside = set(defined)
-            elif kind == "loop_end":
-                inputs = []
-                for inner in self.ops[body_start + 1:index]:
-                    for value in self._uses(inner):
-                        if value in outside and value not in inputs:
-                            inputs.append(value)
-                self.ops[index] = ("loop_end", None, inputs)
-                body_start = None
-            if name is not None:
-                defined.add(name)
-
     def _allocate(self):
-        self._mark_loop_inputs()
         last_use = {}
         for index, op in enumerate(self.ops):
             for value in self._uses(op):
@@ -138,36 +108,14 @@ class Kernel:
                 where[name] = target
             if kind != "keep":
                 placed.append((kind, target, arg, mapping))
-            if kind == "loop_end":
-                for value in where:
-                    if value not in arg and self._defined_in_body(value, index):
-                        raise KernelError(f"{self.name}: {value} leaves the loop body")
         return placed
 
     # --- scheduling ----------------------------------------------------------
 
-    def _defined_in_body(self, value, end_index):
-        start = max(i for i in range(end_index) if self.ops[i][0] == "loop_begin")
-        return any(op[1] == value for op in self.ops[start:end_index])
-
     def assemble(self):
         placed = self._allocate()
-        words = []
         table = Schedule()
         for kind, target, arg, mapping in placed:
-            if kind == "loop_begin":
-                words += table.words(final=False)
-                table = Schedule()
-                continue
-            if kind == "loop_end":
-                body = table.words(final=False)
-                if len(body) < 2:
-                    raise KernelError(f"{self.name}: loop body of one word")
-                body[0]["loop"] = mc.LOOP_BEGIN
-                body[-1]["loop"] = mc.LOOP_NEXT
-                words += body
-                table = Schedule()
-                continue
             if kind == "dot":
                 terms = [(mapping[x], None if y == ONE else mapping[y], neg) for x, y, neg in arg]
                 table.place_dot(target, terms)
@@ -176,13 +124,12 @@ class Kernel:
             elif kind == "const":
                 table.place_const(target, *arg)
             elif kind == "store":
-                macro, mode, row, values, mask, step = arg
+                macro, mode, row, values, mask = arg
                 sources = [mapping[v] if isinstance(v, str) else v for v in values]
-                table.place_store(macro, mode, row, sources, mask, step)
+                table.place_store(macro, mode, row, sources, mask)
             elif kind == "recip":
                 table.place_recip(target, mapping[arg])
-        words += table.words()
-        return words
+        return table.words()
 
 
 class Schedule:
@@ -257,12 +204,6 @@ class Schedule:
         self._written(target, land, land)
 
     # spine moves into an entry
-    @staticmethod
-    def _mask_fields(w, mask):
-        w["mmask"], w["mcol"] = mask[0], mask[1]
-        if len(mask) > 2 and mask[2]:
-            w["cstep"] = 1
-
     def _place_move_in(self, target, earliest, extra_fields, fill, mask=None):
         slot = max(earliest, 0)
         while True:
@@ -274,22 +215,20 @@ class Schedule:
                 w = self.word(slot)
                 fill(w)
                 if mask is not None:
-                    self._mask_fields(w, mask)
+                    w["mmask"], w["mcol"] = mask
                 w["mdst"] = mc.DST_SELF
                 w["maddr"] = target
                 self._written(target, land_first, slot + mc.MOVE_TO_ENTRY)
                 return slot
             slot += 1
 
-    def place_load(self, target, macro, mode, row, word, mask=None, step=None):
-        key = (macro, mode, row, step)
+    def place_load(self, target, macro, mode, row, word, mask=None):
+        key = (macro, mode, row)
         earliest = self.row_written.get(key, -1) + 1
 
         def fill(w):
             w.update({"sop": mc.SRAM_READ, "smacro": macro, "smode": mode, "saddr": row,
                       "msrc": mc.SRC_SRAM, "mword": word})
-            if step:
-                w["astep"] = step
 
         slot = self._place_move_in(target, earliest, ("sop", "mword"), fill, mask)
         self.row_read[key] = max(self.row_read.get(key, -1), slot)
@@ -315,8 +254,8 @@ class Schedule:
         take = self._place_move_in(target, slot + mc.RECIP_LATENCY, (), fill)
         self.recip_free = take + 1
 
-    def place_store(self, macro, mode, row, sources, mask=None, step=None):
-        key = (macro, mode, row, step)
+    def place_store(self, macro, mode, row, sources, mask=None):
+        key = (macro, mode, row)
         slot = self.stage_free
         moves = []
         for index, source in enumerate(sources):
@@ -343,19 +282,17 @@ class Schedule:
             write += 1
         w = self.word(write)
         w.update({"sop": mc.SRAM_WRITE, "smacro": macro, "smode": mode, "saddr": row, "mword": 0})
-        if step:
-            w["astep"] = step
         if mask is not None:
-            self._mask_fields(w, mask)
+            w["mmask"], w["mcol"] = mask
         self.row_written[key] = write
         self.stage_free = write
         self.end = max(self.end, write + 2)
 
     # --- ROM words -----------------------------------------------------------
 
-    def words(self, final=True):
+    def words(self):
         if not self.slots:
-            return [{"end": int(final), "wait": 0}]
+            return [{"end": 1, "wait": 0}]
         last = max(max(self.slots), self.end)
         words = []
         slot = 0
@@ -367,7 +304,7 @@ class Schedule:
             w["wait"] = gap
             words.append(w)
             slot += gap + 1
-        words[-1]["end"] = int(final)
+        words[-1]["end"] = 1
         for w in words:
             for key in ("lrole", "orole"):
                 w.setdefault(key, mc.ROLE_NONE)

@@ -366,11 +366,6 @@ def backward_kernel():
     return k
 
 
-def articulated_name(prefix, r, c):
-    r, c = min(r, c), max(r, c)
-    return f"{prefix}{r}{c}"
-
-
 def minv_backward_kernel():
     """Articulated inertia, 1/D and the backward row of Minv of one link."""
     k = Kernel("minv_backward")
@@ -406,31 +401,29 @@ def minv_backward_kernel():
             k.store(FP1, PARENT, ROW_ARTICULATED + index // 4, updated, mask=ON_PARENT)
             updated = []
 
-    # one column carry at a time: the carry holds F[:, j] on its way to the
-    # root. The loop takes columns 2L and 2L + 1 on iteration L.
-    k.begin_loop()
+    # one column carry at a time: the carry holds F[:, j] on its way to the root
     backward_row = []
-    for c in range(2):
+    for j in range(12):
         carry = []
         for i in range(6):
-            name = f"c{c}_{i}"
-            k.load(name, FP0, mc.ADDR_ABSOLUTE, CARRY_ROW + 2 * c + i // 4, i % 4,
-                   mask=(mc.MASK_STRICT_SUBTREE, c, True), step=mc.STEP_FOUR)
+            name = f"c{j}_{i}"
+            k.load(name, FP0, mc.ADDR_ABSOLUTE, CARRY_ROW + 2 * j + i // 4, i % 4,
+                   mask=(mc.MASK_STRICT_SUBTREE, j))
             carry.append(name)
-        k.const(f"e{c}", mc.CONST_ONE, mask=(mc.MASK_SELF, c, True))
-        k.dot(f"t{c}", [(axis[i], carry[i]) for i in range(6)])
-        k.dot(f"b{c}", [("Dinv", f"e{c}"), ("Dinv", f"t{c}", True)])
+        k.const(f"e{j}", mc.CONST_ONE, mask=(mc.MASK_SELF, j))
+        k.dot(f"t{j}", [(axis[i], carry[i]) for i in range(6)])
+        k.dot(f"b{j}", [("Dinv", f"e{j}"), ("Dinv", f"t{j}", True)])
         moved = []
         for i in range(6):
-            k.dot(f"n{c}_{i}", [(carry[i], ONE), (u[i], f"b{c}")])
-            moved.append(f"n{c}_{i}")
-        k.store(FP0, mc.ADDR_ABSOLUTE, CARRY_ROW + 2 * c, moved[0:4],
-                mask=(mc.MASK_SUBTREE, c, True), step=mc.STEP_FOUR)
-        k.store(FP0, mc.ADDR_ABSOLUTE, CARRY_ROW + 2 * c + 1, moved[4:6],
-                mask=(mc.MASK_SUBTREE, c, True), step=mc.STEP_FOUR)
-        backward_row.append(f"b{c}")
-    k.store(II, SELF, ROW_MINV, backward_row, step=mc.STEP_ONE)
-    k.end_loop()
+            k.dot(f"n{j}_{i}", [(carry[i], ONE), (u[i], f"b{j}")])
+            moved.append(f"n{j}_{i}")
+        k.store(FP0, mc.ADDR_ABSOLUTE, CARRY_ROW + 2 * j, moved[0:4], mask=(mc.MASK_SUBTREE, j))
+        k.store(FP0, mc.ADDR_ABSOLUTE, CARRY_ROW + 2 * j + 1, moved[4:6],
+                mask=(mc.MASK_SUBTREE, j))
+        backward_row.append(f"b{j}")
+        if j % 2 == 1:
+            k.store(II, SELF, ROW_MINV + j // 2, backward_row)
+            backward_row = []
     return k
 
 
@@ -452,25 +445,25 @@ def minv_forward_kernel():
             axis.append(name)
         k.dot(f"w{a}", [(scaled[i], axis[i]) for i in range(6)])
         weights.append(f"w{a}")
-    # columns 2L and 2L + 1 on iteration L
-    k.begin_loop()
     final = []
-    for c in range(2):
-        k.load(f"bw{c}", II, SELF, ROW_MINV, c, step=mc.STEP_ONE)
-        partial = f"bw{c}"
+    for j in range(12):
+        row, word = ROW_MINV + j // 2, j % 2
+        k.load(f"bw{j}", II, SELF, row, word)
+        partial = f"bw{j}"
         for half in (range(0, 6), range(6, 12)):
             terms = [(partial, ONE)]
             for a in half:
-                name = f"m{c}_{a}"
-                k.load(name, II, mc.ADDR_ABSOLUTE, 16 * a + ROW_MINV, c,
-                       mask=(mc.MASK_ANCESTOR, a), step=mc.STEP_ONE)
+                name = f"m{j}_{a}"
+                k.load(name, II, mc.ADDR_ABSOLUTE, 16 * a + row, word,
+                       mask=(mc.MASK_ANCESTOR, a))
                 terms.append((weights[a], name, True))
-            name = f"r{c}_{half.start}"
+            name = f"r{j}_{half.start}"
             k.dot(name, terms)
             partial = name
         final.append(partial)
-    k.store(II, SELF, ROW_MINV, final, step=mc.STEP_ONE)
-    k.end_loop()
+        if j % 2 == 1:
+            k.store(II, SELF, row, final)
+            final = []
     return k
 
 
@@ -680,14 +673,3 @@ def build_program():
         words.extend(mc.unpack(mc.pack(w)) for w in body)
     return words, passes
 
-
-def kernel_lengths():
-    lengths = {}
-    for kernel in (base_kernel(), forward_kernel(), inertia_kernel(), backward_kernel(),
-                   minv_backward_kernel(), minv_forward_kernel(), derivative_kernel(),
-                   fill_kernel()):
-        words = kernel.assemble()
-        lengths[kernel.name] = (len(words), sum(1 + w["wait"] for w in words))
-    words = pair_words()
-    lengths["pairs"] = (len(words), len(words))
-    return lengths

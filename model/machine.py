@@ -129,11 +129,9 @@ class Machine:
         self.lt = [[0] * 256, [0] * 256]
         self.ii = [[0] * 256, [0] * 256]
         self.fp = [[0] * 256 for _ in range(4)]
-        self.cycle = 0
         self.recip_range = False
-        self.result_queue = {}
 
-    # --- helpers -------------------------------------------------------------
+    # --- record and tree ------------------------------------------------------
 
     def load_record(self, buffer, link_words):
         """link_words[k][w] for w = 0..23, written two words a row as the loader does."""
@@ -157,12 +155,10 @@ class Machine:
 
     def run_knot(self, buffer, max_cycles=200000):
         """Run the passes and the product on knot buffer `buffer`; return the rows."""
-        n = self.joints
-        ancestry = self.ancestors()
-        schedule = self._issue_schedule(n, ancestry)
+        schedule = self._issue_schedule(self.joints)
         return self._simulate(buffer, schedule, max_cycles)
 
-    def _issue_schedule(self, n, ancestry):
+    def _issue_schedule(self, n):
         """Expand passes into the sequencer's issue slots (one entry per cycle)."""
         slots = [None] * (1 + 12)          # IDLE -> ANCESTRY takes 12 edges
         for start, order in self.passes:
@@ -176,24 +172,11 @@ class Machine:
             for link in links:
                 slots.append(None)         # instruction register fill
                 pc = start
-                iteration = 0
-                loop_pc = start
                 while True:
                     word = self.words[pc]
-                    slots.append((word, link, iteration))
+                    slots.append((word, link))
                     slots.extend([None] * word["wait"])
-                    if word["loop"] == mc.LOOP_BEGIN:
-                        loop_pc = pc
                     pc += 1
-                    if word["loop"] == mc.LOOP_NEXT:
-                        slots.append(None)     # loop test
-                        if iteration != mc.LOOP_COUNT - 1:
-                            iteration += 1
-                            pc = loop_pc
-                            slots.append(None)     # instruction register fill
-                        else:
-                            iteration = 0
-                        continue
                     if word["end"]:
                         break
                 slots.append(None)         # at_end cycle
@@ -266,6 +249,7 @@ class Machine:
         rdata = {}
         rows = []
         current_row = {}
+        result_queue = {}
         row_free_edges = []
 
         edge = 0
@@ -300,7 +284,7 @@ class Machine:
                                            prefix + "acc": int(column != 0), prefix + "neg": 1,
                                            prefix + "last": int(last)})
             elif slot is not None:
-                word, link, iteration = slot
+                word, link = slot
                 for t in role_tiles(word["lrole"], link):
                     for prefix in ("a_", "b_"):
                         for f, _ in mc.LANE_FIELDS:
@@ -312,7 +296,7 @@ class Machine:
                     new_ops[t]["out_sel"] = 2 + lane
                 result_move = (lane, (out_a_pipe[4] if lane == 0 else out_b))
             elif slot is not None:
-                word, link, iteration = slot
+                word, link = slot
                 for t in role_tiles(word["orole"], link):
                     new_ops[t]["out_sel"] = word["osel"]
                     new_ops[t]["out_addr"] = word["oaddr"]
@@ -325,27 +309,25 @@ class Machine:
                                 "dst": mc.DST_BROADCAST, "macro": mc.MACRO_II,
                                 "stage_word": 0, "gather": 0, "dst_tiles": set()}
             elif slot is not None:
-                word, link, iteration = slot
+                word, link = slot
                 parent = self.parents[link]
-                row = word["saddr"] + {mc.STEP_ONE: iteration,
-                                       mc.STEP_FOUR: 4 * iteration}.get(word["astep"], 0)
                 if word["mdst"] == mc.DST_SELF:
                     dst_tiles = {link}
                 elif word["mdst"] == mc.DST_PARENT:
                     dst_tiles = role_tiles(mc.ROLE_PARENT, link)
                 maddr = word["maddr"]
                 if word["smode"] == mc.ADDR_SELF:
-                    address = 16 * link + (row & 15)
+                    address = 16 * link + (word["saddr"] & 15)
                 elif word["smode"] == mc.ADDR_PARENT:
-                    address = (16 * parent + (row & 15)) & 255
+                    address = (16 * parent + (word["saddr"] & 15)) & 255
                 else:
-                    address = row & 255
+                    address = word["saddr"]
                 if word["sop"] == mc.SRAM_READ:
                     new_sram = ("read", word["smacro"], address, 0)
                 elif word["sop"] == mc.SRAM_WRITE:
                     new_sram = ("write", word["smacro"], address, word["mword"] & 3)
                 mask = word["mmask"]
-                column = (word["mcol"] + (2 * iteration if word["cstep"] else 0)) & 15
+                column = word["mcol"]
                 subtree = column < TILES and (column == link or link in ancestry[column])
                 passes_mask = {mc.MASK_NONE: True,
                                mc.MASK_SUBTREE: subtree,
@@ -411,7 +393,7 @@ class Machine:
                     new_stage[mv["stage_word"]] = value
                 if mv["gather"]:
                     new_gather = [tiles[t].out_value if t < n else 0 for t in range(TILES)]
-            res = result_pipe_get(self, edge)
+            res = result_queue.pop(edge, None)
             if res is not None:
                 lane, final = res
                 words = [tiles[t].out_value if t < n else 0 for t in range(TILES)]
@@ -466,7 +448,8 @@ class Machine:
             move_pipe = [move_reg, move_pipe[0]]
             move_reg = new_move
             sram_reg = new_sram
-            result_pipe_push(self, edge, result_move)
+            if result_move is not None:
+                result_queue[edge + 3] = result_move
             spine_q = new_spine_q
             repeat_tiles = new_repeat
             tile_in = new_tile_in
@@ -498,14 +481,3 @@ class Machine:
             if state == "drain" and edge >= done_edge:
                 break
         return rows, {"cycles": edge, "release": release_edge}
-
-
-
-def result_pipe_push(machine, edge, result_move):
-    """Result captures act three edges after the sequencer registers them."""
-    if result_move is not None:
-        machine.result_queue[edge + 3] = result_move
-
-
-def result_pipe_get(machine, edge):
-    return machine.result_queue.pop(edge, None)

@@ -55,16 +55,6 @@ MASK_ANCESTOR = 3
 MASK_SELF = 4
 MASK_HAS_PARENT = 5
 
-# Loops run a body LOOP_COUNT times; on iteration L a word can add L or 4L
-# to its row and 2L to its mask column
-LOOP_NONE = 0
-LOOP_BEGIN = 1
-LOOP_NEXT = 2
-LOOP_COUNT = 6
-STEP_NONE = 0
-STEP_ONE = 1
-STEP_FOUR = 2
-
 # Pass orders
 ORDER_FORWARD = 0
 ORDER_BACKWARD = 1
@@ -91,7 +81,7 @@ FIELDS = (
     + [("orole", 2), ("osel", 2), ("oaddr", 5),
        ("msrc", 3), ("mword", 3), ("mdst", 3), ("maddr", 5), ("gather", 1),
        ("sop", 2), ("smacro", 2), ("smode", 2), ("saddr", 8),
-       ("mmask", 3), ("mcol", 4), ("loop", 2), ("astep", 2), ("cstep", 1)]
+       ("mmask", 3), ("mcol", 4)]
 )
 
 WORD_BITS = sum(width for _, width in FIELDS)

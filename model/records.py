@@ -1,7 +1,5 @@
 """Knot records and configuration of a robot state, in Q16.16 words."""
 
-import numpy as np
-
 import fixed
 from dynamics import BASE
 
@@ -30,7 +28,3 @@ def parent_table(robot):
 def base_accel_words(robot):
     return [fixed.from_float(x) for x in robot.gravity]
 
-
-def quantize_robot_state(robot, q, qd, qdd):
-    """The float state that the Q16.16 record stands for, for a like-for-like reference."""
-    return np.array(q), np.array(qd), np.array(qdd)

@@ -12,7 +12,15 @@ module fdd_sequencer (
   input  logic          cfg_enable,
   input  logic [3:0]    cfg_joints,
   input  logic [47:0]   cfg_parent,
+  input  logic [31:0]   cfg_base_accel_x,
+  input  logic [31:0]   cfg_base_accel_y,
+  input  logic [31:0]   cfg_base_accel_z,
   input  logic          cfg_clear,
+
+  output logic [3:0]    knot_joints,
+  output logic [31:0]   knot_base_accel_x,
+  output logic [31:0]   knot_base_accel_y,
+  output logic [31:0]   knot_base_accel_z,
 
   input  logic [1:0]    buf_full,
   output logic [1:0]    buf_release,
@@ -65,11 +73,6 @@ module fdd_sequencer (
   localparam logic [1:0] SRAM_READ = 2'd1;
   localparam logic [1:0] SRAM_WRITE = 2'd2;
   localparam logic [1:0] MACRO_II = 2'd1;
-
-  // Loop bodies run six times, once for each pair of columns
-  localparam logic [1:0] LOOP_BEGIN = 2'd1;
-  localparam logic [1:0] LOOP_NEXT = 2'd2;
-  localparam logic [2:0] LAST_ITERATION = 3'd5;
 
   localparam logic [1:0] ADDR_SELF = 2'd1;
   localparam logic [1:0] ADDR_PARENT = 2'd2;
@@ -130,9 +133,6 @@ module fdd_sequencer (
   logic [7:0]  fetch_saddr;
   logic [2:0]  fetch_mmask;
   logic [3:0]  fetch_mcol;
-  logic [1:0]  fetch_loop;
-  logic [1:0]  fetch_astep;
-  logic        fetch_cstep;
 
   logic        rom_end;
   logic [2:0]  rom_wait;
@@ -171,9 +171,6 @@ module fdd_sequencer (
   logic [7:0]  rom_saddr;
   logic [2:0]  rom_mmask;
   logic [3:0]  rom_mcol;
-  logic [1:0]  rom_loop;
-  logic [1:0]  rom_astep;
-  logic        rom_cstep;
 
   fdd_kernel_rom u_rom (
     .addr          (pc),
@@ -217,10 +214,7 @@ module fdd_sequencer (
     .rom_smode     (fetch_smode),
     .rom_saddr     (fetch_saddr),
     .rom_mmask     (fetch_mmask),
-    .rom_mcol      (fetch_mcol),
-    .rom_loop      (fetch_loop),
-    .rom_astep     (fetch_astep),
-    .rom_cstep     (fetch_cstep)
+    .rom_mcol      (fetch_mcol)
   );
 
   logic        ir_valid;
@@ -265,9 +259,6 @@ module fdd_sequencer (
       rom_saddr <= fetch_saddr;
       rom_mmask <= fetch_mmask;
       rom_mcol <= fetch_mcol;
-      rom_loop <= fetch_loop;
-      rom_astep <= fetch_astep;
-      rom_cstep <= fetch_cstep;
     end
   end
 
@@ -277,16 +268,27 @@ module fdd_sequencer (
   logic [3:0]  last_link;
   logic [2:0]  hold;
   logic        at_end;
-  logic        at_loop;
-  logic [2:0]  iteration;
-  logic [10:0] loop_pc;
   logic        backward;
   logic        once;
   logic        link_done;
   logic        rom_issue;
 
-  assign parent = cfg_parent[4 * link +: 4];
-  assign last_link = cfg_joints - 4'd1;
+  // The tree is taken at the knot start, because JOINTS, PARENT_k and
+  // BASE_ACCEL_* may change once ENABLE is cleared while a knot point finishes
+  logic [47:0] knot_parent;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      knot_joints <= cfg_joints;
+      knot_parent <= cfg_parent;
+      knot_base_accel_x <= cfg_base_accel_x;
+      knot_base_accel_y <= cfg_base_accel_y;
+      knot_base_accel_z <= cfg_base_accel_z;
+    end
+  end
+
+  assign parent = knot_parent[4 * link +: 4];
+  assign last_link = knot_joints - 4'd1;
   assign link_done = once || (backward ? (link == 4'd0) : (link == last_link));
   assign rom_issue = state == PASS_RUN && ir_valid && hold == 3'd0 && !at_end;
   assign fetch = state == PASS_RUN && (!ir_valid || rom_issue);
@@ -301,7 +303,7 @@ module fdd_sequencer (
   logic        product_done;
   logic [3:0]  drain_count;
 
-  assign row_length = (cfg_joints < 4'd2) ? 4'd2 : cfg_joints;
+  assign row_length = (knot_joints < 4'd2) ? 4'd2 : knot_joints;
   assign row_start = state == PRODUCT && column == 4'd0 && credit != 2'd0;
   assign product_move = state == PRODUCT && (column != 4'd0 || credit != 2'd0);
   assign product_done = product_move && column == row_length - 4'd1 && row == last_link;
@@ -315,9 +317,6 @@ module fdd_sequencer (
       link <= 4'd0;
       hold <= 3'd0;
       at_end <= 1'b0;
-      at_loop <= 1'b0;
-      iteration <= 3'd0;
-      loop_pc <= 11'd0;
       ir_valid <= 1'b0;
       backward <= 1'b0;
       once <= 1'b0;
@@ -351,8 +350,6 @@ module fdd_sequencer (
             pc <= pass_start;
             hold <= 3'd0;
             at_end <= 1'b0;
-            at_loop <= 1'b0;
-            iteration <= 3'd0;
             ir_valid <= 1'b0;
             state <= PASS_RUN;
           end else begin
@@ -369,15 +366,6 @@ module fdd_sequencer (
             pc <= pc + 11'd1;
           end else if (hold != 3'd0) begin
             hold <= hold - 3'd1;
-          end else if (at_loop) begin
-            at_loop <= 1'b0;
-            if (iteration != LAST_ITERATION) begin
-              iteration <= iteration + 3'd1;
-              pc <= loop_pc;
-              ir_valid <= 1'b0;
-            end else begin
-              iteration <= 3'd0;
-            end
           end else if (at_end) begin
             at_end <= 1'b0;
             ir_valid <= 1'b0;
@@ -394,10 +382,6 @@ module fdd_sequencer (
             pc <= pc + 11'd1;
             hold <= rom_wait;
             at_end <= rom_end;
-            at_loop <= rom_loop == LOOP_NEXT;
-            if (rom_loop == LOOP_BEGIN) begin
-              loop_pc <= pc - 11'd1;
-            end
           end
         end
 
@@ -455,7 +439,7 @@ module fdd_sequencer (
   logic             product_column_real;
   logic             product_last;
 
-  assign product_column_real = product_move && column < cfg_joints;
+  assign product_column_real = product_move && column < knot_joints;
   assign product_last = product_move && column == last_link;
 
   always_ff @(posedge clk) begin
@@ -501,7 +485,7 @@ module fdd_sequencer (
   // they were never given cannot reach their status flags
   logic [11:0] joint_tiles;
 
-  assign joint_tiles = ~(12'hFFF << cfg_joints);
+  assign joint_tiles = ~(12'hFFF << knot_joints);
   assign self_tiles = 12'(1) << link;
   assign parent_tiles = (parent == BASE_LINK) ? 12'd0 : (12'(1) << parent);
   assign product_lane = lane_valid_pipe[2];
@@ -613,23 +597,15 @@ module fdd_sequencer (
     end
   end
 
-  // Column masks of the Minv kernels, and rows that move on with the loop
-  logic [3:0] mask_column;
-  logic [7:0] stepped_row;
-  logic       mask_pass;
+  // Column masks of the Minv kernels
+  logic mask_pass;
 
   always_comb begin
-    mask_column = rom_mcol + (rom_cstep ? {iteration, 1'b0} : 4'd0);
-    case (rom_astep)
-      2'd1:    stepped_row = rom_saddr + {5'd0, iteration};
-      2'd2:    stepped_row = rom_saddr + {3'd0, iteration, 2'b00};
-      default: stepped_row = rom_saddr;
-    endcase
     case (rom_mmask)
-      3'd1:    mask_pass = mask_column < 4'd12 && subtree_tiles[mask_column];
-      3'd2:    mask_pass = mask_column < 4'd12 && subtree_tiles[mask_column] && mask_column != link;
-      3'd3:    mask_pass = mask_column < 4'd12 && ancestor_tiles[mask_column];
-      3'd4:    mask_pass = mask_column == link;
+      3'd1:    mask_pass = rom_mcol < 4'd12 && subtree_tiles[rom_mcol];
+      3'd2:    mask_pass = rom_mcol < 4'd12 && subtree_tiles[rom_mcol] && rom_mcol != link;
+      3'd3:    mask_pass = rom_mcol < 4'd12 && ancestor_tiles[rom_mcol];
+      3'd4:    mask_pass = rom_mcol == link;
       3'd5:    mask_pass = parent != BASE_LINK;
       default: mask_pass = 1'b1;
     endcase
@@ -640,9 +616,9 @@ module fdd_sequencer (
 
   always_comb begin
     case (rom_smode)
-      ADDR_SELF:   rom_address = {link, stepped_row[3:0]};
-      ADDR_PARENT: rom_address = {parent, stepped_row[3:0]};
-      default:     rom_address = stepped_row;
+      ADDR_SELF:   rom_address = {link, rom_saddr[3:0]};
+      ADDR_PARENT: rom_address = {parent, rom_saddr[3:0]};
+      default:     rom_address = rom_saddr;
     endcase
   end
 

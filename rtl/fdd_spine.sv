@@ -8,10 +8,10 @@ module fdd_spine (
   input  logic              clk,
   input  logic              rst_n,
 
-  input  logic [3:0]        cfg_joints,
-  input  logic [31:0]       cfg_base_accel_x,
-  input  logic [31:0]       cfg_base_accel_y,
-  input  logic [31:0]       cfg_base_accel_z,
+  input  logic [3:0]        knot_joints,
+  input  logic [31:0]       knot_base_accel_x,
+  input  logic [31:0]       knot_base_accel_y,
+  input  logic [31:0]       knot_base_accel_z,
 
   input  logic              knot_buf,
   input  logic [1:0]        buf_full,
@@ -180,9 +180,9 @@ module fdd_spine (
   always_comb begin
     case (word_pipe[1])
       3'd1:    constant_word = 32'h0001_0000;
-      3'd2:    constant_word = cfg_base_accel_x;
-      3'd3:    constant_word = cfg_base_accel_y;
-      3'd4:    constant_word = cfg_base_accel_z;
+      3'd2:    constant_word = knot_base_accel_x;
+      3'd3:    constant_word = knot_base_accel_y;
+      3'd4:    constant_word = knot_base_accel_z;
       default: constant_word = 32'd0;
     endcase
     case (macro_pipe[1])
@@ -239,7 +239,7 @@ module fdd_spine (
   always_ff @(posedge clk) begin
     if (result_pipe[1] || gather_pipe[1]) begin
       for (int j = 0; j < 12; j++) begin
-        res_data[32 * j +: 32] <= (4'(j) < cfg_joints) ? tile_out_data[j] : 32'd0;
+        res_data[32 * j +: 32] <= (4'(j) < knot_joints) ? tile_out_data[j] : 32'd0;
       end
     end
     if (result_pipe[1]) begin
