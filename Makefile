@@ -20,7 +20,7 @@ TOP_RTL := $(wildcard rtl/*.sv)
 PLACE_SCRIPTS = scripts/scan_stitch.tcl scripts/check_flow.tcl scripts/read_constraints.tcl
 
 .PHONY: synth-tile place-tile abstract-tile synth-top place-top flow-ci check-floorplan \
-	check-floorplan-tile check-floorplan-top early-tile early-top clean-tile clean-top
+	check-floorplan-tile check-floorplan-top early-tile early-top images clean-tile clean-top
 
 # fdd_tile
 TILE = build/fdd_tile
@@ -61,6 +61,7 @@ place-tile: $(TILE)/3_2_detail_place.odb
 # Abstract of the placed tile for the top, one corner per session
 $(TILE)/fdd_tile.lef: $(TILE)/3_2_detail_place.odb flow/tcl/abstract.tcl
 	$(TILE_ENV) CORNER=SS $(call stage,fdd_tile,abstract)
+	$(TILE_ENV) CORNER=TT $(call stage,fdd_tile,abstract)
 	$(TILE_ENV) CORNER=FF $(call stage,fdd_tile,abstract)
 
 abstract-tile: $(TILE)/fdd_tile.lef
@@ -121,6 +122,15 @@ check-floorplan-top: $(TOP)/3_2_detail_place.odb
 		-threads $(THREADS) scripts/check_floorplan.tcl
 
 flow-ci: $(TILE)/3_1_global_place.odb
+
+# Layout pictures for the documents
+doc/img/fdd_tile_placed.png: $(TILE)/3_2_detail_place.odb scripts/placement_image.tcl
+	PLACED=$< IMAGE=$@ WIDTH=300 $(OPENROAD) -exit -no_init scripts/placement_image.tcl
+
+doc/img/godwit_fdd_placed.png: $(TOP)/3_2_detail_place.odb scripts/placement_image.tcl
+	PLACED=$< IMAGE=$@ WIDTH=640 $(OPENROAD) -exit -no_init scripts/placement_image.tcl
+
+images: doc/img/fdd_tile_placed.png doc/img/godwit_fdd_placed.png
 
 early-tile: $(TILE)/3_2_detail_place.odb
 	signoff run signoff/fdd_tile.toml --early $(TILE)/3_2_detail_place.odb --out build/signoff/fdd_tile.early

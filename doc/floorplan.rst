@@ -42,9 +42,11 @@ needs a core of 5,870 um2. We round to whole sites and rows:
 * core 64.80 x 90.18 um (1,200 sites by 334 rows), 5,844 um2, 54.2% at the start
 * die 66.96 x 92.34 um, with 1.08 um between core and die on every side
 
-The tile is portrait because the top stacks two rows of tiles around the
-spine band and wants the rows short in y and the band wide. Repair removes
-more buffers than it adds at this size, so the placed tile ends near 53%.
+The tile is portrait because six tiles and their channels share a row with
+the SRAM bank, which leaves about 78 um for each column, while the die's
+height leaves about 95 um for each row once the spine band is taken out.
+Repair removes more buffers than it adds at this size, so the placed tile
+ends near 53%.
 
 Placement
 ~~~~~~~~~
@@ -62,9 +64,15 @@ addresses come from the spine input and write-back registers, and its five
 read ports feed the operand registers of both lanes and the output register.
 The timing-driven placer puts it in the south-west of the tile, from the
 port edge up to about three quarters of the height, with lane A north of it
-and lane B along the east side (doc/img/fdd_tile_placed.png). Each lane's
-operand registers sit on its boundary with the register file. We tried
-regions that put the register file in a full-width band along the port
+and lane B along the east side. Each lane's operand registers sit on its
+boundary with the register file.
+
+.. figure:: img/fdd_tile_placed.png
+
+   Placed tile, port edge at the bottom: register file (blue), lane A
+   (green), lane B (orange), tile control (grey).
+
+We tried regions that put the register file in a full-width band along the port
 edge and the lanes side by side beyond it, but global placement diverged
 with them (GPL-0305), so the tile is placed without regions.
 
@@ -120,8 +128,10 @@ total                      about 84,400
 At 52% that is a core of 162,300 um2. At 2:1 we take 570.24 x 285.12 um
 (10,560 sites by 1,056 rows), with a 2.16 um margin to a die of
 574.56 x 289.44 um. The first top synthesis gave 10,116 cells (1,542 um2),
-below the 16,000 planned, because the sweep kernels were not in the ROM yet.
-The outline leaves that growth to the free area.
+because the sweep kernels were not in the ROM yet. With the kernels the
+netlist has 29,236 cells, and the placed top (5,091 um2 of cells after
+repair) is at 53.9%. That is inside the 4-point band that the
+floorplan check allows, and the outline is set again at RTL freeze.
 
 Tiles and spine band
 ~~~~~~~~~~~~~~~~~~~~
@@ -136,6 +146,13 @@ the M5 pitch (0.048 um), so every tile pin lands on a top M5 track.
 
 The sequencer, spine and register block are left to the timing-driven placer,
 which puts them in the band where their wires to the twelve tiles meet.
+
+.. figure:: img/godwit_fdd_placed.png
+
+   Placed top: SRAM bank (dark blue) at the west, tiles (light grey), keep-out
+   (red outline), sequencer (red), spine (purple), stream in (green), stream
+   out (orange), register port (teal), reciprocal unit (yellow) and other
+   logic (grey).
 
 SRAM bank
 ~~~~~~~~~
@@ -266,6 +283,12 @@ supply pin that is not on its supply net. ``scripts/read_constraints.tcl``
 reads the SDC in every stage that times and stops on any warning it raises,
 such as a port or pin that matches nothing.
 
+For CI, ``make flow-ci`` builds the tile through global placement with
+these checks, ``make check-floorplan-tile`` holds the placed tile to its
+targets, and ``make early-tile`` and ``make early-top`` run the sign-off
+command's early checks on the placed tile and on the top's synthesized
+netlist.
+
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on each placed
 database. It checks utilization within 4 points of the target, the pin edges
 and layers, the routing layer limit in the flow's settings and on the pins,
@@ -273,3 +296,33 @@ the tile rows, orientations, channel widths and band height, the SRAM
 columns and orientations, the keep-out's size, place, routing blockages and
 emptiness, and that every scan flop is in exactly one chain from its scan_in
 to its scan_out pin with synchronizer stages kept together.
+
+Placed results
+--------------
+
+Figures after detailed placement at SS with scan flops, clock gates, 5% OCV
+and 27 ps of uncertainty, with ideal clocks. The top's figures rest on the
+tile's abstract and the SRAMs' typical-only views and are estimates. Each run
+has its record under runs/.
+
+======================================  ===============  ===============
+figure                                  fdd_tile         godwit_fdd
+======================================  ===============  ===============
+core (um)                               64.80 x 90.18    570.24 x 285.12
+utilization                             52.9%            53.9%
+cells (no macros)                       24,089           32,278
+SLVT share                              23.5%            3.9%
+WNS (ps)                                11.3             -33.8
+TNS (ps)                                0.0              -438.7
+read ports 0 to 4 (ps)                  98.3, 79.5,      -
+                                        95.5, 105.7,
+                                        29.0
+global-route overflow                   0                0
+======================================  ===============  ===============
+
+Read port n runs from its address field in the operation register
+(a_rd0_q, a_rd1_q, b_rd0_q, b_rd1_q, out_addr_q) to the register group that
+it loads (operand 0 and 1 of lane A, of lane B, and spine_out_data). The
+target for placed WNS is -44 ps at each level. The top's worst paths are
+inside the reciprocal unit's remainder step, about 28 gates deep. Hold, the
+clock tree and routing are not part of these figures.

@@ -1,5 +1,10 @@
 run,level,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2
-tile_01_first_place,fdd_tile,detail_place,-5.5,-20.7,not timed,0.098,not routed,3088
-tile_02_density,fdd_tile,detail_place,0.2,0.0,not timed,0.100,not routed,3090
-top_01_keepout_taps,godwit_fdd,global_place (flow check failed),,,not timed,,not routed,
+tile_01_first_place,fdd_tile,detail_place,-5.5,-20.7,not timed,not run,not routed,3088
+tile_02_density,fdd_tile,detail_place,0.2,0.0,not timed,0,not routed,3090
 tile_03_regions,fdd_tile,global_place (diverged),,,not timed,,not routed,
+top_01_keepout_taps,godwit_fdd,global_place (flow check failed),,,not timed,,not routed,
+top_02_first_place,godwit_fdd,detail_place,-1.1,-1.1,not timed,not run,not routed,5014
+top_03_rtl_update,godwit_fdd,detail_place,-13.4,-13.4,not timed,0,not routed,4827
+top_04_clean_build,godwit_fdd,detail_place,-50.5,-925.7,not timed,not run,not routed,5089
+tile_04_second_repair,fdd_tile,detail_place,11.3,0.0,not timed,0,not routed,3091
+top_05_second_repair,godwit_fdd,detail_place,-33.8,-438.7,not timed,0,not routed,5091

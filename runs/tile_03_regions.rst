@@ -24,4 +24,5 @@ target and Nesterov placement diverged, at a density of 0.76 and again at
 
 We dropped the regions. The tile_02 placement meets timing at SS with all
 five read ports positive, so the unit arrangement that the placer finds
-stands, and doc/floorplan.rst describes it.
+stands, as the Godwit-FDD floorplan and constraints document describes it
+(section Tile, Placement).

@@ -180,7 +180,7 @@ if {$level eq "godwit_fdd"} {
   set found 0
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {abs([um [$box dx]] - 25.0) > 0.1 || abs([um [$box dy]] - 25.0) > 0.1} {
+    if {abs([um [$box getDX]] - 25.0) > 0.1 || abs([um [$box getDY]] - 25.0) > 0.1} {
       continue
     }
     set found 1

@@ -20,7 +20,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, clock-gate test enables and the two chains are added by the placement scripts"
 
-# Tile port budgets, derived in doc/floorplan.rst
+# Tile port budgets, derived in the floorplan document, section Port budgets
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -27,7 +27,40 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fdd_tile"
 lef = "build/fdd_tile/fdd_tile.lef"
 gds = "build/fdd_tile/final.gds"
-lib = { slow = "build/fdd_tile/fdd_tile_SS.lib", fast = "build/fdd_tile/fdd_tile_FF.lib" }
+lib = { slow = "build/fdd_tile/fdd_tile_SS.lib", typical = "build/fdd_tile/fdd_tile_TT.lib", fast = "build/fdd_tile/fdd_tile_FF.lib" }
+
+# Scan ports in functional mode, and every data port in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "solver_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
 
 [[inserted]]
 hold = { scan_mode = 0, scan_en = 0 }

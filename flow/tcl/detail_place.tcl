@@ -7,6 +7,15 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 detailed_placement
+
+# Repair again on the legal placement
+# After global placement the top still missed by about 50 ps in the
+# reciprocal unit. A second pass with the cells at their final sites took it
+# to about -34 ps, so we repair once more and legalize what repair added.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -max_utilization 70
+detailed_placement
+global_connect
 optimize_mirroring
 check_placement -verbose
 

@@ -11,8 +11,9 @@ foreach vt {L R SL} {
 }
 lappend lefs {*}$::env(MACRO_LEFS)
 
-# Slow corner only: placement repairs setup, and hold waits for the tree.
-# The tile's abstract is written once for each corner, in its own session.
+# One corner a session, SS unless CORNER says otherwise. Placement repairs
+# setup only, and each of the tile's Liberty views needs a session of its
+# own, or the fast view takes the slow clock-to-output.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set libs {}
 foreach vt {LVT RVT SLVT} {
