@@ -22,21 +22,40 @@ module fdd_recip (
   logic [32:0] remainder;
   logic        finish;
 
-  logic [33:0] trial_high;
-  logic [32:0] remainder_mid;
-  logic        bit_high;
-  logic [33:0] trial_low;
+  logic [33:0] divisor_triple_q;
+  logic [34:0] trial;
+  logic [35:0] less_one;
+  logic [35:0] less_two;
+  logic [35:0] less_three;
   logic [32:0] remainder_next;
+  logic        bit_high;
   logic        bit_low;
 
-  // Two restoring steps a cycle
+  // Two quotient bits a cycle
+  // The three trial subtractions run side by side, which gives the same bits
+  // as two restoring steps in a row at about half the depth.
   always_comb begin
-    trial_high = {remainder, dividend[33]};
-    bit_high = trial_high >= {2'b00, divisor_q};
-    remainder_mid = bit_high ? 33'(trial_high - {2'b00, divisor_q}) : trial_high[32:0];
-    trial_low = {remainder_mid, dividend[32]};
-    bit_low = trial_low >= {2'b00, divisor_q};
-    remainder_next = bit_low ? 33'(trial_low - {2'b00, divisor_q}) : trial_low[32:0];
+    trial = {remainder, dividend[33:32]};
+    less_one = {1'b0, trial} - {4'b0000, divisor_q};
+    less_two = {1'b0, trial} - {3'b000, divisor_q, 1'b0};
+    less_three = {1'b0, trial} - {2'b00, divisor_triple_q};
+    if (!less_three[35]) begin
+      bit_high = 1'b1;
+      bit_low = 1'b1;
+      remainder_next = less_three[32:0];
+    end else if (!less_two[35]) begin
+      bit_high = 1'b1;
+      bit_low = 1'b0;
+      remainder_next = less_two[32:0];
+    end else if (!less_one[35]) begin
+      bit_high = 1'b0;
+      bit_low = 1'b1;
+      remainder_next = less_one[32:0];
+    end else begin
+      bit_high = 1'b0;
+      bit_low = 1'b0;
+      remainder_next = trial[32:0];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -59,6 +78,7 @@ module fdd_recip (
     if (start) begin
       step <= 5'd0;
       divisor_q <= divisor;
+      divisor_triple_q <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
       dividend <= {1'b1, 33'd0};
       quotient <= 33'd0;
       remainder <= 33'd0;
