@@ -137,3 +137,25 @@ early-tile: $(TILE)/3_2_detail_place.odb
 
 early-top: $(TOP)/synth.v
 	signoff run signoff/godwit_fdd.toml --early $(TOP)/synth.v --out build/signoff/godwit_fdd.early
+
+# Function: lock, design, bench and mutants at both levels, and the model's own check
+SIGNOFF_OUT = build/signoff
+
+.PHONY: function-tile function-top model-check ci ci-parts
+
+function-tile:
+	signoff run signoff/fdd_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/fdd_tile.function
+
+function-top:
+	signoff run signoff/godwit_fdd.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/godwit_fdd.function
+
+model-check:
+	python3 model/check_model.py
+
+# CI: function checks beside the flow through placement, then the early sign-off
+# checks and the floorplan targets of both levels
+ci-parts: function-tile function-top model-check place-top early-top
+
+ci:
+	$(MAKE) -j4 THREADS=6 ci-parts
+	$(MAKE) THREADS=6 early-tile check-floorplan

@@ -56,9 +56,10 @@ EXPECTED_FIELDS = (
     ("status_write_clash", 1),
 )
 
-# Status flags move at the edge the specification implies, but an
-# implementation may register the event once more, and a clear may land one
-# edge apart. Cycles within this distance of a flag event are not compared.
+# Flag latency is left to the implementation. A flag is compared only where
+# no event on it lies within FLAG_SLACK edges, which allows an event to show
+# one edge early or two late. A set and a clear closer than FLAG_CONFLICT
+# edges may land in either order, so the flag stays open until a clean event.
 FLAG_SLACK = 1
 FLAG_CONFLICT = 3
 

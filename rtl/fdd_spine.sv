@@ -229,8 +229,10 @@ module fdd_spine (
     if (dst_pipe[1] == DST_RECIP) begin
       recip_divisor <= source;
     end
-    if (dst_pipe[1] == DST_STAGE) begin
-      stage[32 * stage_word_pipe[1] +: 32] <= source;
+    for (int word = 0; word < 4; word++) begin
+      if (dst_pipe[1] == DST_STAGE && stage_word_pipe[1] == 2'(word)) begin
+        stage[32 * word +: 32] <= source;
+      end
     end
   end
 

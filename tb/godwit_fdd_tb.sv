@@ -309,8 +309,13 @@ module godwit_fdd_tb;
   endtask
 
   // resets
+  int resets_with_input_offered = 0;
+  int resets_with_output_offered = 0;
+
   task automatic core_reset(input int cycles);
     #(core_period_ns * ($urandom_range(10, 90) / 100.0));
+    resets_with_input_offered += int'(solver_in_valid);
+    resets_with_output_offered += int'(solver_out_valid);
     core_rst_n = 1'b0;
     #(core_period_ns * cycles);
     core_rst_n = 1'b1;
@@ -434,7 +439,8 @@ module godwit_fdd_tb;
     csr_expect(RECORD_COUNT, 32'(case_knots));
     status_expect(SATURATED, case_config[17][0]);
     status_expect(RECIP_RANGE, case_config[18][0]);
-    csr_expect(STATUS, 32'h0, 32'h1 << RECORD_ERROR | 32'h1 << TREE_ERROR | 32'h1 << CONFIG_LOCKED | 32'h1 << ADDRESS_ERROR);
+    csr_expect(STATUS, 32'h0, 32'h1 << RECORD_ERROR | 32'h1 << WRITE_CLASH | 32'h1 << TREE_ERROR
+                               | 32'h1 << CONFIG_LOCKED | 32'h1 << ADDRESS_ERROR);
     csr_write(CONTROL, ENABLE | CLEAR);
     csr_expect(STATUS, 32'h0, 32'hFE);
     if (knots_out - knots_before != case_knots) begin
@@ -492,26 +498,37 @@ module godwit_fdd_tb;
   // short and long records are dropped and flagged
   task automatic test_bad_records();
     int beats_per_knot = 6 * case_joints;
-    logic [128:0] beat;
+    int knots_before;
     csr_write(CONTROL, ENABLE | CLEAR);
     status_expect(RECORD_ERROR, 1'b0);
 
+    // short: solver_in_last three beats early
     for (int index = 0; index < beats_per_knot - 3; index++) begin
-      beat = {index == beats_per_knot - 4, case_in[index][127:0]};
-      in_queue.push_back(beat);
+      in_queue.push_back({index == beats_per_knot - 4, case_in[index][127:0]});
     end
-    for (int index = 0; index < beats_per_knot + 4; index++) begin
-      beat = {index == beats_per_knot + 3, case_in[index % beats_per_knot][127:0]};
-      in_queue.push_back(beat);
+    wait (in_queue.size() == 0);
+    core_cycles(20);
+    status_expect(RECORD_ERROR, 1'b1);
+    csr_write(CONTROL, ENABLE | CLEAR);
+
+    // long: no solver_in_last on beat 6N-1, and the tail runs 96 beats
+    // more, so that a loader that counts on through 16 links would see its
+    // solver_in_last exactly where a record of N links ends
+    knots_before = knots_out;
+    for (int index = 0; index < beats_per_knot + 96; index++) begin
+      in_queue.push_back({index == beats_per_knot + 95, case_in[index % (beats_per_knot * case_knots)][127:0]});
     end
     wait (in_queue.size() == 0);
     core_cycles(20);
     status_expect(RECORD_ERROR, 1'b1);
     csr_expect(RECORD_COUNT, 32'(case_knots));
+
     queue_knots(1, 1);
     wait_results(2 * KNOT_TIMEOUT);
+    if (knots_out != knots_before + 1) begin
+      fail($sformatf("%0d knot points ended after the bad records, expected 1", knots_out - knots_before));
+    end
     csr_expect(RECORD_COUNT, 32'(case_knots + 1));
-    status_expect(RECORD_ERROR, 1'b1);
     csr_write(CONTROL, ENABLE | CLEAR);
     status_expect(RECORD_ERROR, 1'b0);
   endtask
@@ -597,15 +614,18 @@ module godwit_fdd_tb;
   endtask
 
   // one reset in stream traffic, then a record offered in the first cycle after it
-  task automatic reset_in_traffic(input int core_length, input int cfg_length, input int after_beats);
-    int beats_per_knot = 6 * case_joints;
+  task automatic reset_in_traffic(input int core_length, input int cfg_length, input int after_beats,
+                                  input bit aim_output = 1'b0);
     queue_knots(0, 2);
     wait (beats_out >= after_beats);
 
     // aim the core reset at a cycle in which a beat is offered
-    for (int waited = 0; waited < 400 && core_length > 0; waited++) begin
+    if (aim_output) begin
+      out_stall = 1'b1;
+    end
+    for (int waited = 0; waited < 2 * KNOT_TIMEOUT && core_length > 0; waited++) begin
       @(posedge core_clk);
-      if (solver_in_valid && !solver_in_ready) begin
+      if (aim_output ? solver_out_valid : solver_in_valid && !solver_in_ready) begin
         break;
       end
     end
@@ -622,6 +642,7 @@ module godwit_fdd_tb;
         streams_lost();
         @(posedge core_rst_n);
         streams_resume();
+        out_stall = 1'b0;
         queue_knots(0, 1);
       end
     join
@@ -649,8 +670,9 @@ module godwit_fdd_tb;
     in_valid_percent = 50;
     out_ready_percent = 70;
     reset_in_traffic(CORE_RESET_CYCLES, 0, 10);
-    reset_in_traffic(CORE_RESET_CYCLES + 5, 0, 6 * case_joints + 2);
-    reset_in_traffic(CORE_RESET_CYCLES + 1, 0, 1);
+    reset_in_traffic(CORE_RESET_CYCLES + 5, 0, 6 * case_joints + 2, 1'b1);
+    reset_in_traffic(CORE_RESET_CYCLES + 1, 0, 3, 1'b1);
+    reset_in_traffic(CORE_RESET_CYCLES, 0, 40);
   endtask
 
   task automatic test_cfg_reset_traffic();
@@ -1002,11 +1024,27 @@ module godwit_fdd_tb;
     $timeformat(-9, 1, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_folder));
+    // The reset_min run starts from the power-up state with both resets at
+    // their minimum length, the others with a longer first reset.
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    #(CFG_PERIOD_NS * (CFG_RESET_CYCLES + 1));
-    core_rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
+    if (test_name == "reset_min") begin
+      fork
+        begin
+          #(core_period_ns * CORE_RESET_CYCLES);
+          core_rst_n = 1'b1;
+        end
+        begin
+          #(CFG_PERIOD_NS * CFG_RESET_CYCLES);
+          cfg_rst_n = 1'b1;
+        end
+      join
+      expect_reset_values();
+    end else begin
+      #(CFG_PERIOD_NS * (CFG_RESET_CYCLES + 1));
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+    end
     cfg_cycles(2);
 
     case (test_name)
@@ -1036,6 +1074,12 @@ module godwit_fdd_tb;
     endcase
 
     core_cycles(20);
+    if (test_name == "core_reset" && (resets_with_input_offered == 0 || resets_with_output_offered == 0)) begin
+      fail($sformatf("core resets fell with an input beat offered %0d times and an output beat %0d times",
+                     resets_with_input_offered, resets_with_output_offered));
+    end
+    $display("core resets with an input beat offered: %0d, with an output beat offered: %0d",
+             resets_with_input_offered, resets_with_output_offered);
     $display("%s: %0d input beats, %0d output beats, %0d knot points, longest output stall %0d cycles, %0d errors",
              test_name, beats_taken, beats_out, knots_out, longest_stall, errors);
     if (errors == 0) begin
