@@ -95,8 +95,9 @@ more faults, entered the same way.
      - The knot record carries qdd for every joint (word 13 of a link), and
        the RNEA sweeps run at that acceleration. The model is checked against
        finite differences of forward dynamics.
-     - model check against the floating-point reference, top bench branched
-       and chain runs
+     - model/check_review_cases.py (the two-joint arm gives (0.5, 0.5), and
+       (0, 0) with qdd left out), model check against finite differences of
+       forward dynamics, top bench runs
    * - R2
      - The Minv recursion needs 1/D at every joint, but no unit divided, and
        the articulated blocks that the plan loaded from the solver are the
@@ -107,7 +108,8 @@ more faults, entered the same way.
        backward sweep builds the articulated inertias in the tiles, and a
        reciprocal unit at the top gives 1/D with stated rounding and range.
        Its latency is counted in the schedule.
-     - model check (one-joint tree gives 2.0), top bench one-joint run
+     - model/check_review_cases.py (one joint of inertia 0.5 gives Minv word
+       0x00020000), top bench joints1 run
    * - R3
      - With solver_out_ready low for 40 cycles during a product, at least 72
        result words arrive with nowhere to go, and stopping a row midway
@@ -116,4 +118,4 @@ more faults, entered the same way.
      - Stream out holds two row slots of 24 words. The sequencer reserves a
        slot before it starts a product row and issues other lane operations
        only between rows.
-     - top bench back-pressure run with 40-cycle and longer stalls
+     - top bench backpressure run (stalls of 45 to 65 cycles during output)
