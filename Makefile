@@ -138,6 +138,8 @@ early-tile: $(TILE)/3_2_detail_place.odb
 early-top: $(TOP)/synth.v
 	signoff run signoff/godwit_fdd.toml --early $(TOP)/synth.v --out build/signoff/godwit_fdd.early
 
+include tests/xcheck/xcheck.mk
+
 # Function: lock, design, bench and mutants at both levels, and the model's own check
 SIGNOFF_OUT = build/signoff
 
@@ -155,7 +157,7 @@ model-check:
 
 # CI: function checks beside the flow through placement, then the early sign-off
 # checks and the floorplan targets of both levels
-ci-parts: function-tile function-top model-check place-top early-top
+ci-parts: function-tile function-top model-check xcheck place-top early-top
 
 ci:
 	$(MAKE) -j4 THREADS=6 ci-parts

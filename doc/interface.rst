@@ -60,6 +60,8 @@ csr_addr and csr_wdata, and holds all four until csr_ack is high. The unit
 raises csr_ack when the access is done; for a read, csr_rdata is valid from
 that edge while csr_ack stays high. The host then lowers csr_req, and the
 unit lowers csr_ack. The host starts a new request only after csr_ack is low.
+csr_rdata keeps the data of the last completed read until the next read is
+acknowledged, and a cfg reset sets it to zero.
 An access takes about six cfg_clk cycles.
 
 Registers

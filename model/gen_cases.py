@@ -20,12 +20,16 @@ BRANCHED = [BASE, 0, 1, 2, 1, 4, 5, 0, 7, 8, 9, 4]
 SEVEN = [BASE, 0, 1, 0, 3, 3, 5]
 
 # name, parent table, robot seed, knot points, rate scale, full range
+# A full-range case starts with a record of raw words over the whole range.
+# Its later knot points are real states, here with rates up to 1000 rad/s,
+# because the raw record clamps nearly every sum and so hides errors in the
+# upper Booth digits.
 CASES = [
     ("chain12", CHAIN, 11, 4, 1.0, False),
     ("tree12", BRANCHED, 12, 2, 1.0, False),
     ("joints1", [BASE], 13, 2, 1.0, False),
     ("joints7", SEVEN, 14, 2, 1.0, False),
-    ("fullrange", CHAIN, 15, 1, 1.0, True),
+    ("fullrange", CHAIN, 15, 2, 1000.0, True),
 ]
 
 
@@ -70,7 +74,7 @@ def knot_records(parents, seed, knots, rate, full_range):
     robot = random_robot(parents, seed)
     out = []
     for knot in range(knots):
-        if full_range:
+        if full_range and knot == 0:
             out.append(full_range_record(robot.joints, seed + knot))
             continue
         q, qd, tau, qdd = random_state(robot, seed + 17 * knot, rate)

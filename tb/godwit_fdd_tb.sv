@@ -233,6 +233,27 @@ module godwit_fdd_tb;
     cfg_reset_edges <= cfg_rst_n ? 0 : cfg_reset_edges + 1;
   end
 
+  // csr_rdata keeps the data of the last read until the next read is
+  // acknowledged. A cfg reset may change it, so we start watching again one
+  // edge after the reset port is seen high. csr_we is taken from the edges
+  // before the acknowledge, because the host changes it at that edge.
+  logic [31:0] rdata_seen = '0;
+  logic        ack_seen = 1'b0;
+  logic        request_we = 1'b0;
+  bit          rdata_watch = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (rdata_watch && cfg_rst_n && csr_rdata !== rdata_seen && !(csr_ack && !ack_seen && !request_we)) begin
+      fail($sformatf("csr_rdata changed from %h to %h outside a read acknowledge", rdata_seen, csr_rdata));
+    end
+    rdata_watch <= cfg_rst_n;
+    rdata_seen <= csr_rdata;
+    ack_seen <= csr_ack;
+    if (csr_req && !csr_ack) begin
+      request_we <= csr_we;
+    end
+  end
+
   // register port host
   task automatic csr_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit done);
@@ -977,6 +998,13 @@ module godwit_fdd_tb;
       fail("csr_ack high after a request inside a cfg reset");
     end
     csr_expect(BASE_ACCEL_Y, 32'h0000AAAA);
+
+    // The core still holds that read when the cfg side is reset, so the
+    // first write after the reset must leave csr_rdata alone.
+    cfg_reset(CFG_RESET_CYCLES);
+    cfg_cycles(2);
+    csr_write(BASE_ACCEL_X, 32'h00001111);
+    csr_expect(BASE_ACCEL_X, 32'h00001111);
   endtask
 
   // resets at their minimum length, alone and together

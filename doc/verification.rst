@@ -1,0 +1,148 @@
+Verification
+============
+
+The unit is checked against the register-level model in ``model/`` at two
+levels. The tile testbench (``tb/fdd_tile_tb.sv``) drives one fdd_tile with
+the ``tile_*`` vectors, and the top-level testbench (``tb/godwit_fdd_tb.sv``)
+drives godwit_fdd through its ports alone with the knot-point cases in
+``tests/cases``. Both compare every output word with the model bit for bit.
+The runs and what each one shows are listed in the Godwit-FDD specification,
+section Verification. Sign-off builds the benches in Verilator and runs them,
+with coverage and mutants on top. The four-state check described below is our
+own.
+
+Top-level testbench
+-------------------
+
+Besides the directed steps of each run, the bench watches the ports in every
+cycle of every run:
+
+* Every output beat, with solver_out_last, must equal the model's next beat.
+* An output beat that is offered and not taken must stay unchanged.
+* solver_in_ready and solver_out_valid must be low at every core_clk edge with
+  core_rst_n low.
+* csr_ack must be low from the second cfg_clk edge of a cfg reset on.
+* csr_rdata may change only at the edge where csr_ack rises for a read, or
+  during a cfg reset.
+
+A run that finds no error ends with BENCH PASS. A watchdog at 2 ms ends a run
+that hangs with BENCH FAIL. The ten runs take about 15 s together.
+
+The csr_rdata rule goes further than the Godwit-FDD interface description, which
+only says that csr_rdata is valid while csr_ack is high after a read. The RTL
+keeps the last read value on csr_rdata through writes and idle cycles, and a
+cfg reset clears it to zero. We hold the port to that, because a host that
+samples csr_rdata late or after a write would expect the last read value.
+
+The fullrange case has two knot points. The first is a record of raw words
+over the whole Q16.16 range, which saturates almost every sum. The second is a
+real state of the same 12-joint chain with joint rates up to 1000 rad/s. Its
+torque partials reach a few thousand, so operands near 8192.0 reach the
+multipliers while many results stay below the clamp. For example, an operand
+of 0x20000000 (8192.0) has the Booth digit -2 in position 14 (bits 29 to 27
+are 100). In the model, a fault in that digit's decode in tile 9, lane B
+changes no output of the first record, but 123 of the 144 result words of the
+second.
+
+Mutants
+-------
+
+The mutant check of godwit_fdd draws 30 mutants over all modules and 20 more
+in control logic. Five survived the first bench. Two of them are now caught,
+and the other three change nothing that the ports can show.
+
+======  =======  ======================================  ====================================
+mutant  draw     change                                  result
+======  =======  ======================================  ====================================
+28      all      fdd_mult32 line 68, '~window[1]'        caught by the fullrange run (second
+                 inverted in tile_9.u_lane_b, Booth      knot point)
+                 digit 14
+93      control  fdd_csr_port line 73, csr_rdata loads   caught by the csr_rdata rule above,
+                 after a write too                       in every run
+97      control  fdd_sram_256x128 line 32, '~we' stuck   not visible at the ports
+                 at 1 in u_fp3.read_pending
+99      control  fdd_tile_regfile line 57, lane B never  not visible at the ports
+                 writes entry 15 of tile_7
+107     control  fdd_sequencer line 388, match for       not visible at the ports
+                 PRODUCT stuck at 1 for column
+======  =======  ======================================  ====================================
+
+=========================  ===========  ===========  ====
+draw                       first bench  now          bar
+=========================  ===========  ===========  ====
+all modules (30)           29           30           26
+control logic (20)         16           17           14
+=========================  ===========  ===========  ====
+
+Mutant 97. After a write, the wrapper also loads its read-data register, and
+the macro then returns the old word of the written row. The spine takes a
+force-partial word within two cycles of its read, and the kernels never write
+the same macro early enough to overwrite it first. We replayed the extra load
+after every write to the force-partial macros of buffer 1 in the model, for
+the five cases and three random trees. The words that moved over the spine
+were the same in every one. Sign-off proved the stronger mutant on u_fp2
+(read_pending stuck at 1) equivalent.
+
+Mutant 99. Only one kernel word writes entry 15 from lane B (ROM word 1214,
+in the forward derivative pass, on the link's own tile). Lane A reads that
+value five cycles later through the bypass, and a spine write replaces the
+entry before its next read. The stored copy is therefore never read. The
+model showed no read of it for the five cases and four random trees.
+
+Mutant 107. The column counter is zero in every state except PRODUCT. Reset
+clears it, and PRODUCT is left only through product_done, which clears it in
+the same edge. With the match stuck at 1 the counter simply holds outside
+PRODUCT, and it holds zero. The mutant is equivalent, but sign-off could not
+prove it within its time limit.
+
+Four-state check
+----------------
+
+``make xcheck`` (``tests/xcheck/xcheck.mk``) builds godwit_fdd from the file
+list in ``designs/godwit_fdd.json`` with the SRAM models in ``tb/models`` and
+runs ``tests/xcheck/godwit_fdd_xcheck_tb.sv`` in Icarus Verilog
+(``iverilog -g2012``). Icarus is four-state and starts every flop at X with no
+random values, so an X on a control output after reset points at a missing
+reset or at logic that reads an unreset register.
+
+The bench starts with both resets high, so every flop is X, then asserts both
+resets for the minimum lengths given in the Godwit-FDD specification (section
+Clocks, resets and modes) and releases them. From then on it checks at every
+edge of both clocks that solver_in_ready, solver_out_valid, solver_out_last,
+csr_ack and scan_out are 0 or 1. It reads ID and STATUS, writes and reads back BASE_ACCEL_X, and runs
+400 more core_clk cycles. It prints XCHECK PASS, or XCHECK FAIL with exit
+status 1. The make target also fails when iverilog or vvp is missing, when
+the design does not compile, or when the last line is not XCHECK PASS.
+
+Icarus reports a "sorry" for every constant select inside an always_comb.
+These only widen the block's sensitivity, so make keeps them in
+``compile.log`` and off the console.
+
+=============================================  ==============================================
+input                                          result
+=============================================  ==============================================
+RTL as committed                               XCHECK PASS, 596 core_clk and 105 cfg_clk
+                                               edges checked, about 1.5 s
+scratch copy with the reset of in_record       XCHECK FAIL, solver_in_ready is X from
+removed from fdd_stream_in                     34.188 ns on (701 errors)
+iverilog and vvp not on the path               XCHECK FAIL: iverilog or vvp not found
+=============================================  ==============================================
+
+What the benches leave out
+--------------------------
+
+The top bench runs in Verilator, which is two-state and starts from random
+values. Unknown values are therefore looked for only by the four-state check,
+only on the control outputs above and only with idle streams. Neither bench
+runs scan mode, because scan_mode and scan_en are held low. The gate-level
+runs and coverage are part of sign-off and are not repeated here.
+
+A probe of the model found that a fresh model whose first knot point uses
+knot buffer 1 returns all-zero results, so a knot point on buffer 1 depends
+on state that the first knot point on buffer 0 leaves behind. The RTL always
+starts on buffer 0 after a core reset, and every bench run does too, so no
+run shows it. The cause has not been traced yet. It stays listed as an open
+weakness until it is explained or mended.
+
+The knot interval is far from its target (see the schedule document), so the
+workload run measures 19,317 cycles a knot point, not 160.
