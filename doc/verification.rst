@@ -137,12 +137,23 @@ only on the control outputs above and only with idle streams. Neither bench
 runs scan mode, because scan_mode and scan_en are held low. The gate-level
 runs and coverage are part of sign-off and are not repeated here.
 
-A probe of the model found that a fresh model whose first knot point uses
-knot buffer 1 returns all-zero results, so a knot point on buffer 1 depends
-on state that the first knot point on buffer 0 leaves behind. The RTL always
-starts on buffer 0 after a core reset, and every bench run does too, so no
-run shows it. The cause has not been traced yet. It stays listed as an open
-weakness until it is explained or mended.
+A model probe that loaded a record into one knot buffer and ran the other
+returned all-zero rows, which first looked like a dependence of knot buffer 1
+on state left by buffer 0. Run correctly, a fresh model gives identical rows
+on both buffers. With every SRAM row that the record does not supply, and
+every tile register, filled with random bits before the knot point, the rows
+and flags of chain12, tree12, joints1 and joints7 equal a clean run on both
+buffers (the same test with one damaged record row differs). No knot point
+depends on an earlier one.
+
+The same probe found a real hazard at the ports, which is still open. A
+record is framed by JOINTS at its first beat, but the sequencer takes JOINTS
+at knot start. With ENABLE at 0 and a record held in a buffer, a write of a
+different JOINTS is accepted, and after ENABLE is set again the knot point
+runs with the new N on links that the record did not load (in the model: rows
+up to 115 in magnitude and no flag, or RECIP_RANGE from fresh macros). The
+planned fix stores each buffer's N when its record commits and drops a knot
+point whose N differs, setting RECORD_ERROR. No bench run covers the case yet.
 
 The knot interval is far from its target (see the schedule document), so the
 workload run measures 19,317 cycles a knot point, not 160.
