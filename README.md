@@ -17,7 +17,21 @@ tile columns 4 and 5.*
 
 ## Targets and results
 
-FIGURES_TABLE
+| target (specification) | fdd_tile | godwit_fdd | run |
+|---|---|---|---|
+| core_clk 0.888 ns, setup at SS with 5% OCV and 27 ps | placed WNS +11.3 ps | placed WNS +11.7 ps (estimate) | tile_04, top_06 |
+| placed timing within about 5% of the period (WNS no worse than -44 ps) | met | met | tile_04, top_06 |
+| register-file read in one cycle, no exception | read ports 0-4 at SS: +98.3, +79.5, +95.5, +105.7, +29.0 ps (placed) | - | tile_04 |
+| cells, planned 26,000 and 16,000 | 25,620 at synthesis, 24,089 placed | 31,659 placed (kernel ROM about 10,200) | sizing, top_06 |
+| register file 16 to 32 entries, nearest 26,000 cells | 24 entries | - | sizing |
+| SLVT at most 25% | 23.5% | 2.9% | tile_04, top_06 |
+| utilization 54% (tile), 52% (top) | 52.9% placed | 53.9% placed | tile_04, top_06 |
+| keep-out 25 x 25 um, channels at most 12 um, pin sides | - | check_floorplan PASS | top_06 |
+| knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top bench workload |
+| bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS, 30/30 and 17/20 | make function-tile, function-top |
+| coverage 90% lines and branches | 100% / 100% | 99.83% / 99.73% | bench coverage runs |
+| hold at SS and FF, routing, DRC, LVS, IR | first routed run: see signoff/pending | not routed | tile_10 |
+
 
 The figures come from commit FIGURES_COMMIT. Figures from the top rest on the
 tile's placed abstract and on the SRAMs' typical-only views, so they are
@@ -25,7 +39,32 @@ estimates.
 
 ## Status
 
-STATUS_TEXT
+Closed: both levels are placed by `make place-top` from committed files at
+0.888 ns with placed setup timing met at SS, the register file is sized from
+the synthesis count (24 entries), both testbenches pass with their mutant and
+coverage bars, the knot interval is measured and derived, and the design
+review table covers DR1 to DR9 and R1 to R3. CI (`make ci`) passed on a clean
+checkout with an empty HOME in about 26 minutes.
+
+Open (each listed with its figure in signoff/pending):
+
+* The knot interval is 19,317 cycles at 12 joints against 160. Links run one
+  after another, and the spine's one word a cycle binds (10,680 words into
+  the tiles a knot point), because 24 entries force every kernel to reload
+  its operands from SRAM. Reaching 160 needs a new architecture and its own
+  review (doc/schedule.rst, Knot interval).
+* fdd_tile has been routed and run through `signoff run` whole once (run
+  tile_10). It failed on structure, grid, ir, electrical, slack and record.
+  The flow causes of the first four are understood. The setup misses at two
+  clock gates fed straight from input ports need an RTL change.
+* godwit_fdd has not been through clock-tree synthesis or routing, and has
+  not been run whole. Its timing rests on the tile's placed abstract and the
+  SRAMs' typical-only views, so its figures are estimates.
+* The top holds about 31,700 cells against the planned 16,000, mostly the
+  kernel ROM (1,484 words of 96 bits).
+* No RTL freeze has been declared.
+
+The project is not signed off: no level has given SIGNOFF PASS.
 
 ## Layout of the repository
 
