@@ -176,7 +176,7 @@ loader slower than the sweeps                    the sequencer waits for a full 
 loader faster than the sweeps                    solver_in_ready stays low while both buffers are full
 ENABLE cleared while running                     the knot point in progress completes; no new knot
                                                  point starts
-JOINTS changed while a record is held            not handled yet: the knot point runs with the new
-                                                 N on the held record (open item, see the
-                                                 verification notes)
+JOINTS changed while a record is held            RECORD_ERROR set, the held record is dropped when
+                                                 its knot point would start, and no result is sent
+                                                 for it (specification, Input record)
 ===============================================  =========================================================

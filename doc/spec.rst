@@ -96,6 +96,10 @@ short record is dropped at its last beat. A long record is dropped, and beats
 are discarded up to and including the next beat with solver_in_last. The
 buffer being loaded is not handed to the sequencer in either case.
 
+The N of a record is the value of JOINTS at its first beat. If JOINTS has
+been changed (with ENABLE at 0) by the time a held record would start its knot
+point, the record is dropped without a result and RECORD_ERROR is set.
+
 Output format
 -------------
 

@@ -146,14 +146,20 @@ and flags of chain12, tree12, joints1 and joints7 equal a clean run on both
 buffers (the same test with one damaged record row differs). No knot point
 depends on an earlier one.
 
-The same probe found a real hazard at the ports, which is still open. A
-record is framed by JOINTS at its first beat, but the sequencer takes JOINTS
-at knot start. With ENABLE at 0 and a record held in a buffer, a write of a
-different JOINTS is accepted, and after ENABLE is set again the knot point
-runs with the new N on links that the record did not load (in the model: rows
-up to 115 in magnitude and no flag, or RECIP_RANGE from fresh macros). The
-planned fix stores each buffer's N when its record commits and drops a knot
-point whose N differs, setting RECORD_ERROR. No bench run covers the case yet.
+The same probe found a hazard at the ports, which is now fixed. A record is
+framed by JOINTS at its first beat, but the sequencer takes JOINTS at knot
+start. With ENABLE at 0 and a record held in a buffer, a write of a different
+JOINTS is accepted, and after ENABLE was set again the knot point ran with the
+new N on links that the record did not load (in the model: rows up to 115 in
+magnitude and no flag, or RECIP_RANGE from fresh macros). The loader now
+stores the N of each buffer's record when it commits, and the sequencer drops
+a held record whose N differs from JOINTS at knot start and sets RECORD_ERROR.
+The registers run covers the case in both directions. After a core reset it
+holds a joints7 record while a first one runs, clears ENABLE, configures
+chain12 and checks that the held record gives no output beats, that
+RECORD_ERROR is set and that a following chain12 record matches the model.
+It then does the same from chain12 to joints7. On the previous RTL this run
+fails in both directions, on RECORD_ERROR and on the output beats.
 
 The knot interval is far from its target (see the schedule document), so the
 workload run measures 19,317 cycles a knot point, not 160.

@@ -23,7 +23,9 @@ module fdd_sequencer (
   output logic [31:0]   knot_base_accel_z,
 
   input  logic [1:0]    buf_full,
+  input  logic [1:0][3:0] buf_joints,
   output logic [1:0]    buf_release,
+  output logic          record_drop,
   output logic          knot_buf,
   output logic          running,
 
@@ -324,11 +326,19 @@ module fdd_sequencer (
       column <= 4'd0;
       drain_count <= 4'd0;
       buf_release <= 2'b00;
+      record_drop <= 1'b0;
     end else begin
       buf_release <= 2'b00;
+      record_drop <= 1'b0;
       case (state)
+        // A held record framed under another JOINTS value is released without
+        // a knot point and flagged, because its rows do not fit the new N.
         IDLE: begin
-          if (cfg_enable && buf_full[knot_buf]) begin
+          if (cfg_enable && buf_full[knot_buf] && cfg_joints != buf_joints[knot_buf]) begin
+            buf_release[knot_buf] <= 1'b1;
+            record_drop <= 1'b1;
+            knot_buf <= ~knot_buf;
+          end else if (cfg_enable && buf_full[knot_buf]) begin
             pass_index <= 4'd0;
             link <= 4'd0;
             state <= ANCESTRY;

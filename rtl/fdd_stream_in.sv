@@ -20,6 +20,7 @@ module fdd_stream_in (
   output logic [7:0]   ld_addr,
   output logic [63:0]  ld_wdata,
   output logic [1:0]   buf_full,
+  output logic [1:0][3:0] buf_joints,
   input  logic [1:0]   buf_release,
   output logic         record_taken,
   output logic         record_error
@@ -146,6 +147,15 @@ module fdd_stream_in (
     end else if (beat_second_row) begin
       ld_addr[0] <= 1'b1;
       ld_wdata <= beat_data[127:64];
+    end
+  end
+
+  // Record length per buffer
+  // Written as the last beat is classified, while last_link still holds this
+  // record's length, because last_link may reload from JOINTS before commit.
+  always_ff @(posedge core_clk) begin
+    if (beat_first_row & good_end) begin
+      buf_joints[fill_buf] <= last_link + 4'd1;
     end
   end
 

@@ -86,6 +86,7 @@ module godwit_fdd (
 
   logic        running;
   logic        record_error;
+  logic        record_drop;
   logic        record_taken;
   logic        knot_done;
   logic        saturated;
@@ -109,7 +110,7 @@ module godwit_fdd (
     .cross_ack        (cross_ack),
     .cross_rdata      (cross_rdata),
     .running          (running),
-    .record_error     (record_error),
+    .record_error     (record_error | record_drop),
     .saturated        (saturated),
     .write_clash      (write_clash),
     .recip_range      (recip_range),
@@ -130,6 +131,7 @@ module godwit_fdd (
   logic [7:0]  ld_addr;
   logic [63:0] ld_wdata;
   logic [1:0]  buf_full;
+  logic [1:0][3:0] buf_joints;
   logic [1:0]  buf_release;
 
   fdd_stream_in u_stream_in (
@@ -147,6 +149,7 @@ module godwit_fdd (
     .ld_addr         (ld_addr),
     .ld_wdata        (ld_wdata),
     .buf_full        (buf_full),
+    .buf_joints      (buf_joints),
     .buf_release     (buf_release),
     .record_taken    (record_taken),
     .record_error    (record_error)
@@ -213,7 +216,9 @@ module godwit_fdd (
     .knot_base_accel_y (knot_base_accel_y),
     .knot_base_accel_z (knot_base_accel_z),
     .buf_full          (buf_full),
+    .buf_joints        (buf_joints),
     .buf_release       (buf_release),
+    .record_drop       (record_drop),
     .knot_buf          (knot_buf),
     .running           (running),
     .row_free          (row_free),

@@ -634,6 +634,63 @@ module godwit_fdd_tb;
     end
   endtask
 
+  // JOINTS rewritten with ENABLE cleared while a record waits in the other
+  // buffer: that record is dropped with RECORD_ERROR and never reaches the output
+  task automatic hold_and_rejoint(input string held_case, input string next_case);
+    int beats_per_knot;
+    int knots_before = knots_out;
+
+    load_case(held_case);
+    if (case_knots < 2) begin
+      return;
+    end
+    csr_write(CONTROL, CLEAR);
+    configure_case();
+
+    // record A runs as a knot point, record B is held in the other buffer
+    beats_per_knot = 6 * case_joints;
+    queue_knots(0, 1);
+    for (int beat = 0; beat < beats_per_knot; beat++) begin
+      in_queue.push_back({beat == beats_per_knot - 1, case_in[beats_per_knot + beat][127:0]});
+    end
+    wait (in_queue.size() == 0);
+    core_cycles(8);
+    csr_write(CONTROL, 32'h0);
+    if (knots_out != knots_before) begin
+      fail($sformatf("%s: record A ended before ENABLE was cleared, so record B was never held", held_case));
+    end
+
+    // new configuration, then one good record of it
+    load_case(next_case);
+    configure_case();
+    wait_results(KNOT_TIMEOUT);
+    if (knots_out != knots_before + 1) begin
+      fail($sformatf("%s: %0d knot points ended for records A and B, expected 1", held_case, knots_out - knots_before));
+    end
+    status_expect(RECORD_ERROR, 1'b1);
+    csr_write(CONTROL, ENABLE | CLEAR);
+    status_expect(RECORD_ERROR, 1'b0);
+
+    queue_knots(0, 1);
+    wait_results(2 * KNOT_TIMEOUT);
+    if (knots_out != knots_before + 2) begin
+      fail($sformatf("%s: %0d knot points ended, expected 2", next_case, knots_out - knots_before));
+    end
+    status_expect(RECORD_ERROR, 1'b0);
+  endtask
+
+  task automatic test_joints_change();
+    streams_lost();
+    core_reset(CORE_RESET_CYCLES);
+    streams_resume();
+    in_valid_percent = 100;
+    out_ready_percent = 100;
+    hold_and_rejoint("joints7", "chain12");
+    hold_and_rejoint("chain12", "joints7");
+    csr_expect(KNOT_COUNT, 32'd4);
+    csr_expect(RECORD_COUNT, 32'd6);
+  endtask
+
   // one reset in stream traffic, then a record offered in the first cycle after it
   task automatic reset_in_traffic(input int core_length, input int cfg_length, input int after_beats,
                                   input bit aim_output = 1'b0);
@@ -1079,6 +1136,7 @@ module godwit_fdd_tb;
       "registers": begin
         test_registers_idle();
         test_registers_running();
+        test_joints_change();
       end
       "core_reset": begin
         test_access_during_core_reset();
