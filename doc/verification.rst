@@ -95,6 +95,13 @@ the same edge. With the match stuck at 1 the counter simply holds outside
 PRODUCT, and it holds zero. The mutant is equivalent, but sign-off could not
 prove it within its time limit.
 
+The record-drop change in fdd_stream_in and fdd_sequencer moved the draw.
+On that RTL (commit c1cc41a) the benches catch 30 of 30 over all modules and
+16 of 20 in control logic (one of them by a hang). Two of the four control
+survivors are 99 and 107 above, on new lines. The other two were not analysed
+this round and are listed as open: fdd_tile line 87, tile_7.b_en_q stuck at 1,
+and fdd_recip line 72, the reset value of busy inverted.
+
 Four-state check
 ----------------
 
