@@ -9,3 +9,4 @@ top_04_clean_build,godwit_fdd,detail_place,-50.5,-925.7,not timed,not run,not ro
 tile_04_second_repair,fdd_tile,detail_place,11.3,0.0,not timed,0,not routed,3091
 top_05_second_repair,godwit_fdd,detail_place,-33.8,-438.7,not timed,0,not routed,5091
 top_06_recip_spine,godwit_fdd,detail_place,11.7,0.0,not timed,not run,not routed,5007
+top_07_record_drop,godwit_fdd,detail_place,9.6,0.0,not timed,not run,not routed,5015

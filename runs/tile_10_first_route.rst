@@ -45,11 +45,11 @@ Figure                 post-CTS   global     sign-off
                        (flow)     route      run 1
 =====================  =========  =========  =========
 setup WNS SS (ps)      -16.3      -26.4      -22.3
-setup TNS SS (ps)      -117.7                -272.4
+setup TNS SS (ps)      not kept   not kept   -272.4
 hold WNS SS (ps)       -1.0       4.6        -11.5
 hold WNS FF (ps)       -6.7       -5.9       -11.1
-clock skew SS (ps)     35.8                  32.9
-insertion SS (ps)      245.1                 238.7
+clock skew SS (ps)     35.8       not kept   32.9
+insertion SS (ps)      245.1      not kept   238.7
 =====================  =========  =========  =========
 
 The fixes for the first three checks are in tile_11. The clock-gate enables

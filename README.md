@@ -11,29 +11,29 @@ eight SRAM macros.
 
 ![godwit_fdd placed](doc/img/godwit_fdd_placed.png)
 
-*Placed top (run top_06): SRAM bank at the west edge, two rows of six tiles
-around the spine band, sequencer at the band's middle, keep-out (red) between
-tile columns 4 and 5.*
+*Placed top (run top_07): SRAM bank at the west edge, two rows of six tiles
+around the spine band, sequencer and spine logic in the band west of its
+middle, keep-out (red) between tile columns 4 and 5.*
 
 ## Targets and results
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
-| core_clk 0.888 ns, setup at SS with 5% OCV and 27 ps | placed WNS +11.3 ps | placed WNS +11.7 ps (estimate) | tile_04, top_06 |
-| placed timing within about 5% of the period (WNS no worse than -44 ps) | met | met | tile_04, top_06 |
+| core_clk 0.888 ns, setup at SS with 5% OCV and 27 ps | placed WNS +11.3 ps | placed WNS +9.6 ps (estimate) | tile_04, top_07 |
+| placed timing within about 5% of the period (WNS no worse than -44 ps) | met | met | tile_04, top_07 |
 | register-file read in one cycle, no exception | read ports 0-4 at SS: +98.3, +79.5, +95.5, +105.7, +29.0 ps (placed) | - | tile_04 |
-| cells, planned 26,000 and 16,000 | 25,620 at synthesis, 24,089 placed | 31,659 placed (kernel ROM about 10,200) | sizing, top_06 |
+| cells, planned 26,000 and 16,000 | 25,620 at synthesis, 24,089 placed | 31,457 placed (kernel ROM about 10,200 gates) | sizing, top_07 |
 | register file 16 to 32 entries, nearest 26,000 cells | 24 entries | - | sizing |
-| SLVT at most 25% | 23.5% | 2.9% | tile_04, top_06 |
-| utilization 54% (tile), 52% (top) | 52.9% placed | 53.9% placed | tile_04, top_06 |
-| keep-out 25 x 25 um, channels at most 12 um, pin sides | - | check_floorplan PASS | top_06 |
+| SLVT at most 25% | 23.5% | 4.0% | tile_04, top_07 |
+| utilization 54% (tile), 52% (top) | 52.9% placed | 53.9% placed | tile_04, top_07 |
+| keep-out 25 x 25 um, channels at most 12 um, pin sides | - | check_floorplan PASS | top_07 |
 | knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top bench workload |
-| bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS, 30/30 and 17/20 | make function-tile, function-top |
-| coverage 90% lines and branches | 100% / 100% | 99.83% / 99.73% | bench coverage runs |
+| bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS, 30/30 and 16/20 at c1cc41a | function checks record, verification notes |
+| coverage 90% lines and branches | 100% / 100% | 99.83% / 99.73% at b09c820 | function checks record |
 | hold at SS and FF, routing, DRC, LVS, IR | first routed run: see signoff/pending | not routed | tile_10 |
 
 
-The figures come from commit FIGURES_COMMIT. Figures from the top rest on the
+The placement figures come from commit c1cc41a, whose tile RTL is unchanged since the tile runs. Figures from the top rest on the
 tile's placed abstract and on the SRAMs' typical-only views, so they are
 estimates.
 
@@ -44,7 +44,7 @@ Closed: both levels are placed by `make place-top` from committed files at
 the synthesis count (24 entries), both testbenches pass with their mutant and
 coverage bars, the knot interval is measured and derived, and the design
 review table covers DR1 to DR9 and R1 to R3. CI (`make ci`) passed on a clean
-checkout with an empty HOME in about 26 minutes.
+checkout of commit 88c0fe9 with an empty HOME in about 26 minutes.
 
 Open (each listed with its figure in signoff/pending):
 
@@ -60,7 +60,7 @@ Open (each listed with its figure in signoff/pending):
 * godwit_fdd has not been through clock-tree synthesis or routing, and has
   not been run whole. Its timing rests on the tile's placed abstract and the
   SRAMs' typical-only views, so its figures are estimates.
-* The top holds about 31,700 cells against the planned 16,000, mostly the
+* The top holds about 31,500 cells against the planned 16,000, mostly the
   kernel ROM (1,484 words of 96 bits).
 * No RTL freeze has been declared.
 
