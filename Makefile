@@ -139,6 +139,7 @@ early-top: $(TOP)/synth.v
 	signoff run signoff/godwit_fdd.toml --early $(TOP)/synth.v --out build/signoff/godwit_fdd.early
 
 include tests/xcheck/xcheck.mk
+include flow/backend.mk
 
 # Function: lock, design, bench and mutants at both levels, and the model's own check
 SIGNOFF_OUT = build/signoff

@@ -10,3 +10,6 @@ tile_04_second_repair,fdd_tile,detail_place,11.3,0.0,not timed,0,not routed,3091
 top_05_second_repair,godwit_fdd,detail_place,-33.8,-438.7,not timed,0,not routed,5091
 top_06_recip_spine,godwit_fdd,detail_place,11.7,0.0,not timed,not run,not routed,5007
 top_07_record_drop,godwit_fdd,detail_place,9.6,0.0,not timed,not run,not routed,5015
+tile_10_first_route,fdd_tile,signoff (6 checks failed),-22.3,-272.4,-11.5,0,0,3214
+tile_11_scan_cleanup,fdd_tile,signoff (slack electrical record failed),-21.1,-65.8,-13.7,0,0,3255
+tile_12_slew_margin,fdd_tile,detail_route (stopped),-28.0,-53.0,-5.2,0,not finished,

@@ -1,0 +1,156 @@
+# Stage 4.1: clock tree, then setup repair at SS and hold repair at SS and FF
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+set top_layer [dict get {fdd_tile M6 godwit_fdd M7} $level]
+
+# Slow and fast libraries in one session
+# Repair is the only place where two corners share a session. Views and
+# reports stay at one corner each.
+define_corners SS FF
+suppress_message STA 1212
+foreach corner {SS FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner $corner [string map [list _SS.lib _$corner.lib] $lib]
+  }
+}
+
+read_db $build/3_2_detail_place.odb
+source scripts/read_constraints.tcl
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Dangling drivers
+# The scan stitch moves the scan_out ports to the chain ends, but the RTL's
+# tie cell and its two buffers stay behind on nets named after the ports.
+# write_verilog then gives each port two drivers, so they are removed here.
+set block [ord::get_db_block]
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match {TIE*} [[$inst getMaster] getName]] &&
+        ![string match {BUF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set nets {}
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      lappend nets $net
+      incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {[llength $nets] && !$loads} {
+      puts "removing [$inst getName] ([[$inst getMaster] getName]), which drives nothing"
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+}
+
+# Clock wires on M5
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on
+# M4 to M6, so M5 is the nearer figure and keeps insertion honest.
+set_wire_rc -clock -layer M5
+
+# Tree
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+global_connect
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+global_connect
+
+# Constraints again on the built tree
+# The port delays count from the registers' mean arrival, which exists
+# only now, so the SDC is read a second time.
+set ::clock_tree_built 1
+source scripts/read_constraints.tcl
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Freeze the tree
+# Setup repair otherwise swaps some clock buffers to SLVT, and branches of
+# mixed Vt arrive in a different order at SS and FF. That skew lands on the
+# port paths, which then miss setup at SS and hold at FF together.
+set tree_cells {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_cells [$inst getName]
+    }
+  }
+}
+set_dont_touch [get_cells $tree_cells]
+puts "clock tree cells frozen: [llength $tree_cells]"
+
+# Scan enable tree
+# scan_en is constant in the functional SDC, so repair_design leaves its
+# 1,700 SE pins on the bare port unless the case is lifted for it.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair
+repair_design
+repair_timing -setup -setup_margin 10 -max_utilization 75
+
+# Hold repair at both corners
+repair_timing -hold -hold_margin 10 -max_utilization 75
+
+# Hold repair on the scan chains
+# The functional SDC holds scan_en at 0, which hides the shift paths and
+# the clock gates' test enables. Freed here, the chains get their hold
+# buffers before routing.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_utilization 75
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0 -max_utilization 75
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Post-CTS timing, corner by corner
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/cts_setup.rpt
+report_checks -path_delay min -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/cts_hold_ss.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $reports/cts_hold_ff.rpt
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  puts "$corner setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
+  puts "$corner setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
+  puts "$corner hold_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]"
+}
+source scripts/report_clock_tree.tcl
+report_design_area
+
+write_db $build/4_1_cts.odb

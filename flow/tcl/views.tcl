@@ -1,0 +1,31 @@
+# Hand-off views of the routed block: LEF, netlist and SPEF once, Liberty for this corner
+source flow/tcl/load.tcl
+read_db $build/6_final.odb
+set views $build/views
+file mkdir $views
+
+# Constraints without drivers
+# write_timing_model counts a port's driving cell into every arc, and the
+# top adds its own driver again, so the SDC's drivers are dropped here.
+rename set_driving_cell set_driving_cell_ignored
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+source scripts/read_constraints.tcl
+rename set_driving_cell {}
+rename set_driving_cell_ignored set_driving_cell
+
+# Parasitics
+# ASAP7 has one set of extraction rules, so the SS session extracts and the
+# other corners read its SPEF.
+if {$corner eq "SS"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/$level.spef
+  write_verilog $views/$level.v
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
+read_spef $views/$level.spef
+
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
