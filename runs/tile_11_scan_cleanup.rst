@@ -52,3 +52,9 @@ insertion SS (ps)      238.7       237.8
 cell area (um2)        3,214       3,255
 power TT (mW)          8.79        8.80
 =====================  ==========  ==========
+
+The same database was run whole again with ``--record`` and the pending
+list in place (commit 099dba0): SIGNOFF OPEN, 24 checks passed, slack and
+electrical open, and the figures written to runs/signoff.csv::
+
+    SIGNOFF OPEN fdd_tile (not signed off): 24 passed; open: slack, electrical

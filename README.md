@@ -30,7 +30,8 @@ middle, keep-out (red) between tile columns 4 and 5.*
 | knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top bench workload |
 | bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS, 30/30 and 16/20 at c1cc41a | function checks record, verification notes |
 | coverage 90% lines and branches | 100% / 100% | 99.83% / 99.73% at b09c820 | function checks record |
-| hold at SS and FF, routing, DRC, LVS, IR | first routed run: see signoff/pending | not routed | tile_10 |
+| routing, DRC, LVS, IR (0.4% tile, 1.6% top) | routed clean, DRC and LVS pass, IR 0.31% | not routed | tile_11 |
+| setup and hold after routing, SS and FF | setup -21.1 ps, hold -13.7 ps (missed) | not routed | tile_11 |
 
 
 The placement figures come from commit c1cc41a, whose tile RTL is unchanged since the tile runs. Figures from the top rest on the
@@ -53,16 +54,24 @@ Open (each listed with its figure in signoff/pending):
   the tiles a knot point), because 24 entries force every kernel to reload
   its operands from SRAM. Reaching 160 needs a new architecture and its own
   review (doc/schedule.rst, Knot interval).
-* fdd_tile has been routed and run through `signoff run` whole once (run
-  tile_10). It failed on structure, grid, ir, electrical, slack and record.
-  The flow causes of the first four are understood. The setup misses at two
-  clock gates fed straight from input ports need an RTL change.
+* fdd_tile has been routed and run through `signoff run` whole (runs tile_10
+  and tile_11). The second run fails only slack (setup -21.1 ps at two clock
+  gates fed straight from input ports, which needs an RTL change; hold
+  misses of up to 13.7 ps on port paths) and electrical (32 pins at 339 ps
+  of slew against 320 ps). With those listed in signoff/pending its verdict
+  is SIGNOFF OPEN: 24 checks pass, including gatesim, equivalence, routing,
+  DRC, LVS and IR, and its figures are recorded in runs/signoff.csv.
 * godwit_fdd has not been through clock-tree synthesis or routing, and has
   not been run whole. Its timing rests on the tile's placed abstract and the
   SRAMs' typical-only views, so its figures are estimates.
 * The top holds about 31,500 cells against the planned 16,000, mostly the
   kernel ROM (1,484 words of 96 bits).
 * No RTL freeze has been declared.
+
+One fault of the tools was met: the RTL that sign-off writes for mutants
+turned an indexed part-select of the spine's stage register into a form that
+Verilator read as zero, so no mutant run could pass. The line is now written
+as word enables with the same function.
 
 The project is not signed off: no level has given SIGNOFF PASS.
 
