@@ -339,6 +339,23 @@ ICG cells inserted in synthesis on register enables, with their test enable
 on scan_en.
 
 
+Schedule and knot interval
+--------------------------
+
+The sequencer runs a fixed list of kernel passes for each knot point, link by
+link in tree order, and then the dense product. The kernels, the
+microinstruction format, the SRAM row map and the per-tile counts of lane
+slots, spine words, broadcast words, free entries and SRAM port cycles are in
+the schedule document (doc/schedule.rst), for a 12-joint chain and a branched
+12-joint tree.
+
+The interval is 19,317 cycles at 12 joints for the chain and the tree alike,
+measured by the top testbench's workload run, against the required 160. The
+spine binds: 10,680 words a knot point must enter the tiles at one word a
+cycle, because with 24 entries every kernel reloads its operands from SRAM.
+Even with unlimited spine and lane resources, the chain's dependent hops give
+about 2,800 cycles. The miss is listed in the pending list with its figure.
+
 Sizes
 -----
 
