@@ -10,8 +10,8 @@ sequencer, the spine between tiles, the reciprocal unit, the two solver
 streams, the register port and eight SRAM macros.
 
 This document is the plan with its floorplan and clocking. What is seen at the
-ports and registers is in the Godwit-FDD interface description
-(doc/interface.rst), which the testbenches are written from.
+ports and registers is in the Godwit-FDD interface description, which the
+testbenches are written from.
 
 Function
 --------
@@ -281,7 +281,7 @@ u_fp0 to u_fp3         fakeram_256x128          per-link sweep and derivative te
 
 The articulated inertias (21 words a link) sit in the force-partial macros,
 because they do not fit below a link's Minv rows. The row-by-row map is in
-the schedule document (doc/schedule.rst, Memory map).
+the Engine schedule document, section Memory map.
 
 Each wrapper drives the macro from registers and registers rd_out in the
 cycle after the macro's edge, so read data is ready two edges after the
@@ -346,7 +346,7 @@ The sequencer runs a fixed list of kernel passes for each knot point, link by
 link in tree order, and then the dense product. The kernels, the
 microinstruction format, the SRAM row map and the per-tile counts of lane
 slots, spine words, broadcast words, free entries and SRAM port cycles are in
-the schedule document (doc/schedule.rst), for a 12-joint chain and a branched
+the Engine schedule document, for a 12-joint chain and a branched
 12-joint tree.
 
 The interval is 19,317 cycles at 12 joints for the chain and the tree alike,
@@ -373,7 +373,7 @@ ENTRIES  cells at synthesis
 
 24 entries come nearest the planned 26,000 cells and hold exactly the
 product's 24 column words, so ENTRIES is 24. The top's count, its outline and
-the tile's outline are derived in the floorplan document (doc/floorplan.rst).
+the tile's outline are derived in the Godwit-FDD floorplan and constraints document.
 
 Verification
 ------------
@@ -381,7 +381,7 @@ Verification
 The reference model in model/ is bit-exact at the operation level and runs
 the same kernel program as the sequencer. It is checked against a
 floating-point computation of the same quantities, with the tolerance derived
-in the schedule document (doc/schedule.rst). The testbenches are written from
+in the Engine schedule document. The testbenches are written from
 this specification and the interface description and read the model's
 vectors from tests/cases.
 

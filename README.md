@@ -53,7 +53,7 @@ Open (each listed with its figure in signoff/pending):
   after another, and the spine's one word a cycle binds (10,680 words into
   the tiles a knot point), because 24 entries force every kernel to reload
   its operands from SRAM. Reaching 160 needs a new architecture and its own
-  review (doc/schedule.rst, Knot interval).
+  review (Engine schedule, section Knot interval).
 * fdd_tile has been routed and run through `signoff run` whole (runs tile_10
   and tile_11). The second run fails only slack (setup -21.1 ps at two clock
   gates fed straight from input ports, which needs an RTL change; hold
