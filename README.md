@@ -47,7 +47,7 @@ coverage bars, the knot interval is measured and derived, and the design
 review table covers DR1 to DR9 and R1 to R3. CI (`make ci`) passed on a clean
 checkout of commit 88c0fe9 with an empty HOME in about 26 minutes.
 
-Open (each listed with its figure in signoff/pending):
+Open (the misses of run results stand in signoff/pending with their figures):
 
 * The knot interval is 19,317 cycles at 12 joints against 160. Links run one
   after another, and the spine's one word a cycle binds (10,680 words into
