@@ -45,7 +45,7 @@ Closed: both levels are placed by `make place-top` from committed files at
 the synthesis count (24 entries), both testbenches pass with their mutant and
 coverage bars, the knot interval is measured and derived, and the design
 review table covers DR1 to DR9 and R1 to R3. CI (`make ci`) passed on a clean
-checkout of commit 88c0fe9 with an empty HOME in about 26 minutes.
+checkout of commit 8945282 with an empty HOME in about 22 minutes.
 
 Open (the misses of run results stand in signoff/pending with their figures):
 
@@ -66,6 +66,8 @@ Open (the misses of run results stand in signoff/pending with their figures):
   SRAMs' typical-only views, so its figures are estimates.
 * The top holds about 31,500 cells against the planned 16,000, mostly the
   kernel ROM (1,484 words of 96 bits).
+* The top bench's ten runs took 33 s alone and 39 s beside the rest of CI,
+  close to the 40 s that the bench may take.
 * No RTL freeze has been declared.
 
 One fault of the tools was met: the RTL that sign-off writes for mutants
