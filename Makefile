@@ -77,7 +77,12 @@ SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM
 # builds it on the placed tile's abstract instead (TILE_VIEWS=$(TILE)), whose
 # outline and pins are the same.
 TILE_VIEWS ?= $(TILE)/views
-TOP_ENV = MACRO_LEFS='$(SRAM_LEFS) $(TILE_VIEWS)/fdd_tile.lef' MACRO_LIBS='$(SRAM_LIBS) $(TILE_VIEWS)/fdd_tile_SS.lib'
+# Repair margins at the top's global route, from the step to extraction in
+# run top_12: hold fell by 29.8 ps (+1.8 to -28.0 ps at FF), and slews grew
+# by up to 48% (a net repaired to 256 ps ended at 379 ps against 320 ps).
+TOP_ROUTE_MARGINS = GR_SLEW_MARGIN=35 GR_SETUP_MARGIN=25 GR_HOLD_MARGIN=30 GR_SLEW_AFTER_HOLD=1
+TOP_ENV = MACRO_LEFS='$(SRAM_LEFS) $(TILE_VIEWS)/fdd_tile.lef' MACRO_LIBS='$(SRAM_LIBS) $(TILE_VIEWS)/fdd_tile_SS.lib' \
+	$(TOP_ROUTE_MARGINS)
 
 $(TOP)/synth.v: $(TOP_RTL) flow/synth.tcl flow/godwit_fdd/config.mk
 	$(call orfs,godwit_fdd) $(TOP)/results/asap7/godwit_fdd/base/1_2_yosys.v

@@ -1,6 +1,14 @@
 # godwit_fdd grid: rails and M5/M6 straps under the cells, M7 over
 # everything, M8/M9 from the bump array
 
+# Rows stop at the tiles and SRAMs before the grid is drawn. The rows of
+# the floorplan run under the macros, and the followpin rails drawn along
+# them crossed every tile and SRAM on M1 and M2 (run top_12): the tiles'
+# own rails and wires lie there, and sign-off's LVS found VDD shorted to
+# VSS through them. The tap stage cuts rows the same way, too late for the
+# grid; with the same halo its cut here changes nothing there.
+cut_rows -halo_width_x 2 -halo_width_y 2
+
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

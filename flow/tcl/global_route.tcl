@@ -54,13 +54,27 @@ report_worst_slack -min
 # 10 ps margin: with 25 ps (run tile_13) repair buffered the reset input's
 # whole fanout and setup fell to -100 ps. The last hold misses are left to
 # the ECO stage on extracted parasitics.
-repair_design -slew_margin 25
+#
+# A level may set wider margins (GR_SLEW_MARGIN in percent, GR_SETUP_MARGIN
+# and GR_HOLD_MARGIN in ps, GR_SLEW_AFTER_HOLD=1 for a last design repair
+# after the hold buffers); the defaults are the tile's.
+proc gr_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set slew_margin [gr_setting GR_SLEW_MARGIN 25]
+set setup_margin [gr_setting GR_SETUP_MARGIN 15]
+set hold_margin [gr_setting GR_HOLD_MARGIN 10]
+puts "repair margins: slew $slew_margin%, setup $setup_margin ps, hold $hold_margin ps"
+repair_design -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 15 -max_utilization 80
-repair_timing -hold -hold_margin 10 -max_utilization 80
+repair_timing -setup -setup_margin $setup_margin -max_utilization 80
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
 
 # Hold leftovers
 # repair_timing leaves port paths whose input buffer also feeds setup-tight
@@ -71,7 +85,7 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 for {set pass 1} {$pass <= 3} {incr pass} {
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 15] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max [expr {$hold_margin + 5}]] {
     lappend endpoints [get_full_name [$path pin]]
   }
   set inserted 0
@@ -90,6 +104,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {!$inserted} {
     break
   }
+  estimate_parasitics -global_routing
+}
+
+# The hold buffers load nets that the design repair above had fixed. At the
+# top, 56 pins ended over the slew limit after routing (run top_12), most
+# on high-fanout nets of a placement buffer.
+if {[gr_setting GR_SLEW_AFTER_HOLD 0]} {
+  repair_design -slew_margin $slew_margin
   estimate_parasitics -global_routing
 }
 
