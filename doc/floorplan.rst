@@ -212,6 +212,14 @@ via spacing. M8 and M9 get the extraction rules' sheet resistance
 (8.4 and 8.9 mohm) for the grid analysis. Each SRAM gets M5 straps at
 2.16 um, so every one of its M4 supply stripes has a via stack of eight cuts.
 
+The rows are cut around the tiles and SRAMs (2 um halo) before the grid is
+drawn, so the M1 and M2 rails stop at the macros. In run top_12 the rows
+still ran under the macros when pdngen drew the rails, and the rails crossed
+every tile and SRAM; the tiles' own rails and wires lie under them, and
+sign-off's LVS found VDD shorted to VSS through tile_0 and tile_1. The
+floorplan check now fails any supply shape on M1 or M2 over a macro, or on
+M1 to M6 over a tile.
+
 Constraints
 -----------
 
@@ -296,7 +304,7 @@ database. It checks utilization within 4 points of the target, the pin edges
 and layers, the routing layer limit in the flow's settings and on the pins,
 the tile rows, orientations, channel widths and band height, the SRAM
 columns and orientations, the keep-out's size, place, routing blockages and
-emptiness, and that every scan flop is in exactly one chain from its scan_in
+emptiness, that no supply rail or strap below M7 crosses a macro, and that every scan flop is in exactly one chain from its scan_in
 to its scan_out pin with synchronizer stages kept together.
 
 Placed results

@@ -219,6 +219,43 @@ if {$level eq "godwit_fdd"} {
   if {!$found} {
     fault "no 25 x 25 um keep-out"
   }
+
+  # Supply grid over the macros: no followpin rail on M1 or M2 crosses a
+  # tile or an SRAM, and no top strap below M7 crosses a tile, whose own
+  # wires fill M1 to M6. Vias down to the macros' supply pins are allowed.
+  set macros [concat $tiles $srams]
+  set crossing {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          continue
+        }
+        set layer [[$wire getTechLayer] getName]
+        if {$layer ni {M1 M2 M3 M4 M5 M6}} {
+          continue
+        }
+        foreach macro $macros {
+          if {$layer ni {M1 M2} && [[$macro getMaster] getName] ne "fdd_tile"} {
+            continue
+          }
+          set box [$macro getBBox]
+          if {[$wire xMin] < [$box xMax] && [$box xMin] < [$wire xMax] &&
+              [$wire yMin] < [$box yMax] && [$box yMin] < [$wire yMax]} {
+            dict incr crossing "[$net getName] $layer [$macro getName]"
+          }
+        }
+      }
+    }
+  }
+  dict for {key count} $crossing {
+    lassign $key net layer macro
+    fault "$count $net shapes on $layer cross $macro"
+  }
+  puts "supply shapes below M7 over the macros: [llength [dict keys $crossing]] net, layer and macro pairs"
 }
 
 # Scan chains
