@@ -80,7 +80,9 @@ TILE_VIEWS ?= $(TILE)/views
 # Repair margins at the top's global route, from the step to extraction in
 # run top_12: hold fell by 29.8 ps (+1.8 to -28.0 ps at FF), and slews grew
 # by up to 48% (a net repaired to 256 ps ended at 379 ps against 320 ps).
-TOP_ROUTE_MARGINS = GR_SLEW_MARGIN=35 GR_SETUP_MARGIN=25 GR_HOLD_MARGIN=30 GR_SLEW_AFTER_HOLD=1
+# The hold misses were all at SRAM inputs, so those get the 30 ps; all other
+# endpoints keep the tile's 10 ps (30 ps for all did not finish in 40 min).
+TOP_ROUTE_MARGINS = GR_SLEW_MARGIN=35 GR_SETUP_MARGIN=25 GR_SRAM_HOLD_MARGIN=30 GR_SLEW_AFTER_HOLD=1
 TOP_ENV = MACRO_LEFS='$(SRAM_LEFS) $(TILE_VIEWS)/fdd_tile.lef' MACRO_LIBS='$(SRAM_LIBS) $(TILE_VIEWS)/fdd_tile_SS.lib' \
 	$(TOP_ROUTE_MARGINS)
 

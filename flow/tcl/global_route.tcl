@@ -107,6 +107,41 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -global_routing
 }
 
+# SRAM inputs
+# With GR_SRAM_HOLD_MARGIN set, each SRAM input pin whose hold slack is
+# under that margin, and whose setup slack is at least 30 ps, gets one buffer
+# at the pin, in up to three passes. At the top the SRAM clock pins arrive
+# last, and after routing their write data missed hold by up to 28 ps (run
+# top_12). A margin that wide for all of repair_timing's endpoints reroutes
+# the nets around every buffer it inserts, which did not end in 40 minutes.
+set sram_hold_margin [gr_setting GR_SRAM_HOLD_MARGIN ""]
+if {$sram_hold_margin ne ""} {
+  set sram_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -to $sram_inputs -group_path_count 5000 -endpoint_path_count 1 -slack_max $sram_hold_margin] {
+      lappend endpoints [get_full_name [$path pin]]
+    }
+    set inserted 0
+    foreach name $endpoints {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin slack_max] < 30} {
+        continue
+      }
+      incr inserted
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_hold_${pass}_$inserted -net_name sram_hold_net_${pass}_$inserted
+    }
+    puts "SRAM input hold, pass $pass: [llength $endpoints] endpoints under $sram_hold_margin ps, $inserted buffers"
+    if {!$inserted} {
+      break
+    }
+    estimate_parasitics -global_routing
+  }
+}
+
 # The hold buffers load nets that the design repair above had fixed. At the
 # top, 56 pins ended over the slew limit after routing (run top_12), most
 # on high-fanout nets of a placement buffer.
