@@ -11,36 +11,39 @@ eight SRAM macros.
 
 ![godwit_fdd routed](doc/img/godwit_fdd_routed.png)
 
-*Routed top after the ECO stages (run top_12), before fill: SRAM bank at the west edge, two rows of six tiles around the spine band, sequencer, kernel ROM and spine logic in the band, keep-out (red) between tile columns 4 and 5. Cells are coloured by unit; fill is left out so that they show.*
+*Routed top after the ECO stages (run top_13), before fill: SRAM bank at the west edge, two rows of six tiles around the spine band, sequencer, kernel ROM and spine logic in the band, keep-out (red) between tile columns 4 and 5. Cells are coloured by unit; fill is left out so that they show.*
 
 ## Targets and results
 
-Figures of the routed levels come from runs tile_16 and top_12 of this
-repository's flow at commit 342c912 (the top with ECO_REROUTE=no), each
-run whole through the `signoff` command; function figures from the sign-off runs of the same
-commit. The RTL is frozen at commit f023f91 and unchanged since.
+Figures of the tile come from run tile_16 (flow at commit 342c912), run
+whole through the `signoff` command. Figures of the top come from run
+top_13 (flow at commit bbe2eca, `make THREADS=12 ECO_REROUTE=no`), whose
+layout was checked with `signoff run --only lvs` and `--only drc` and the
+own checks; its whole sign-off run has not been done, so the top's
+function figures are still those of the whole run on run top_12. The RTL
+is frozen at commit f023f91 and unchanged since.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
-| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | -0.5 ps, 1 endpoint (missed) | +0.3 ps after the threshold swaps (ECO stage); flat timing -20.1 ps, 13 endpoints, spine to tile_5 broadcast_q (missed) | tile_16, top_12 |
-| hold at FF, 8 ps uncertainty | -1.7 ps, 8 endpoints (missed) | -16.8 ps, 85 endpoints, SRAM write data (missed) | tile_16, top_12 |
-| clock slew at most 60 ps (TT) | 70.3 ps on 13 pins (missed) | sign-off run not finished | tile_16, top_12 |
-| routing, DRC, LVS | pass, 0 markers | 0 router markers, 0 antenna; DRC PASS; LVS FAIL: one VDD to VSS short through tile_0 and tile_1 (not analysed) | tile_16, top_12 |
-| IR drop, tile 0.4%, top 1.6% | 0.32% | sign-off run not finished | tile_16, top_12 |
-| power from the workload activity | 9.41 mW (TT) | sign-off run not finished | tile_16, top_12 |
+| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | -0.5 ps, 1 endpoint (missed) | +2.6 ps after the threshold swaps (ECO stage); flat timing -22.0 ps, 6 endpoints, spine to tile_5 broadcast_q (missed) | tile_16, top_13 |
+| hold at FF, 8 ps uncertainty | -1.7 ps, 8 endpoints (missed) | -7.1 ps after the ECO stage; flat timing -7.7 ps, 8 endpoints (missed) | tile_16, top_13 |
+| clock slew at most 60 ps (TT) | 70.3 ps on 13 pins (missed) | not judged yet (no whole sign-off run) | tile_16, top_13 |
+| routing, DRC, LVS | pass, 0 markers | 0 router markers, 0 antenna; LVS: every item passes (the short of run top_12 is gone); DRC: run started, no result at this commit | tile_16, top_13 |
+| IR drop, tile 0.4%, top 1.6% | 0.32% | not judged yet (no whole sign-off run) | tile_16, top_13 |
+| power from the workload activity | 9.41 mW (TT) | not judged yet (no whole sign-off run) | tile_16, top_13 |
 | register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +3.3, +8.5, +36.1, +66.0, +52.8 ps | - | tile_16 |
-| SLVT at most 25% | 23.07% | 6.69% | tile_16, top_12 |
-| utilization 54% (tile), 52% (top) at placement | 54.6% | 53.9% | tile_16, top_12 |
-| keep-out, channels at most 12 um, pin sides | - | check_floorplan PASS | top_12 |
-| tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509 um (PASS) | top_12 |
-| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS | tile_16, top_12 |
-| flat timing across the hierarchy, SS and FF, both modes | - | FAIL: setup -20.1 ps (SS), hold -16.8 ps (FF), slew misses, one unannotated driver | top_12 |
-| no control output unknown after reset (four-state) | - | XCHECK PASS | this session |
-| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 31,349 placed (kernel ROM about 10,200 gates) | tile_16, top_12 |
+| SLVT at most 25% | 23.07% | 6.22% | tile_16, top_13 |
+| utilization 54% (tile), 52% (top) at placement | 54.6% | 53.9% | tile_16, top_13 |
+| keep-out, channels at most 12 um, pin sides, no supply rail over a macro | - | check_floorplan PASS on the placed database (the new rail check fails on a grid drawn with run top_12's settings: 80 pairs) | top_13 |
+| tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509 um (PASS) | top_13 |
+| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS | tile_16, top_13 |
+| flat timing across the hierarchy, SS and FF, both modes | - | FAIL: setup -22.0 ps (SS), hold -7.7 ps (FF), no slew miss, one unannotated driver (scan_mode) | top_13 |
+| no control output unknown after reset (four-state) | - | XCHECK PASS (RTL, run beside top_13) | RTL at f023f91 |
+| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 31,352 placed (kernel ROM about 10,200 gates) | tile_16, top_13 |
 | knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top bench workload |
 | bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS (bench 14 runs; mutants, survivors 100, 107, 112) | tile_16, top_12 |
 | coverage 90% lines and branches | 100% / 100% | PASS | tile_16, top_12 |
-| sign-off verdict | SIGNOFF OPEN (slack, clocks) | run whole started on run top_12; FAIL in structure (scan_mode unread), the layout checks had not finished at this commit | tile_16, top_12 |
+| sign-off verdict | SIGNOFF OPEN (slack, clocks) | no whole run on run top_13; the whole run on run top_12 failed structure (scan_mode unread) and LVS, and did not reach IR, power, slack and clocks | tile_16, top_12, top_13 |
 
 
 ## Status
@@ -54,8 +57,12 @@ Closed:
   pass: scan shift, SLVT share, register-file read ports.
 * godwit_fdd is routed with 0 router markers and no antenna violation, and
   has GDS, LEF, Liberty at three corners (one session each), netlist, SPEF
-  and its scan-chain description (run top_12). Its own checks for scan
-  shift, SLVT share, hop, floorplan and the four-state simulation pass.
+  and its scan-chain description (run top_13). The VDD to VSS short that
+  LVS found in run top_12 came from followpin rails drawn across every tile
+  and SRAM, because the rows still ran under them when the grid was drawn;
+  the rows are now cut first, and `signoff run --only lvs` passes every
+  item on the new GDS. Its own checks for scan shift, SLVT share, hop,
+  floorplan and the four-state simulation pass.
 * The RTL is frozen at commit f023f91, and CI runs coverage at both levels.
 
 Open (each miss stands in signoff/pending with its figure):
@@ -64,15 +71,13 @@ Open (each miss stands in signoff/pending with its figure):
   at FF on 8 broadcast_q endpoints, and 70.3 ps of clock slew against 60 ps
   on 13 pins of one gated branch of lane A. Each needs the clock tree and
   routing again (run records tile_15 and tile_16).
-* godwit_fdd: the ECO's reroute did not fit the session and was skipped
-  (ECO_REROUTE=no), so hold misses up to 16.8 ps at FF on SRAM write data,
-  slew misses on a few high-fanout nets and, in the flat timing, -20.1 ps
-  of setup from the spine into tile_5 stay open (run top_12).
-  Its whole sign-off run had passed lock, design, bench, size, coverage,
-  equivalence, gatesim, mutants, crossings, rtl, grid, placement and DRC,
-  and failed structure and LVS (one VDD to VSS short that runs through
-  tile_0 and tile_1, cause not yet analysed), when this README was
-  written; IR, power, slack and clocks had not reported.
+* godwit_fdd: no whole sign-off run has been made on run top_13, so IR,
+  power, slack, clocks and the electrical checks of the routed top have
+  no verdict yet. The ECO's reroute was skipped again (ECO_REROUTE=no):
+  hold misses up to 7.1 ps at FF after the ECO stage (7.7 ps in the flat
+  timing, kernel ROM, solver_out_ready and the register port's request
+  synchronizer), and in the flat timing 22.0 ps of setup from the spine
+  into tile_5 stay open (run top_13).
 * scan_mode is an input that nothing reads, which sign-off's structure
   check fails. The port is in the interface, but no logic uses it.
 * The knot interval is 19,317 cycles at 12 joints against 160 (Engine
@@ -81,7 +86,7 @@ Open (each miss stands in signoff/pending with its figure):
 * The top holds about 31,000 cells against the planned 16,000, mostly the
   kernel ROM.
 * `make signoff` from a clean checkout runs the ECO with its reroute by
-  default, which takes about two hours more at the top than run top_12's
+  default, which takes about two hours more at the top than run top_13's
   path; a complete run of it in one session has not been done.
 
 The project is not signed off: no level has given SIGNOFF PASS.
