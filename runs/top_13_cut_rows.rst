@@ -73,8 +73,15 @@ Checks on the routed top
 ``signoff run signoff/godwit_fdd.toml --only lvs`` on the new GDS: every
 item of lvs passed, shorts among them (1,056 s). Its one failure was the
 pending row for the short, which had nothing left to cover and is removed.
-``--only drc`` was started beside it; its result is in the README if it
-finished before the commit.
+``--only drc`` beside it: PASS, 3 of 3 items, on 337 of the die's 1,682
+windows (3,973 s).
+
+A whole run (``signoff run signoff/godwit_fdd.toml -j 12 --record``) was
+started at the end of the session and stopped unfinished after 2,752 s:
+lock, design, bench, coverage, size, equiv, gatesim, rtl, mutants, lvs
+and power passed, structure was open on its pending row (scan_mode);
+crossings, grid, placement, drc, ir, slack and clocks had not reported, and
+nothing was recorded.
 
 Own checks (``make scan-chains-top``, then ``make -k scan-top vt-top
 hop-top flat-timing``): scan shift PASS on all 8 chains (0-5 of 3,408 flops
@@ -96,5 +103,5 @@ no logic reads) as a failure. The SRAM write data no longer appear among
 the hold misses. The setup misses lie inside the tiles, where the top's own
 timing sees only the tile's Liberty.
 
-Not done in this session: the whole sign-off run on this layout, the ECO's
-reroute, and the remaining hold and cross-boundary setup repairs.
+Not done in this session: a finished whole sign-off run on this layout, the
+ECO's reroute, and the remaining hold and cross-boundary setup repairs.

@@ -19,18 +19,21 @@ Figures of the tile come from run tile_16 (flow at commit 342c912), run
 whole through the `signoff` command. Figures of the top come from run
 top_13 (flow at commit bbe2eca, `make THREADS=12 ECO_REROUTE=no`), whose
 layout was checked with `signoff run --only lvs` and `--only drc` and the
-own checks; its whole sign-off run has not been done, so the top's
-function figures are still those of the whole run on run top_12. The RTL
+own checks. A whole sign-off run on it was stopped at the end of the
+session after lock, design, bench, coverage, size, equiv, gatesim, rtl,
+mutants, LVS and power had passed and structure was open (scan_mode);
+crossings, grid, placement, DRC, IR, slack and clocks had not reported, so
+runs/signoff.csv has no top row yet. The RTL
 is frozen at commit f023f91 and unchanged since.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
 | setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | -0.5 ps, 1 endpoint (missed) | +2.6 ps after the threshold swaps (ECO stage); flat timing -22.0 ps, 6 endpoints, spine to tile_5 broadcast_q (missed) | tile_16, top_13 |
 | hold at FF, 8 ps uncertainty | -1.7 ps, 8 endpoints (missed) | -7.1 ps after the ECO stage; flat timing -7.7 ps, 8 endpoints (missed) | tile_16, top_13 |
-| clock slew at most 60 ps (TT) | 70.3 ps on 13 pins (missed) | not judged yet (no whole sign-off run) | tile_16, top_13 |
-| routing, DRC, LVS | pass, 0 markers | 0 router markers, 0 antenna; LVS: every item passes (the short of run top_12 is gone); DRC: run started, no result at this commit | tile_16, top_13 |
-| IR drop, tile 0.4%, top 1.6% | 0.32% | not judged yet (no whole sign-off run) | tile_16, top_13 |
-| power from the workload activity | 9.41 mW (TT) | not judged yet (no whole sign-off run) | tile_16, top_13 |
+| clock slew at most 60 ps (TT) | 70.3 ps on 13 pins (missed) | not judged yet (whole run unfinished) | tile_16, top_13 |
+| routing, DRC, LVS | pass, 0 markers | 0 router markers, 0 antenna; LVS: every item passes (the short of run top_12 is gone); DRC PASS (`--only drc`, 337 of 1,682 windows) | tile_16, top_13 |
+| IR drop, tile 0.4%, top 1.6% | 0.32% | not judged yet (whole run unfinished) | tile_16, top_13 |
+| power from the workload activity | 9.41 mW (TT) | power check PASS in the unfinished whole run; figure not read | tile_16, top_13 |
 | register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +3.3, +8.5, +36.1, +66.0, +52.8 ps | - | tile_16 |
 | SLVT at most 25% | 23.07% | 6.22% | tile_16, top_13 |
 | utilization 54% (tile), 52% (top) at placement | 54.6% | 53.9% | tile_16, top_13 |
@@ -43,7 +46,7 @@ is frozen at commit f023f91 and unchanged since.
 | knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top bench workload |
 | bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS (bench 14 runs; mutants, survivors 100, 107, 112) | tile_16, top_12 |
 | coverage 90% lines and branches | 100% / 100% | PASS | tile_16, top_12 |
-| sign-off verdict | SIGNOFF OPEN (slack, clocks) | no whole run on run top_13; the whole run on run top_12 failed structure (scan_mode unread) and LVS, and did not reach IR, power, slack and clocks | tile_16, top_12, top_13 |
+| sign-off verdict | SIGNOFF OPEN (slack, clocks) | whole run on run top_13 stopped unfinished: structure open (scan_mode unread), LVS and power PASS, IR, slack and clocks not reported | tile_16, top_12, top_13 |
 
 
 ## Status
@@ -64,6 +67,8 @@ Closed:
   item on the new GDS. Its own checks for scan shift, SLVT share, hop,
   floorplan and the four-state simulation pass.
 * The RTL is frozen at commit f023f91, and CI runs coverage at both levels.
+  `.ci/run` last passed in a clean clone with an empty HOME at commit
+  9cced02 (about 40 minutes on three cores).
 
 Open (each miss stands in signoff/pending with its figure):
 
@@ -71,9 +76,9 @@ Open (each miss stands in signoff/pending with its figure):
   at FF on 8 broadcast_q endpoints, and 70.3 ps of clock slew against 60 ps
   on 13 pins of one gated branch of lane A. Each needs the clock tree and
   routing again (run records tile_15 and tile_16).
-* godwit_fdd: no whole sign-off run has been made on run top_13, so IR,
-  power, slack, clocks and the electrical checks of the routed top have
-  no verdict yet. The ECO's reroute was skipped again (ECO_REROUTE=no):
+* godwit_fdd: the whole sign-off run on run top_13 did not finish, so IR,
+  slack, clocks and the electrical checks of the routed top have no
+  verdict yet (power passed; its figure was not read). The ECO's reroute was skipped again (ECO_REROUTE=no):
   hold misses up to 7.1 ps at FF after the ECO stage (7.7 ps in the flat
   timing, kernel ROM, solver_out_ready and the register port's request
   synchronizer), and in the flat timing 22.0 ps of setup from the spine
