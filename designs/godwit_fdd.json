@@ -44,7 +44,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=scan_reset"
     ]
   },
   "spec": "doc/spec.rst",

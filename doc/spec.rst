@@ -338,6 +338,14 @@ the core_clk domain and chain 7 in the cfg_clk domain. Clock gates are ASAP7
 ICG cells inserted in synthesis on register enables, with their test enable
 on scan_en.
 
+With scan_mode high each fdd_reset_sync passes its reset port straight to its
+output: core_rst_n and cfg_rst_n then assert and release the resets of their
+domains at once, without the two synchronizer edges. The synchronizer flops
+have an asynchronous clear, have no scan twin and stay out of the chains, so
+without the bypass a tester could not set the functional reset. The west-edge
+copy is bypassed the same way. With scan_mode low the bypass is off and the
+resets behave as above.
+
 
 Schedule and knot interval
 --------------------------
@@ -382,6 +390,13 @@ The RTL is frozen at commit f023f91. From there on an RTL change needs a
 reason from a report, a review or a failing test, and CI runs the coverage
 check of both levels with their benches and mutants.
 
+RTL changes since the freeze:
+
+* fdd_reset_sync.sv and godwit_fdd.sv: scan_mode bypasses the reset
+  synchronizers (see Clocks, resets and modes). Reason: sign-off's structure
+  check on the routed top of run top_12 reported scan_mode as an input that
+  no logic reads, and the synchronizer flops are outside the scan chains.
+
 The outlines are frozen with the RTL. They follow from the utilization
 targets, as the Godwit-FDD floorplan and constraints document derives them.
 
@@ -420,4 +435,7 @@ top: register port                   every register with cfg_clk at 5 ns during 
 top: resets                          each reset alone in mid-traffic (DR7, DR8), access in the
                                      first cycle after each reset, minimum-length resets alone
                                      and together in each cycle of a register-port transfer
+top: scan reset                      with scan_mode high, each reset releases two edges sooner
+                                     than with it low, clears the registers and holds the
+                                     streams and the register port, also in mid-traffic
 ===================================  ==========================================================

@@ -28,8 +28,8 @@ cycle of every run:
 A run that finds no error ends with BENCH PASS. A watchdog at 2 ms ends a run
 that hangs with BENCH FAIL.
 
-The ten runs simulate 748 us of core time together and take about 8.5 s when
-run one after another on this machine. Most of that is chain12 knot points at
+The ten functional runs simulate 748 us of core time together (scan_reset
+adds 12 us) and take about 8.5 s when run one after another on this machine. Most of that is chain12 knot points at
 about 17 us each. Sign-off's bench check also builds the bench, and on a busy
 machine it took anywhere from 22 s to 33 s, so we compare the runs alone. Two
 waits used to add 193 us without checking anything. In the registers run,
@@ -213,8 +213,17 @@ What the benches leave out
 
 The top bench runs in Verilator, which is two-state and starts from random
 values. Unknown values are therefore looked for only by the four-state check,
-only on the control outputs above and only with idle streams. Neither bench
-runs scan mode, because scan_mode and scan_en are held low. The gate-level
+only on the control outputs above and only with idle streams. scan_en is
+held low in both benches, so neither shifts a chain (the scan shift
+simulation does). The top bench raises scan_mode in one run only
+(scan_reset), which compares the release of each reset with scan_mode high
+and low: with it high the input beat is taken at the fourth core_clk edge
+after core_rst_n rises (sixth with it low), and csr_ack rises at the fifth
+cfg_clk edge after cfg_rst_n (seventh). The run checks the difference of two
+edges, not the figures themselves. The bypass of the west-edge reset copy
+cannot be seen at the ports in this sequence, because solver_in_ready is
+still held low by ENABLE when the copy releases, so a fault on that copy's
+scan_mode input alone would go unnoticed. The gate-level
 runs and coverage are part of sign-off and are not repeated here.
 
 A model probe that loaded a record into one knot buffer and ran the other

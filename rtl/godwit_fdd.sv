@@ -37,18 +37,21 @@ module godwit_fdd (
   fdd_reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
     .rst_out_n (core_rst_sync_n)
   );
 
   fdd_reset_sync u_west_reset (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
     .rst_out_n (west_rst_n)
   );
 
   fdd_reset_sync u_cfg_reset (
     .clk       (cfg_clk),
     .rst_in_n  (cfg_rst_n),
+    .scan_mode (scan_mode),
     .rst_out_n (cfg_rst_sync_n)
   );
 

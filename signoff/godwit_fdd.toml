@@ -102,4 +102,4 @@ reason = "both resets assert asynchronously and release through fdd_reset_sync"
 scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "resets are held inactive by the tester while the chains shift"
+reason = "in scan mode the resets bypass fdd_reset_sync, and the tester holds them inactive while the chains shift"

@@ -80,6 +80,7 @@ module godwit_fdd_tb;
   logic [11:0]  csr_addr = '0;
   logic [31:0]  csr_wdata = '0;
   logic [31:0]  csr_rdata;
+  logic         scan_mode = 1'b0;
   logic [7:0]   scan_out;
 
   godwit_fdd dut (
@@ -101,7 +102,7 @@ module godwit_fdd_tb;
     .csr_addr         (csr_addr),
     .csr_wdata        (csr_wdata),
     .csr_rdata        (csr_rdata),
-    .scan_mode        (1'b0),
+    .scan_mode        (scan_mode),
     .scan_en          (1'b0),
     .scan_in          (8'h00),
     .scan_out         (scan_out)
@@ -1154,6 +1155,120 @@ module godwit_fdd_tb;
     end
   endtask
 
+  // reset release with scan_mode high and low
+
+  // core_clk edges from the release of core_rst_n to the edge at which an
+  // input beat is taken, with the beat offered and a write of ENABLE
+  // waiting at the register port during the reset. The request is let cross
+  // for two cfg_clk cycles before the release, so that everything after the
+  // release happens on core_clk alone.
+  task automatic beat_after_core_reset(output int edges);
+    int taken_before;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    in_valid_percent = 100;
+    in_queue.push_back({1'b0, 128'h0});
+    fork
+      csr_write(CONTROL, ENABLE);
+      begin
+        core_cycles(CORE_RESET_CYCLES);
+        wait (csr_req);
+        cfg_cycles(2);
+        @(negedge core_clk);
+        taken_before = beats_taken;
+        core_rst_n = 1'b1;
+        edges = 0;
+        while (beats_taken == taken_before && edges < 32) begin
+          @(negedge core_clk);
+          edges++;
+        end
+        if (beats_taken == taken_before) begin
+          fail($sformatf("input beat not taken within 32 cycles of a core reset (scan_mode %b)", scan_mode));
+        end
+      end
+    join
+  endtask
+
+  // cfg_clk edges from the release of cfg_rst_n until csr_ack is high for a
+  // read of ID raised during the reset
+  task automatic ack_after_cfg_reset(output int edges);
+    csr_expect(ID, ID_VALUE);
+    @(posedge cfg_clk);
+    #(CFG_PERIOD_NS / 4.0);
+    cfg_rst_n = 1'b0;
+    @(posedge cfg_clk);
+    csr_req <= 1'b1;
+    csr_we <= 1'b0;
+    csr_addr <= ID;
+    cfg_cycles(CFG_RESET_CYCLES);
+    if (csr_rdata !== '0) begin
+      fail($sformatf("csr_rdata %h during a cfg reset, expected zero (scan_mode %b)", csr_rdata, scan_mode));
+    end
+
+    #(CFG_PERIOD_NS / 4.0);
+    cfg_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      edges++;
+    end while (!csr_ack && edges < CSR_TIMEOUT);
+    if (!csr_ack) begin
+      fail($sformatf("no csr_ack for a request held across a cfg reset (scan_mode %b)", scan_mode));
+    end else if (csr_rdata !== ID_VALUE) begin
+      fail($sformatf("ID reads %h after a cfg reset (scan_mode %b)", csr_rdata, scan_mode));
+    end
+    csr_req <= 1'b0;
+    do begin
+      @(posedge cfg_clk);
+    end while (csr_ack);
+  endtask
+
+  // Change scan_mode only while both resets are high and settled, so that no
+  // synchronizer output glitches.
+  task automatic test_scan_reset();
+    int beat_func;
+    int beat_scan;
+    int ack_func;
+    int ack_scan;
+
+    // release timing in func mode
+    beat_after_core_reset(beat_func);
+    ack_after_cfg_reset(ack_func);
+    scan_mode = 1'b1;
+
+    // core reset in scan mode
+    beat_after_core_reset(beat_scan);
+    csr_write(CONTROL, 32'h0);
+    csr_write(JOINTS, 32'd5);
+    csr_write(BASE_ACCEL_X, 32'h00010000);
+    csr_write(PARENT_0 + 12'd4, 32'd1);
+    core_reset(CORE_RESET_CYCLES);
+    expect_reset_values();
+    test_access_during_core_reset();
+
+    // cfg reset in scan mode
+    ack_after_cfg_reset(ack_scan);
+    test_request_during_cfg_reset();
+
+    $display("input beat taken at core_clk edge %0d after core_rst_n rises with scan_mode low, %0d with it high",
+             beat_func, beat_scan);
+    $display("csr_ack high %0d cfg_clk edges after cfg_rst_n rises with scan_mode low, %0d with it high",
+             ack_func, ack_scan);
+    if (beat_scan != beat_func - 2) begin
+      fail($sformatf("input beat taken at edge %0d after a core reset in scan mode and %0d in func mode, expected 2 fewer",
+                     beat_scan, beat_func));
+    end
+    if (ack_scan != ack_func - 2) begin
+      fail($sformatf("csr_ack high %0d edges after a cfg reset in scan mode and %0d in func mode, expected 2 fewer",
+                     ack_scan, ack_func));
+    end
+
+    // traffic and resets in scan mode
+    run_case("joints1");
+    reset_in_traffic(CORE_RESET_CYCLES, 0, 0, 1'b1);
+    reset_in_traffic(CORE_RESET_CYCLES, CFG_RESET_CYCLES, 2);
+  endtask
+
   // main
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -1203,6 +1318,9 @@ module godwit_fdd_tb;
         test_core_reset_in_transfer(1'b0);
         test_core_reset_in_transfer(1'b1);
         test_reset_random_start();
+      end
+      "scan_reset": begin
+        test_scan_reset();
       end
       default: begin
         run_named_case(test_name);
