@@ -220,6 +220,16 @@ sign-off's LVS found VDD shorted to VSS through tile_0 and tile_1. The
 floorplan check now fails any supply shape on M1 or M2 over a macro, or on
 M1 to M6 over a tile.
 
+The M5 and M6 cell straps stop where a tile's obstruction begins, and the
+obstruction leaves a margin of the outline open (0.75 um at the left edge in
+the routed tile's abstract, 1.08 um in the placed one). On the placed
+abstract, which CI uses, the M6 VDD straps ended 8 nm inside six tiles, with
+V6 vias on their ends, and the floorplan check failed. The grid stage now
+blocks each tile's outline on M5 and M6 while pdngen runs and removes the
+blockages afterwards. On the routed abstract the grid comes out with the same
+number of shapes and vias as before (1,224 VDD and 1,190 VSS V6 arrays on
+the tile pins).
+
 Constraints
 -----------
 

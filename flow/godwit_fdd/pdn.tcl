@@ -49,5 +49,21 @@ add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Tiles, whose supply pins are their own M6 straps
+# The core straps on M5 and M6 stop at a tile's obstruction, which leaves a
+# margin of the tile's outline open. The placed tile's abstract has a wider
+# margin than the routed one, and there the M6 straps ended 8 nm inside six
+# tiles, with V6 vias on the ends. Each tile's outline is blocked on M5 and
+# M6 while the grid is drawn, and the blockages are removed after pdngen.
+set tech [[ord::get_db] getTech]
+set grid_blockages {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fdd_tile"} {
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+      lappend grid_blockages [odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells fdd_tile -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
