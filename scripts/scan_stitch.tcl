@@ -72,25 +72,35 @@ proc pair_synchronizers {block order} {
     if {![string match *meta* [$flop getName]]} {
       continue
     }
-    set net [[$flop findITerm QN] getNet]
+    # Timing-driven placement may have put buffers after the stage's
+    # inverter, so buffers and inverters are followed down to the D pins.
+    set nets [list [[$flop findITerm QN] getNet]]
     set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend loads $inst
-      } elseif {[$inst findITerm Y] ne "NULL"} {
-        foreach next [[[$inst findITerm Y] getNet] getITerms] {
-          if {![$next isOutputSignal] && [[$next getMTerm] getName] eq "D"} {
-            lappend loads [$next getInst]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend loads $inst
           }
+        } elseif {[regexp {^(BUF|INV)x} $master] && [$inst findITerm Y] ne "NULL"} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } else {
+          lappend loads $inst
         }
       }
     }
     if {[llength $loads] != 1} {
-      error "scan stitch: synchronizer [$flop getName] drives [llength $loads] flops"
+      set names {}
+      foreach load $loads {
+        lappend names "[$load getName] ([[$load getMaster] getName])"
+      }
+      error "scan stitch: synchronizer [$flop getName] drives [llength $loads] cells: [join $names {, }]"
     }
     dict set second $flop [lindex $loads 0]
   }
