@@ -248,6 +248,9 @@ scan_in/scan_out   100 ps or   2 ns        chain 7 on cfg_clk, the rest on core_
                                            about 420 um to tile_0
 core_rst_n,        888 ps      888 ps      set_max_delay -ignore_clock_latency, no hold
 cfg_rst_n
+core_rst_n to      -           10 ns       through the scan-mode reset bypass, one
+solver_in_ready,                           shift cycle
+solver_out_valid
 crossings          888 ps      888 ps      set_max_delay -ignore_clock_latency both
                                            ways between the clocks, no hold
 scan_mode,         0           1           set_case_analysis
@@ -264,7 +267,12 @@ depends on them is an estimate.
 
 The only exceptions are the register-port crossing and the two asynchronous
 resets. Both are bounded to one core cycle and have their hold check removed,
-with the reason written above each. There is no false path between the
+with the reason written above each. In shift mode scan_mode bypasses the
+reset synchronizers, and core_rst_n then reaches solver_in_ready and
+solver_out_valid without a register. Those two outputs carry a 2 ns output
+delay, which a one-cycle bound from the reset can't meet (-1,495 ps in run
+top_14), so in shift they get one shift cycle: the tester changes a reset
+and strobes the outputs in a later cycle. There is no false path between the
 clocks as a whole, no multicycle path, and the register-file read is timed
 as a plain one-cycle path.
 

@@ -58,3 +58,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 # so each is bounded to one core cycle and has no hold check.
 set_max_delay 888 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
+# With scan_mode high core_rst_n bypasses its synchronizers and reaches the
+# stream handshake outputs without a register. The tester changes a reset and
+# strobes the outputs in a later shift cycle, so these two paths get one shift
+# cycle, from which the output delay is taken.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {solver_in_ready solver_out_valid}]

@@ -11,88 +11,91 @@ eight SRAM macros.
 
 ![godwit_fdd routed](doc/img/godwit_fdd_routed.png)
 
-*Routed top after the ECO stages (run top_13), before fill: SRAM bank at the west edge, two rows of six tiles around the spine band, sequencer, kernel ROM and spine logic in the band, keep-out (red) between tile columns 4 and 5. Cells are coloured by unit; fill is left out so that they show.*
+*Routed top after the ECO stages (run top_14), before fill: SRAM bank at the west edge, two rows of six tiles around the spine band, sequencer, kernel ROM and spine logic in the band, keep-out (red) between tile columns 4 and 5. Cells are coloured by unit; fill is left out so that they show.*
 
 ## Targets and results
 
-Figures of the tile come from run tile_16 (flow at commit 342c912), run
-whole through the `signoff` command. Figures of the top come from run
-top_13 (flow at commit bbe2eca, `make THREADS=12 ECO_REROUTE=no`), whose
-layout was checked with `signoff run --only lvs` and `--only drc` and the
-own checks. A whole sign-off run on it was stopped at the end of the
-session after lock, design, bench, coverage, size, equiv, gatesim, rtl,
-mutants, LVS and power had passed and structure was open (scan_mode);
-crossings, grid, placement, DRC, IR, slack and clocks had not reported, so
-runs/signoff.csv has no top row yet. The RTL
-is frozen at commit f023f91 and unchanged since.
+All figures come from one build of both levels from an empty build folder
+(runs tile_16 and top_14, flow and RTL at commit d766e24, the tile with
+`make THREADS=8 views-tile gds-tile`, the top with `make THREADS=12
+ECO_REROUTE=no bumps gds-top` and views at 8 threads). The tile came out
+exactly as run tile_16. Each level was then run whole through the `signoff`
+command with `--record`: the tile says SIGNOFF OPEN, the top SIGNOFF FAIL
+(IR, slack, clocks). The shift-mode constraints changed after that run (see
+below), and the timing checks were run again on them.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
-| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | -0.5 ps, 1 endpoint (missed) | +2.6 ps after the threshold swaps (ECO stage); flat timing -22.0 ps, 6 endpoints, spine to tile_5 broadcast_q (missed) | tile_16, top_13 |
-| hold at FF, 8 ps uncertainty | -1.7 ps, 8 endpoints (missed) | -7.1 ps after the ECO stage; flat timing -7.7 ps, 8 endpoints (missed) | tile_16, top_13 |
-| clock slew at most 60 ps (TT) | 70.3 ps on 13 pins (missed) | not judged yet (whole run unfinished) | tile_16, top_13 |
-| routing, DRC, LVS | pass, 0 markers | 0 router markers, 0 antenna; LVS: every item passes (the short of run top_12 is gone); DRC PASS (`--only drc`, 337 of 1,682 windows) | tile_16, top_13 |
-| IR drop, tile 0.4%, top 1.6% | 0.32% | not judged yet (whole run unfinished) | tile_16, top_13 |
-| power from the workload activity | 9.41 mW (TT) | power check PASS in the unfinished whole run; figure not read | tile_16, top_13 |
+| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | -0.5 ps, 1 endpoint (missed) | met in both modes by sign-off on the tile's Liberty (+2.1 ps in the ECO log; shift after the shift.sdc change); flat timing -15.3 ps, 6 endpoints, spine to tile_5 broadcast_q (missed) | tile_16, top_14 |
+| hold at FF, 8 ps uncertainty | -1.7 ps, 8 endpoints (missed) | -0.5 ps, 1 scan path (missed); flat timing -8.4 ps, 20 endpoints from the stream inputs | tile_16, top_14 |
+| clock slew at most 60 ps (TT) | 70.3 ps on 13 pins (missed) | 138.8 ps on 1 pin (missed) | tile_16, top_14 |
+| port registers within 30 ps of the mean clock arrival | pass | 65.6 ps at SS, 99 of 266 (missed) | tile_16, top_14 |
+| routing, DRC, LVS | pass, 0 markers | pass: 0 router markers, 0 antenna, LVS and DRC PASS in the whole run | tile_16, top_14 |
+| IR drop, tile 0.4%, top 1.6% | 0.32% | VDD 2.78%, VSS 4.57% (missed) | tile_16, top_14 |
+| power from the workload activity | 9.41 mW (TT) | 183.6 mW (power check PASS) | tile_16, top_14 |
 | register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +3.3, +8.5, +36.1, +66.0, +52.8 ps | - | tile_16 |
-| SLVT at most 25% | 23.07% | 6.22% | tile_16, top_13 |
-| utilization 54% (tile), 52% (top) at placement | 54.6% | 53.9% | tile_16, top_13 |
-| keep-out, channels at most 12 um, pin sides, no supply rail over a macro | - | check_floorplan PASS on the placed database (the new rail check fails on a grid drawn with run top_12's settings: 80 pairs) | top_13 |
-| tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509 um (PASS) | top_13 |
-| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS | tile_16, top_13 |
-| flat timing across the hierarchy, SS and FF, both modes | - | FAIL: setup -22.0 ps (SS), hold -7.7 ps (FF), no slew miss, one unannotated driver (scan_mode) | top_13 |
-| no control output unknown after reset (four-state) | - | XCHECK PASS (RTL, run beside top_13) | RTL at f023f91 |
-| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 31,352 placed (kernel ROM about 10,200 gates) | tile_16, top_13 |
+| SLVT at most 25% | 23.07% | 7.58% | tile_16, top_14 |
+| utilization 54% (tile), 52% (top) at placement | 54.6% | 53.9% | tile_16, top_14 |
+| keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI on the placed tile's abstract | top_14 |
+| tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509 um (PASS) | top_14 |
+| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS | tile_16, top_14 |
+| flat timing across the hierarchy, SS and FF, both modes | - | FAIL: setup -15.3 ps (SS), hold -8.4 ps (FF) | top_14 |
+| no control output unknown after reset (four-state) | - | XCHECK PASS | RTL at b2ee526 |
+| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 31,446 placed (kernel ROM about 10,200 gates) | tile_16, top_14 |
 | knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top bench workload |
-| bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS (bench 14 runs; mutants, survivors 100, 107, 112) | tile_16, top_12 |
-| coverage 90% lines and branches | 100% / 100% | PASS | tile_16, top_12 |
-| sign-off verdict | SIGNOFF OPEN (slack, clocks) | whole run on run top_13 stopped unfinished: structure open (scan_mode unread), LVS and power PASS, IR, slack and clocks not reported | tile_16, top_12, top_13 |
+| bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS (bench 15 runs with scan_reset; mutants, survivors 100, 107, 112) | tile_16, top_14 |
+| coverage 90% lines and branches | 100% / 100% | PASS | tile_16, top_14 |
+| sign-off verdict | SIGNOFF OPEN (slack, clocks) | SIGNOFF FAIL: ir, slack, clocks (structure failed only on its stale pending row, now removed) | tile_16, top_14 |
 
 
 ## Status
 
 Closed:
 
-* fdd_tile is built from synthesis to GDS and views by the committed flow.
-  Run tile_16 repeated run tile_15 exactly from an empty build folder. Its
-  sign-off verdict is SIGNOFF OPEN with 25 checks passing (routing, DRC,
-  LVS, IR, power, gatesim and equivalence among them), and its own checks
-  pass: scan shift, SLVT share, register-file read ports.
-* godwit_fdd is routed with 0 router markers and no antenna violation, and
-  has GDS, LEF, Liberty at three corners (one session each), netlist, SPEF
-  and its scan-chain description (run top_13). The VDD to VSS short that
-  LVS found in run top_12 came from followpin rails drawn across every tile
-  and SRAM, because the rows still ran under them when the grid was drawn;
-  the rows are now cut first, and `signoff run --only lvs` passes every
-  item on the new GDS. Its own checks for scan shift, SLVT share, hop,
-  floorplan and the four-state simulation pass.
-* The RTL is frozen at commit f023f91, and CI runs coverage at both levels.
-  `.ci/run` last passed in a clean clone with an empty HOME at commit
-  9cced02 (about 40 minutes on three cores).
+* Both levels build from an empty build folder to GDS and hand-off views
+  with the committed flow, and both were run whole through `signoff`
+  (runs tile_16 and top_14, records in runs/). The tile is SIGNOFF OPEN
+  with 24 checks passing. The top passes 23 checks, LVS, DRC, routing,
+  grid, power, electrical, crossings, equivalence and gate-level
+  simulation among them.
+* scan_mode now bypasses the reset synchronizers, so a tester controls the
+  functional reset from the ports. Sign-off's structure check no longer
+  finds an unread input, and the bench's scan_reset run checks the bypass.
+* The own checks pass at both levels except flat timing: scan shift, SLVT
+  share, register-file read ports, hop, floorplan and the four-state run.
+* `.ci/run` passed in a clean clone with an empty HOME at commit d766e24
+  (about 30 minutes on three cores), after CI had failed at e247e54 in the
+  floorplan check (cell straps ending 8 nm inside six tiles on the placed
+  tile's abstract, now kept out by the grid stage).
 
 Open (each miss stands in signoff/pending with its figure):
 
-* fdd_tile: setup -0.5 ps (spine_in_valid to spine_in_q[29]), hold -1.7 ps
-  at FF on 8 broadcast_q endpoints, and 70.3 ps of clock slew against 60 ps
-  on 13 pins of one gated branch of lane A. Each needs the clock tree and
-  routing again (run records tile_15 and tile_16).
-* godwit_fdd: the whole sign-off run on run top_13 did not finish, so IR,
-  slack, clocks and the electrical checks of the routed top have no
-  verdict yet (power passed; its figure was not read). The ECO's reroute was skipped again (ECO_REROUTE=no):
-  hold misses up to 7.1 ps at FF after the ECO stage (7.7 ps in the flat
-  timing, kernel ROM, solver_out_ready and the register port's request
-  synchronizer), and in the flat timing 22.0 ps of setup from the spine
-  into tile_5 stay open (run top_13).
-* scan_mode is an input that nothing reads, which sign-off's structure
-  check fails. The port is in the interface, but no logic uses it.
+* godwit_fdd IR drop: VDD 2.78% and VSS 4.57% against 1.6%. The M8 and M9
+  straps are 35 um apart per net and current runs up to 17.5 um along the
+  narrow M7 straps. A denser M8/M9 grid needs the top again from its grid
+  stage.
+* godwit_fdd clocks: the register port's access_wdata registers sit 66 ps
+  early at SS (port skew), and one spine register hangs on a level-4 clock
+  net with 138.8 ps of slew.
+* godwit_fdd hold: -0.5 ps on one scan path after the ECO stage, which ran
+  without its reroute (ECO_REROUTE=no); flat timing also shows -8.4 ps from
+  the stream inputs and -15.3 ps of setup from the spine into tile_5.
+* Shift mode: with the bypass, core_rst_n reaches solver_in_ready and
+  solver_out_valid without a register, which the old shift constraints
+  could not meet (-1,495 ps in the whole run). shift.sdc now gives those two
+  paths one shift cycle, and the timing checks run again on it pass them
+  (slack open only on the hold rows); the whole run has not been repeated
+  on the new constraints.
+* fdd_tile: setup -0.5 ps, hold -1.7 ps and 70.3 ps of clock slew, as in
+  run tile_16; each needs the clock tree and routing again.
 * The knot interval is 19,317 cycles at 12 joints against 160 (Engine
   schedule, section Knot interval): links run one after another and the
   spine's one word a cycle binds. Reaching 160 needs a new architecture.
 * The top holds about 31,000 cells against the planned 16,000, mostly the
   kernel ROM.
-* `make signoff` from a clean checkout runs the ECO with its reroute by
-  default, which takes about two hours more at the top than run top_13's
-  path; a complete run of it in one session has not been done.
+* `make signoff` as one command has not been run in one session; this
+  session ran its steps one by one from an empty build folder, the top with
+  ECO_REROUTE=no, where `make signoff` would run the ECO's reroute.
 
 The project is not signed off: no level has given SIGNOFF PASS.
 
@@ -102,7 +105,9 @@ The project is not signed off: no level has given SIGNOFF PASS.
 The RTL is frozen at commit f023f91 (Godwit-FDD specification, section RTL
 freeze, with the frozen die and core outlines of both levels). Since then an
 RTL change needs a reason from a report, a review or a failing test, and CI
-runs the coverage check of both levels with their benches and mutants.
+runs the coverage check of both levels with their benches and mutants. One
+change has been made since: the reset bypass in scan mode (commit b2ee526),
+for the structure check's unread scan_mode; the specification lists it.
 
 ## Layout of the repository
 
