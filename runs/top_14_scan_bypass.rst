@@ -114,6 +114,36 @@ The port skew comes from the register port's access_wdata registers, which
 the tree puts 66 ps early at SS. The clock slew miss is one spine register
 hung on a level-4 clock net about 150 um from its driver.
 
+A probe for the IR fix, run after sign-off on copies of the routed
+database, not part of any check: three more M8 straps per net in every
+35 um window (8.75 um apart, each joined by V7 to the M7 straps and by V8 to
+the M9 straps of its net), then OpenROAD's analyze_power_grid on VSS of both
+copies with the same settings (default switching activity, TT, sources on
+the M9 pins rather than at the bumps, so its figures are not sign-off's)::
+
+    grid                         worst     average   u_ii0 (SRAM)
+    as built, M8 every 35 um     8.53 mV   0.99 mV   8.53 mV
+    M8 every 8.75 um             4.57 mV   0.34 mV   2.72 mV
+
+With the denser M8 the SRAMs drop by about two thirds, and the worst point
+moves to the cells in the channel between the SRAM columns (x = 41 um,
+y = 182 um), which hang on the M5 and M6 straps alone. A still denser M8
+(overlapping straps, which can't be drawn) gave 4.44 mV worst, so the next
+grid needs M8 at about 8.75 um and more strapping in the SRAM channels.
+Scaled to sign-off's figures the SRAM drop would come to about 10 mV on VSS
+against the 11.2 mV limit, so the margin is thin and only sign-off's own
+run can tell.
+
+Second whole run
+----------------
+
+``signoff run signoff/godwit_fdd.toml -j 12 --record`` again, on the same
+layout with the shift.sdc change and the pending rows of commit 2e39e4e
+(3,434 s): SIGNOFF OPEN, 24 checks pass, ir, slack and clocks open on their
+rows (hold -0.5 ps, IR and clock figures as above), levels open on the
+tile's own open items and goals on the knot interval. runs/signoff.csv
+holds this run's figures.
+
 Own checks
 ----------
 

@@ -20,13 +20,15 @@ All figures come from one build of both levels from an empty build folder
 `make THREADS=8 views-tile gds-tile`, the top with `make THREADS=12
 ECO_REROUTE=no bumps gds-top` and views at 8 threads). The tile came out
 exactly as run tile_16. Each level was then run whole through the `signoff`
-command with `--record`: the tile says SIGNOFF OPEN, the top SIGNOFF FAIL
-(IR, slack, clocks). The shift-mode constraints changed after that run (see
-below), and the timing checks were run again on them.
+command with `--record`: the tile says SIGNOFF OPEN. The top's first whole
+run said SIGNOFF FAIL (a stale pending row, and shift-mode constraints that
+the scan-mode reset bypass broke); after those fixes (commit 2e39e4e) the
+second whole run says SIGNOFF OPEN: 24 checks pass, and IR, slack and clocks
+are open on their pending rows.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
-| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | -0.5 ps, 1 endpoint (missed) | met in both modes by sign-off on the tile's Liberty (+2.1 ps in the ECO log; shift after the shift.sdc change); flat timing -15.3 ps, 6 endpoints, spine to tile_5 broadcast_q (missed) | tile_16, top_14 |
+| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | -0.5 ps, 1 endpoint (missed) | met in both modes by sign-off on the tile's Liberty (+2.1 ps in the ECO log); flat timing -15.3 ps, 6 endpoints, spine to tile_5 broadcast_q (missed) | tile_16, top_14 |
 | hold at FF, 8 ps uncertainty | -1.7 ps, 8 endpoints (missed) | -0.5 ps, 1 scan path (missed); flat timing -8.4 ps, 20 endpoints from the stream inputs | tile_16, top_14 |
 | clock slew at most 60 ps (TT) | 70.3 ps on 13 pins (missed) | 138.8 ps on 1 pin (missed) | tile_16, top_14 |
 | port registers within 30 ps of the mean clock arrival | pass | 65.6 ps at SS, 99 of 266 (missed) | tile_16, top_14 |
@@ -45,7 +47,7 @@ below), and the timing checks were run again on them.
 | knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top bench workload |
 | bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS (bench 15 runs with scan_reset; mutants, survivors 100, 107, 112) | tile_16, top_14 |
 | coverage 90% lines and branches | 100% / 100% | PASS | tile_16, top_14 |
-| sign-off verdict | SIGNOFF OPEN (slack, clocks) | SIGNOFF FAIL: ir, slack, clocks (structure failed only on its stale pending row, now removed) | tile_16, top_14 |
+| sign-off verdict | SIGNOFF OPEN (slack, clocks) | SIGNOFF OPEN (ir, slack, clocks, and levels and goals on the listed misses) | tile_16, top_14 |
 
 
 ## Status
@@ -54,10 +56,9 @@ Closed:
 
 * Both levels build from an empty build folder to GDS and hand-off views
   with the committed flow, and both were run whole through `signoff`
-  (runs tile_16 and top_14, records in runs/). The tile is SIGNOFF OPEN
-  with 24 checks passing. The top passes 23 checks, LVS, DRC, routing,
-  grid, power, electrical, crossings, equivalence and gate-level
-  simulation among them.
+  (runs tile_16 and top_14, records in runs/). Both are SIGNOFF OPEN with
+  24 checks passing each; at the top LVS, DRC, routing, grid, power,
+  electrical, crossings, equivalence and gate-level simulation among them.
 * scan_mode now bypasses the reset synchronizers, so a tester controls the
   functional reset from the ports. Sign-off's structure check no longer
   finds an unread input, and the bench's scan_reset run checks the bypass.
@@ -72,8 +73,9 @@ Open (each miss stands in signoff/pending with its figure):
 
 * godwit_fdd IR drop: VDD 2.78% and VSS 4.57% against 1.6%. The M8 and M9
   straps are 35 um apart per net and current runs up to 17.5 um along the
-  narrow M7 straps. A denser M8/M9 grid needs the top again from its grid
-  stage.
+  narrow M7 straps. A probe with M8 every 8.75 um cut the SRAMs' drop by
+  about two thirds (run record top_14); the grid change needs the top again
+  from its grid stage.
 * godwit_fdd clocks: the register port's access_wdata registers sit 66 ps
   early at SS (port skew), and one spine register hangs on a level-4 clock
   net with 138.8 ps of slew.
@@ -82,10 +84,8 @@ Open (each miss stands in signoff/pending with its figure):
   the stream inputs and -15.3 ps of setup from the spine into tile_5.
 * Shift mode: with the bypass, core_rst_n reaches solver_in_ready and
   solver_out_valid without a register, which the old shift constraints
-  could not meet (-1,495 ps in the whole run). shift.sdc now gives those two
-  paths one shift cycle, and the timing checks run again on it pass them
-  (slack open only on the hold rows); the whole run has not been repeated
-  on the new constraints.
+  could not meet (-1,495 ps in the first whole run). shift.sdc now gives
+  those two paths one shift cycle, and the second whole run passes them.
 * fdd_tile: setup -0.5 ps, hold -1.7 ps and 70.3 ps of clock slew, as in
   run tile_16; each needs the clock tree and routing again.
 * The knot interval is 19,317 cycles at 12 joints against 160 (Engine
@@ -93,6 +93,9 @@ Open (each miss stands in signoff/pending with its figure):
   spine's one word a cycle binds. Reaching 160 needs a new architecture.
 * The top holds about 31,000 cells against the planned 16,000, mostly the
   kernel ROM.
+* IR drop is judged by sign-off's ir check alone. The project has no IR
+  script of its own, because the sign-off command makes that check; the IR
+  figures of the probe in run record top_14 are a design estimate only.
 * `make signoff` as one command has not been run in one session; this
   session ran its steps one by one from an empty build folder, the top with
   ECO_REROUTE=no, where `make signoff` would run the ECO's reroute.
