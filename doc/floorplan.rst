@@ -200,12 +200,29 @@ M1, M2   0.018                        0.54         rails
 M5       0.12                         5.4          cell straps (2.16 over SRAMs)
 M6       0.288                        5.4          cell straps, tiles' own pins
 M7       0.544                        10.8         over everything, joins tile M6 pins
-M8       1.6                          35           bump distribution
+M8       2.0                          8.75         spreads the bumps' current
 M9       1.6                          35           bump distribution, supply pins
 =======  ===========================  ===========  ==================================
 
 The 35 um rail pitch is the bump pitch over the SRAM bank, whose 3 mW and
-5 mW macros give about 4 W/mm2. We keep it over the whole die. The V6 arrays
+5 mW macros give about 4 W/mm2. We keep it over the whole die. The bumps
+(``signoff/godwit_fdd.bumps.toml``, written by ``scripts/bump_sources.tcl``
+and compared by ``make bumps``) sit every 35 um along each M9 strap, each on
+the centre of an M8 strap of its own net, where the M8/M9 via array is; the
+VDD rows are at 10.25 um above the core and every 35 um, the VSS rows at
+23.375 um.
+
+M8 carries each net every 8.75 um, 2.0 um wide (the layer's widest), VDD
+1.5 um above the core and VSS 4.375 um above each VDD strap, so both ends of
+the core have a strap within 4 um. In run top_14 M8 had one strap per net
+every 35 um and the VSS bumps sat 17.5 um of M9 away from the nearest VSS
+M8 strap; sign-off's static drop was 2.78% on VDD and 4.57% on VSS against
+1.6%, worst at the SRAM bank, with current running up to 17.5 um along the
+0.544 um M7 straps. With the same cell powers, layer resistances and bump
+points, a probe of ours (psm on top_14's routed database with its M8 straps
+redrawn; not a sign-off figure) gave 8.85 mV (1.26%) on VDD and 6.69 mV
+(0.96%) on VSS for this grid, against 32.0 mV for top_14's grid, which it
+reproduced. The V6 arrays
 between M6 and M7 use a cut pitch of 0.34 x 0.08 um and the V8 arrays
 between M8 and M9 0.114 um, because pdngen's default arrays break the deck's
 via spacing. M8 and M9 get the extraction rules' sheet resistance
@@ -300,6 +317,38 @@ A synchronizer's second stage always follows its first stage in the chain,
 so no first stage drives anything else and no chain ends on one. The reset
 synchronizers use DFFASRHQN, which has no scan twin, and stay out of the
 chains.
+
+Clock tree
+----------
+
+The tree is built after placement with BUFx4 to BUFx12 buffers, sink
+clustering and balanced levels. At the top the tiles' Liberty views give
+their own insertion delay, which the builder balances against the top's
+registers. The SRAM clock pins are taken off the tree while it is built and
+each gets a buffer of its own at its pin, fed from the input of the nearest
+leaf that clocks registers, so an SRAM is clocked with the registers of its
+wrapper rather than with the tiles.
+
+Two steps at the top follow the tree (``flow/godwit_fdd/cts.tcl``), before
+the SDC is read again and before setup and hold repair.
+
+* A register left on a trunk net moves to the nearest leaf of its tree. In
+  run top_14 u_spine.tile_in_valid[5] hung on a level-4 net about 150 um of
+  wire from its BUFx12, and its clock slew at TT was 138.8 ps against 60 ps.
+* The port registers are brought near the mean clock arrival of all
+  registers, from which the port delays count. Sign-off allows 5% of the
+  period (44.4 ps) either side. A clock gate whose registers are mostly port
+  registers gets BUFx2 buffers in front of its clock pin until they arrive
+  within 6 ps of the mean at SS, and any other early port register gets a
+  chain of its own. A late port register moves to the leaf within 60 um
+  whose registers come nearest the mean.
+
+On run top_14's placement the second step gave the stream input gate two
+buffers (its 129 registers from 562 to 601 ps against a mean of 607 ps at
+SS with placement parasitics), gave the chain end
+u_csr_block.access_wdata[3] two (564 to 605 ps) and moved five stream
+control registers to other leaves (642 to 652 ps down to 629 to 638 ps).
+After it no port register was more than 34.9 ps from the mean.
 
 Checks
 ------

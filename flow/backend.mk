@@ -67,7 +67,8 @@ signoff-tile: $(TILE)/final.gds $(TILE)/views/fdd_tile_SS.lib
 	signoff run signoff/fdd_tile.toml
 
 # godwit_fdd
-$(TOP)/4_1_cts.odb: $(TOP)/3_2_detail_place.odb flow/tcl/cts.tcl scripts/report_clock_tree.tcl
+$(TOP)/4_1_cts.odb: $(TOP)/3_2_detail_place.odb flow/tcl/cts.tcl scripts/report_clock_tree.tcl \
+		flow/godwit_fdd/cts.tcl
 	$(TOP_ENV) $(call stage,godwit_fdd,cts)
 
 cts-top: $(TOP)/4_1_cts.odb

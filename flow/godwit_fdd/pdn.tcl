@@ -26,7 +26,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 35.0 -offset 8.0
+# M8 carries each net every 8.75 um, 2.0 um wide (the layer's widest), the
+# two nets 4.375 um apart, VDD first at 1.5 um above the core so that both
+# ends of the core have a strap within 4 um. With one strap per net every
+# 35 um (run top_14) current ran up to 17.5 um along the 0.544 um M7 straps,
+# and sign-off's static drop was 2.78% on VDD and 4.57% on VSS.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 8.75 -offset 1.5 -nets VDD
+add_pdn_stripe -grid core -layer M8 -width 2.0 -pitch 8.75 -offset 5.875 -nets VSS
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 35.0 -offset 8.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

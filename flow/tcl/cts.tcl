@@ -152,6 +152,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# The level's own steps on the built tree
+if {[file exists flow/$level/cts.tcl]} {
+  source flow/$level/cts.tcl
+}
+
 # Freeze the tree
 # Setup repair otherwise swaps some clock buffers to SLVT, and branches of
 # mixed Vt arrive in a different order at SS and FF. That skew lands on the
