@@ -321,3 +321,4 @@ dict for {clock registers} $times {
 }
 global_connect
 detailed_placement
+estimate_parasitics -placement
