@@ -85,7 +85,8 @@ more faults, entered the same way.
      - The split is 0.4% in a tile and 1.6% at the top, with bumps about
        35 um apart per rail over the bank and multi-cut via stacks on the
        macros' supply stripes.
-     - IR run at each level with the bump sources (not run yet)
+     - sign-off's ir check with the bump sources: 0.32% in the tile (run
+       tile_16), 1.24% on VDD and 0.95% on VSS at the top (run top_15)
    * - R1
      - RNEA had no joint accelerations in its inputs, so dtau/dq was taken at
        qdd = 0. A horizontal two-joint arm (1 m links, 1 kg at each link end,

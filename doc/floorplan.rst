@@ -218,12 +218,17 @@ the core have a strap within 4 um. In run top_14 M8 had one strap per net
 every 35 um and the VSS bumps sat 17.5 um of M9 away from the nearest VSS
 M8 strap; sign-off's static drop was 2.78% on VDD and 4.57% on VSS against
 1.6%, worst at the SRAM bank, with current running up to 17.5 um along the
-0.544 um M7 straps. With the same cell powers, layer resistances and bump
-points, a probe of ours (psm on top_14's routed database with its M8 straps
+0.544 um M7 straps. With the cell powers of sign-off's power check on
+top_14, the kit's layer resistances and the bump points as sources, a probe
+of ours (psm on top_14's routed database with its M8 straps
 redrawn; not a sign-off figure) gave 8.85 mV (1.26%) on VDD and 6.69 mV
 (0.96%) on VSS for this grid, against 32.0 mV for top_14's grid, which it
-reproduced. The V6 arrays
-between M6 and M7 use a cut pitch of 0.34 x 0.08 um and the V8 arrays
+reproduced. Sign-off's ir check on run top_15, built with this grid, gives
+1.24% (8.67 mV) on VDD and 0.95% (6.64 mV) on VSS. The worst VDD point is
+the SRAM clock buffer of u_ii1 at the top edge of the channel between the
+SRAM columns.
+
+The V6 arrays between M6 and M7 use a cut pitch of 0.34 x 0.08 um and the V8 arrays
 between M8 and M9 0.114 um, because pdngen's default arrays break the deck's
 via spacing. M8 and M9 get the extraction rules' sheet resistance
 (8.4 and 8.9 mohm) for the grid analysis. Each SRAM gets M5 straps at
@@ -343,12 +348,15 @@ the SDC is read again and before setup and hold repair.
   chain of its own. A late port register moves to the leaf within 60 um
   whose registers come nearest the mean.
 
-On run top_14's placement the second step gave the stream input gate two
-buffers (its 129 registers from 562 to 601 ps against a mean of 607 ps at
+In run top_15, whose placement is top_14's, the second step gave the
+stream input gate two buffers (its 129 registers from 562 to 601 ps against a mean of 607 ps at
 SS with placement parasitics), gave the chain end
 u_csr_block.access_wdata[3] two (564 to 605 ps) and moved five stream
 control registers to other leaves (642 to 652 ps down to 629 to 638 ps).
-After it no port register was more than 34.9 ps from the mean.
+After it no port register was more than 34.9 ps from the mean. On the
+routed block sign-off's clocks check gives 35.2 ps at SS (u_stream_out
+.solver_out_last at 600 ps against 564 ps), 30.8 ps at TT and 28.2 ps at FF,
+and 37.8 ps of clock slew at TT.
 
 Checks
 ------
