@@ -151,9 +151,13 @@ input paths and clock carry no OCV in the hierarchical analysis. About 5% of
 the tile's internal delay and clock latency is the size of the gap between
 the two analyses, but we have not measured it path by path. The flat hold
 misses are at the three stream control registers that the tree step moved
-to other leaves. The port delays count from the mean arrival of all
-registers, and in the flat netlist that mean includes the tiles' 20,000
-registers; we think this moves the input budgets, but have not checked it.
+to other leaves. The port delays count from the register nearest the
+mean arrival of all registers, and in the flat netlist that mean includes
+the tiles' registers. The flat session at FF takes
+tile_3/spine_out_data[4] as the reference (306.8 ps), while sign-off's mean
+at FF is 349.6 ps, so the flat input budgets start 42.8 ps earlier than in
+the hierarchical analysis. The flat check needs the hierarchical reference
+before its port figures mean anything; it has not been changed.
 The unconstrained endpoint in shift is tile_rst_n[0]/D, whose only path in
 shift starts at core_rst_n, a port with no input delay and a 888 ps
 set_max_delay (+699 ps on top_14 in our own report of that path), which

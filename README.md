@@ -81,8 +81,11 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   tile_10 and tile_11, which the hierarchical analysis passes. The tiles'
   Liberty comes from write_timing_model, which leaves the 5% OCV derate out
   of its arcs, and this is the likely gap (not measured path by path). Hold
-  misses by 14.9 ps at the stream control registers from solver_out_ready,
-  and tile_rst_n[0]/D is listed as unconstrained in shift (its only path,
+  misses by 14.9 ps at the stream control registers from solver_out_ready.
+  In the flat netlist the SDC's port reference is a register inside tile_3,
+  42.8 ps ahead of the hierarchical mean at FF, so the flat port budgets
+  are not yet those of the partition; the script still uses it.
+  tile_rst_n[0]/D is listed as unconstrained in shift (its only path,
   from core_rst_n, has a set_max_delay). Run record top_15 has the detail.
 * fdd_tile: setup -0.5 ps, hold -1.7 ps and 70.3 ps of clock slew, as in
   run tile_16. A trial on a copy of the tile (not committed, not routed to
