@@ -167,6 +167,12 @@ Not done
 --------
 
 No stage adds hold buffers after the ECO's reroute, so the last -3.6 ps
-stays. The tile was not rebuilt, and its three misses stand. `make signoff`
+stays. A timing probe on the ECO database (OpenSTA at FF and SS with the
+ECO's SPEF, not sign-off) shows a fix without rerouting: with the capture
+leaf clkbuf_leaf_115_core_clk_regs swapped to SLVT the path comes to
+-0.11 ps, and with the capture flop u_spine.tile_in_valid[4] swapped to LVT
+as well to +2.14 ps, the worst hold at FF to +1.02 ps, and setup at SS stays
++2.12 ps. Both are swaps of the same footprint. They are not in the flow
+yet; TT hold was not looked at. The tile was not rebuilt, and its three misses stand. `make signoff`
 was not run as one command; its steps were run one by one on the build
 folder, the tile's from the previous session.
