@@ -68,8 +68,8 @@ Closed:
   equivalence and gate-level simulation pass at the top.
 * The own checks pass except flat timing: scan shift, SLVT share,
   register-file read ports, hop, floorplan and the four-state run.
-* `.ci/run` passed in a clean clone with an empty HOME at commit d766e24.
-  It has not been run on this session's commits.
+* `.ci/run` passed in a clean clone with an empty HOME at commit 6fedd34
+  (about 20 minutes on 12 cores).
 
 Open (each miss of sign-off stands in signoff/pending with its figure):
 
