@@ -145,7 +145,7 @@ shift    +60.5 ps    -6.6/-14.9   as in func, and tile_rst_n[0]/D unconstrained
 
 The flat setup miss on the broadcast bus was -15.3 ps in top_14. The
 tiles' Liberty views come from write_timing_model, which leaves
-set_timing_derate out of the arcs it writes (OpenROAD issue 4359,
+set_timing_derate out of the arcs it writes (OpenROAD bug 4359,
 "write_timing_model doesn't consider set_timing_derate"), so a tile's internal
 input paths and clock carry no OCV in the hierarchical analysis. About 5% of
 the tile's internal delay and clock latency is the size of the gap between
