@@ -109,7 +109,7 @@ $(TOP)/2_5_scan.odb: $(TOP)/2_4_taps.odb flow/tcl/scan.tcl scripts/scan_swap.tcl
 	$(TOP_ENV) $(call stage,godwit_fdd,scan)
 
 $(TOP)/3_1_global_place.odb: $(TOP)/2_5_scan.odb flow/tcl/global_place.tcl $(PLACE_SCRIPTS) \
-		constraints/godwit_fdd/func.sdc
+		constraints/godwit_fdd/func.sdc flow/godwit_fdd/margins.tcl
 	$(TOP_ENV) $(call stage,godwit_fdd,global_place)
 
 $(TOP)/3_2_detail_place.odb: $(TOP)/3_1_global_place.odb flow/tcl/detail_place.tcl scripts/report_placed.tcl
@@ -142,10 +142,10 @@ doc/img/fdd_tile_placed.png: $(TILE)/3_2_detail_place.odb scripts/placement_imag
 doc/img/godwit_fdd_placed.png: $(TOP)/3_2_detail_place.odb scripts/placement_image.tcl
 	PLACED=$< IMAGE=$@ WIDTH=640 $(OPENROAD) -exit -no_init scripts/placement_image.tcl
 
-doc/img/fdd_tile_routed.png: $(TILE)/5_4_eco_vt.odb scripts/placement_image.tcl
+doc/img/fdd_tile_routed.png: $(TILE)/5_5_eco_vt.odb scripts/placement_image.tcl
 	PLACED=$< IMAGE=$@ WIDTH=300 $(OPENROAD) -exit -no_init scripts/placement_image.tcl
 
-doc/img/godwit_fdd_routed.png: $(TOP)/5_4_eco_vt.odb scripts/placement_image.tcl
+doc/img/godwit_fdd_routed.png: $(TOP)/5_5_eco_vt.odb scripts/placement_image.tcl
 	PLACED=$< IMAGE=$@ WIDTH=640 $(OPENROAD) -exit -no_init scripts/placement_image.tcl
 
 images: doc/img/fdd_tile_placed.png doc/img/godwit_fdd_placed.png

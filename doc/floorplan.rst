@@ -287,6 +287,26 @@ are driven by BUFx2_ASAP7_75t_L (clocks too at the top), and outputs carry
 so their cells carry a 10% derate in place of 5%, and every figure that
 depends on them is an estimate.
 
+At the top the mean is taken over the top's own registers: the tiles are
+macros there, and their registers are not counted. Flat timing, which
+expands the tiles, would take the mean over about 20,000 tile registers as
+well, so it sets ``::port_reference`` and the SDC then counts from the
+partition's reference registers, which the views stage writes for each
+corner (``godwit_fdd_port_reference_CORNER.txt``). Sign-off and the flow
+leave the variable unset.
+
+One margin is the flow's own and not in the SDC: at the top,
+``flow/godwit_fdd/margins.tcl`` sets 54 ps of setup uncertainty (27 ps
+more than the specification's) on the tiles' clock pins, which only the
+flow's stages read. The tile's Liberty view from write_timing_model has
+no OCV derate inside its setup arcs. On run top_15 the spine broadcast into
+tile_11 passed by 2.3 ps against the view and missed by 24.5 ps in flat
+timing; the view's setup arc was 26.7 ps more generous than the expanded
+tile's clock tree, input logic and setup time, and 54 ps on the tile's clock
+pin gave -24.7 ps on that path against the view (OpenSTA probe at SS on the
+views' netlist and SPEF, not a sign-off figure). Sign-off times the top with
+the SDC alone.
+
 The only exceptions are the register-port crossing and the two asynchronous
 resets. Both are bounded to one core cycle and have their hold check removed,
 with the reason written above each. In shift mode scan_mode bypasses the
@@ -357,6 +377,43 @@ After it no port register was more than 34.9 ps from the mean. On the
 routed block sign-off's clocks check gives 35.2 ps at SS (u_stream_out
 .solver_out_last at 600 ps against 564 ps), 30.8 ps at TT and 28.2 ps at FF,
 and 37.8 ps of clock slew at TT.
+
+Routing and ECO stages
+----------------------
+
+After detailed routing four stages work on the routed block, each saved as
+a database:
+
+=====  ==========  ==========================================================
+stage  script      what it does
+=====  ==========  ==========================================================
+5.3    eco.tcl     extracts, and where hold misses by more than 5 ps or a
+                   slew limit is broken, repairs them and reroutes the block
+5.4    eco_patch   splits a clock net whose far registers see more than
+                   56 ps of slew at SS (a BUFx4 at their centre, with a
+                   BUFx2 at the scan input of each moved register that has
+                   100 ps of setup room), takes out an ECO hold buffer that
+                   drives a setup miss where the endpoint keeps 2 ps of hold
+                   without it, legalizes the new cells only and routes the
+                   changed nets; with nothing changed it keeps the routing
+5.5    eco_vt      threshold swaps on the patched routing's parasitics, with
+                   SS, TT and FF in one session: clock buffers whose sinks see
+                   more than 64 ps to SLVT, setup paths to SLVT, then passes of
+                   three hold steps (a faster capture flop, a faster capture
+                   leaf buffer, one flavour slower near the endpoint) while
+                   hold is under 1 ps and a pass changes a cell; a hold swap
+                   may not take setup under 2 ps
+6      finish      filler cells and the final database
+=====  ==========  ==========================================================
+
+Swaps keep a cell's footprint, so stage 5.5 needs no routing and times the
+final wires. Its margins come from a trial of run tile_17, in which the
+session's incremental timing read up to 0.9 ps better than a fresh session
+on the written database. In run tile_17 the patch split three lane A clock
+nets (14 registers, 14 scan-input buffers), removed three hold buffers and
+changed 37 nets, which routed with no marker; the swaps then gave setup
++2.18 ps at SS and hold +1.19 ps at FF and +1.18 ps at TT in a fresh
+OpenSTA session (not sign-off's figures; the run record has those).
 
 Checks
 ------

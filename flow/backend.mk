@@ -22,10 +22,13 @@ route-tile: $(TILE)/5_2_detail_route.odb
 $(TILE)/5_3_eco.odb: $(TILE)/5_2_detail_route.odb flow/tcl/eco.tcl
 	ECO_REROUTE=$(ECO_REROUTE) $(TILE_ENV) $(call stage,fdd_tile,eco)
 
-$(TILE)/5_4_eco_vt.odb: $(TILE)/5_3_eco.odb flow/tcl/eco_vt.tcl
+$(TILE)/5_4_eco_patch.odb: $(TILE)/5_3_eco.odb flow/tcl/eco_patch.tcl
+	$(TILE_ENV) $(call stage,fdd_tile,eco_patch)
+
+$(TILE)/5_5_eco_vt.odb: $(TILE)/5_4_eco_patch.odb flow/tcl/eco_vt.tcl
 	$(TILE_ENV) $(call stage,fdd_tile,eco_vt)
 
-$(TILE)/6_final.odb: $(TILE)/5_4_eco_vt.odb flow/tcl/finish.tcl
+$(TILE)/6_final.odb: $(TILE)/5_5_eco_vt.odb flow/tcl/finish.tcl
 	$(TILE_ENV) $(call stage,fdd_tile,finish)
 
 # The .lyt finds its LEFs relative to the DEF's folder, so it is generated
@@ -84,10 +87,13 @@ route-top: $(TOP)/5_2_detail_route.odb
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_detail_route.odb flow/tcl/eco.tcl
 	ECO_REROUTE=$(ECO_REROUTE) $(TOP_ENV) $(call stage,godwit_fdd,eco)
 
-$(TOP)/5_4_eco_vt.odb: $(TOP)/5_3_eco.odb flow/tcl/eco_vt.tcl
+$(TOP)/5_4_eco_patch.odb: $(TOP)/5_3_eco.odb flow/tcl/eco_patch.tcl
+	$(TOP_ENV) $(call stage,godwit_fdd,eco_patch)
+
+$(TOP)/5_5_eco_vt.odb: $(TOP)/5_4_eco_patch.odb flow/tcl/eco_vt.tcl
 	$(TOP_ENV) $(call stage,godwit_fdd,eco_vt)
 
-$(TOP)/6_final.odb: $(TOP)/5_4_eco_vt.odb flow/tcl/finish.tcl
+$(TOP)/6_final.odb: $(TOP)/5_5_eco_vt.odb flow/tcl/finish.tcl
 	$(TOP_ENV) $(call stage,godwit_fdd,finish)
 
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS,

@@ -126,6 +126,7 @@ foreach vt {LVT RVT SLVT} {
 }
 set sram_libs [list $platform/lib/NLDM/fakeram_256x64.lib $platform/lib/NLDM/fakeram_256x128.lib]
 set sdc constraints/godwit_fdd/$mode.sdc
+set reference_file $::env(TOP_VIEWS)/godwit_fdd_port_reference_$corner.txt
 
 set missing {}
 foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
@@ -133,7 +134,7 @@ foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF} {
     lappend missing "$name ($::env($name))"
   }
 }
-foreach file [list $sdc /opt/signoff/sdc.tcl {*}$cell_libs {*}$sram_libs] {
+foreach file [list $sdc $reference_file /opt/signoff/sdc.tcl {*}$cell_libs {*}$sram_libs] {
   if {![file isfile $file]} {
     lappend missing $file
   }
@@ -200,8 +201,20 @@ if {[llength $spef_warnings]} {
 }
 
 # Constraints
-# The SDC sets its port budgets from the clock arrival on the built tree.
+# The SDC sets its port budgets from the clock arrival on the built tree,
+# counted from the partition's own reference registers, which the views
+# stage wrote for this corner. The mean over every register here would
+# take in the tiles' registers as well.
 set ::clock_tree_built 1
+set ::port_reference [string trim [contents $reference_file]]
+if {[catch {dict size $::port_reference}] || [lsort [dict keys $::port_reference]] ne {cfg_clk core_clk}} {
+  error "$reference_file: expected a reference register for core_clk and cfg_clk"
+}
+dict for {clock pin} $::port_reference {
+  if {[llength [get_pins -quiet $pin]] != 1 || [string match tile_*/* $pin]} {
+    error "$reference_file: $pin is no register clock pin of the top"
+  }
+}
 set sdc_messages [captured {read_sdc $sdc}]
 set sdc_warnings [regexp -all -inline {Warning[^\n]*} $sdc_messages]
 if {[llength $sdc_warnings]} {
@@ -210,6 +223,7 @@ if {[llength $sdc_warnings]} {
 
 # Slack
 set figures [dict create mode $mode corner $corner]
+puts "port reference registers: $::port_reference"
 foreach {kind side} {setup max hold min} {
   dict set figures ${kind}_wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
   dict set figures ${kind}_tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]

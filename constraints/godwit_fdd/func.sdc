@@ -26,8 +26,20 @@ set_load 5 [all_outputs]
 set_load 10 [get_ports {csr_ack csr_rdata[*]}]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set cfg_outside [at_mean_arrival cfg_clk]
+# Port budgets count from the register nearest the mean clock arrival of
+# this level's registers. Flat timing, with the tiles expanded, names the
+# partition's reference registers in ::port_reference (clock to pin), as
+# the views stage wrote them, since its own mean would take in the tiles'
+# registers too.
+if {[info exists ::port_reference]} {
+  # at_mean_arrival would also propagate the clocks of the built tree
+  set_propagated_clock [all_clocks]
+  set core_outside [list -clock core_clk -reference_pin [get_pins [dict get $::port_reference core_clk]]]
+  set cfg_outside [list -clock cfg_clk -reference_pin [get_pins [dict get $::port_reference cfg_clk]]]
+} else {
+  set core_outside [at_mean_arrival core_clk]
+  set cfg_outside [at_mean_arrival cfg_clk]
+}
 
 # Solver streams (west edge)
 set solver_inputs [get_ports {solver_in_valid solver_in_data[*] solver_in_last solver_out_ready}]

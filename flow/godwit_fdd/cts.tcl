@@ -4,6 +4,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set balance_tolerance 12e-12
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set bypass_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set bypass_count 0
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -312,6 +314,85 @@ dict for {clock registers} $times {
     reconnect_clock $inst [lindex $best 0]
     puts "late port register $name moved from [$current getName] to [[lindex $best 0] getName]:\
       [format %.1f [expr {$late * 1e12}]] to [format %.1f [expr {[arrival_of $name $clock] * 1e12}]] ps"
+  }
+
+  # Late port registers that no leaf serves
+  # Registers still more than two tolerances late hang, with the others of
+  # their leaf that are late, on a BUFx4 of their own, fed from a net one or
+  # two levels above the leaf, whichever brings them nearest the mean. In a
+  # trial of run top_16 u_stream_in.beat_first_row and ready_q stayed at
+  # 656.7 ps against a mean of 602.2 ps at SS (54.4 ps, the limit is 44.4)
+  # on every leaf within 60 um.
+  set registers [dict get [arrivals] $clock]
+  set bypass {}
+  foreach name $ports_here {
+    if {[dict get $registers $name] <= $target + 2 * $balance_tolerance} {
+      continue
+    }
+    set leaf [clock_driver [[[$block findInst $name] findITerm CLK] getNet]]
+    if {$leaf ne ""} {
+      dict lappend bypass [$leaf getName] $name
+    }
+  }
+  dict for {leaf_name names} $bypass {
+    set leaf [$block findInst $leaf_name]
+    set leaf_net [[$leaf findITerm Y] getNet]
+    set feeds {}
+    set net [[$leaf findITerm A] getNet]
+    for {set up 1} {$up <= 2 && $net ne "NULL"} {incr up} {
+      lappend feeds $net
+      set driver [clock_driver $net]
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set cx 0
+    set cy 0
+    foreach name $names {
+      lassign [[$block findInst $name] getLocation] x y
+      incr cx $x
+      incr cy $y
+    }
+    set cx [expr {$cx / [llength $names]}]
+    set cy [expr {$cy / [llength $names]}]
+    set before [mean [lmap n $names {dict get $registers $n}]]
+    set best [list "" [expr {abs($before - $target)}] $before]
+    set buffer [odb::dbInst_create $block $bypass_master port_bypass_$bypass_count]
+    set out [odb::dbNet_create $block port_bypass_net_$bypass_count]
+    incr bypass_count
+    $out setSigType CLOCK
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    foreach name $names {
+      set iterm [[$block findInst $name] findITerm CLK]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    foreach feed $feeds {
+      [$buffer findITerm A] connect $feed
+      set now [mean [lmap n $names {arrival_of $n $clock}]]
+      if {abs($now - $target) < [lindex $best 1]} {
+        set best [list $feed [expr {abs($now - $target)}] $now]
+      }
+      [$buffer findITerm A] disconnect
+    }
+    lassign $best feed - now
+    if {$feed eq ""} {
+      foreach name $names {
+        set iterm [[$block findInst $name] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      puts "late port registers [join $names {, }] on $leaf_name: no feed brings them nearer, left"
+      continue
+    }
+    [$buffer findITerm A] connect $feed
+    puts "late port registers [join $names {, }] on $leaf_name: [$buffer getName] from [$feed getName],\
+      [format %.1f [expr {$before * 1e12}]] to [format %.1f [expr {$now * 1e12}]] ps"
   }
 
   set registers [dict get [arrivals] $clock]

@@ -7,11 +7,13 @@ set build $::env(BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 
-# Slow and fast libraries in one session
-define_corners SS FF
+# Slow, typical and fast libraries in one session
+# Sign-off checks hold at TT too, where the SLVT flops' hold time is the
+# longest, so the swaps are judged at all three corners.
+define_corners SS TT FF
 suppress_message STA 1212
 suppress_message STA 1111
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   foreach vt {LVT RVT SLVT} {
     foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
@@ -23,14 +25,15 @@ foreach corner {SS FF} {
   }
 }
 
-read_db $build/5_3_eco.odb
+read_db $build/5_4_eco_patch.odb
 set block [ord::get_db_block]
 
-# Parasitics of the ECO stage's routing, read once for each corner
+# Parasitics of the routing as the patch stage left it, read once for each corner
 # Extracting here would drop the router's patches from the database that
 # this stage writes.
-read_spef -corner SS $build/eco.spef
-read_spef -corner FF $build/eco.spef
+read_spef -corner SS $build/eco_patch.spef
+read_spef -corner TT $build/eco_patch.spef
+read_spef -corner FF $build/eco_patch.spef
 set ::clock_tree_built 1
 source scripts/read_constraints.tcl
 report_worst_slack -max
@@ -110,96 +113,218 @@ foreach net [$block getNets] {
 puts "clock buffers to SLVT: $clock_swaps"
 
 # Setup: the worst path of each failing endpoint to SLVT, one cell at a time
-set swaps 0
-for {set round 1} {$round <= 20} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 2]
-  if {![llength $paths]} {
-    break
-  }
-  # Paths are read out before any swap, since a new search frees them
-  set candidates [lmap path $paths {lreverse [path_insts $path]}]
-  set changed 0
-  foreach insts $candidates {
-    set choice ""
-    foreach inst $insts {
-      if {[swappable $inst] && ![string match *_SL [[$inst getMaster] getName]]} {
-        set choice $inst
-        break
-      }
+proc setup_pass {} {
+  set swaps 0
+  for {set round 1} {$round <= 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 2]
+    if {![llength $paths]} {
+      break
     }
-    if {$choice eq ""} {
+    # Paths are read out before any swap, since a new search frees them
+    set candidates [lmap path $paths {lreverse [path_insts $path]}]
+    set changed 0
+    foreach insts $candidates {
+      set choice ""
       foreach inst $insts {
-        if {[setup_swappable $inst] && ![string match *_SL [[$inst getMaster] getName]]} {
+        if {[swappable $inst] && ![string match *_SL [[$inst getMaster] getName]]} {
           set choice $inst
           break
         }
       }
-    }
-    if {$choice ne ""} {
-      incr changed [swap $choice SL]
-    }
-  }
-  incr swaps $changed
-  if {!$changed} {
-    break
-  }
-}
-puts "setup swaps to SLVT: $swaps"
-
-# Hold: one flavour slower (SLVT to LVT, LVT to RVT) near the endpoint,
-# kept only where setup stays met. SLVT to RVT on an AO21 cost 13 ps at SS
-# for 3 ps at FF.
-set swaps 0
-for {set round 1} {$round <= 10} {incr round} {
-  set paths [find_timing_paths -path_delay min -group_path_count 300 -endpoint_path_count 1 -slack_max 1]
-  if {![llength $paths]} {
-    break
-  }
-  set candidates [lmap path $paths {lreverse [path_insts $path]}]
-  set changed 0
-  foreach insts $candidates {
-    # Logic first, the capture flop last
-    set ordered {}
-    foreach inst $insts {
-      if {[swappable $inst]} {
-        lappend ordered $inst
+      if {$choice eq ""} {
+        foreach inst $insts {
+          if {[setup_swappable $inst] && ![string match *_SL [[$inst getMaster] getName]]} {
+            set choice $inst
+            break
+          }
+        }
+      }
+      if {$choice ne ""} {
+        incr changed [swap $choice SL]
       }
     }
-    foreach inst $insts {
-      if {![swappable $inst] && [string match SDFH* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        lappend ordered $inst
-      }
-    }
-    foreach inst $ordered {
-      set master [[$inst getMaster] getName]
-      if {[string match *_R $master]} {
-        continue
-      }
-      set was [regsub {.*_ASAP7_75t_} $master {}]
-      set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-      swap $inst [dict get {SL L L R} $was]
-      if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < min($wns, 0.0)
-          || [sta::time_sta_ui [sta::total_negative_slack_cmd max]] < $tns} {
-        swap $inst $was
-        continue
-      }
-      incr changed
+    incr swaps $changed
+    if {!$changed} {
       break
     }
   }
-  incr swaps $changed
-  if {!$changed} {
-    break
+  puts "setup swaps to SLVT: $swaps"
+}
+
+# Hold: a faster capture flop or capture leaf
+# SDFHx1's SLVT view has a shorter hold time at FF than its LVT view and a
+# shorter setup time at SS. On the broadcast_q registers (run tile_16) it
+# took hold at FF from -1.7 to +0.5 ps and gave setup at SS 4 ps, where any
+# slower cell on the valid path broke setup. At SS and TT the SLVT hold time
+# is the longer one, by 2 to 3 ps. At the top (run top_15) the scan input of
+# u_spine.tile_in_valid[4] missed hold at FF by 3.6 ps; a probe took it to
+# +2.1 ps with its leaf clock buffer in SLVT and the flop in LVT, setup
+# unchanged. Each faster flavour is tried, and the best one stays only where
+# the endpoint's hold gets better in this session at every corner loaded,
+# the design's total hold miss gets no larger (a faster flop also launches
+# earlier), and setup gets no worse.
+proc hold_tns {} {
+  return [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+}
+# A hold swap may take setup down to 2 ps, not to 0 (see the margins below).
+proc setup_ok {wns tns} {
+  return [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= min($wns, 2.0)
+                && [sta::time_sta_ui [sta::total_negative_slack_cmd max]] >= $tns}]
+}
+proc best_hold_flavour {inst pin flavours} {
+  set master [[$inst getMaster] getName]
+  set was [regsub {.*_ASAP7_75t_} $master {}]
+  set frozen [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set best $was
+  set best_hold [get_property $pin slack_min]
+  set best_tns [hold_tns]
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  foreach flavour $flavours {
+    if {$flavour eq $was} {
+      continue
+    }
+    swap $inst $flavour
+    set hold [get_property $pin slack_min]
+    if {$hold > $best_hold && [hold_tns] >= $best_tns && [setup_ok $wns $tns]} {
+      set best $flavour
+      set best_hold $hold
+      set best_tns [hold_tns]
+    }
+    swap $inst $was
+  }
+  swap $inst $best
+  $inst setDoNotTouch $frozen
+  return [expr {$best ne $was}]
+}
+proc hold_endpoints {} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 300 -endpoint_path_count 1 -slack_max 1] {
+    lappend endpoints [get_full_name [$path pin]]
+  }
+  return $endpoints
+}
+# One pass of the three hold steps: faster capture flops, faster capture
+# leaves, slower logic. A step can leave an endpoint that an earlier step
+# would now mend (run tile_17 trial: broadcast_q[27] at -1.2 ps after one
+# pass, +1.6 ps with its flop in SLVT), so the passes repeat while hold
+# misses and the last pass changed a cell.
+proc hold_pass {} {
+  set total 0
+  set swaps 0
+  foreach name [hold_endpoints] {
+    set pin [get_pins $name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {![regexp {^SDFH.*_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr swaps [best_hold_flavour $inst $pin {L SL}]
+  }
+  puts "hold swaps of capture flops to a faster flavour: $swaps"
+  incr total $swaps
+
+  # The leaf buffer that clocks a failing capture flop, where the flop alone
+  # was not enough. It is part of the frozen tree, so the freeze is lifted
+  # for this swap alone, and it stays a leaf of the same size.
+  set swaps 0
+  foreach name [hold_endpoints] {
+    set pin [get_pins $name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF.*_ASAP7_75t_(L|R)$} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    incr swaps [best_hold_flavour [$driver getInst] $pin {L SL}]
+  }
+  puts "hold swaps of capture leaf buffers to a faster flavour: $swaps"
+  incr total $swaps
+
+  # Hold: one flavour slower (SLVT to LVT, LVT to RVT) near the endpoint,
+  # kept only where setup stays met and the endpoint's hold gets better (a
+  # slower capture flop can have the longer hold time). SLVT to RVT on an
+  # AO21 cost 13 ps at SS for 3 ps at FF.
+  set swaps 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count 300 -endpoint_path_count 1 -slack_max 1]
+    if {![llength $paths]} {
+      break
+    }
+    set candidates [lmap path $paths {list [get_full_name [$path pin]] [lreverse [path_insts $path]]}]
+    set changed 0
+    foreach candidate $candidates {
+      lassign $candidate endpoint insts
+      set pin [get_pins $endpoint]
+      # Logic first, the capture flop last
+      set ordered {}
+      foreach inst $insts {
+        if {[swappable $inst]} {
+          lappend ordered $inst
+        }
+      }
+      foreach inst $insts {
+        if {![swappable $inst] && [string match SDFH* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+          lappend ordered $inst
+        }
+      }
+      foreach inst $ordered {
+        set master [[$inst getMaster] getName]
+        if {[string match *_R $master]} {
+          continue
+        }
+        set was [regsub {.*_ASAP7_75t_} $master {}]
+        set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+        set hold [get_property $pin slack_min]
+        swap $inst [dict get {SL L L R} $was]
+        if {![setup_ok $wns $tns] || [get_property $pin slack_min] <= $hold} {
+          swap $inst $was
+          continue
+        }
+        incr changed
+        break
+      }
+    }
+    incr swaps $changed
+    if {!$changed} {
+      break
+    }
+  }
+  puts "hold swaps to a slower flavour: $swaps"
+  incr total $swaps
+  return $total
+}
+
+proc hold_passes {} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    if {![llength [hold_endpoints]]} {
+      break
+    }
+    puts "hold pass $pass"
+    if {![hold_pass]} {
+      break
+    }
   }
 }
-puts "hold swaps to a slower flavour: $swaps"
+
+# Margins for this session's timing
+# After many swaps, this session's incremental timing read up to 0.9 ps
+# better than a fresh session on the written database (run tile_17 trial:
+# setup +1.0 against +0.13 ps, hold +0.2 against -0.01 ps; reading the
+# SPEF again did not change the figures). The swaps therefore hold setup
+# to 2 ps and treat hold under 1 ps as a miss.
+setup_pass
+hold_passes
 
 # Timing after the swaps
 set reports $build/reports
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/eco_vt_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $reports/eco_vt_hold_ff.rpt
-foreach corner {SS FF} {
+foreach corner {SS TT FF} {
   set scene [sta::find_scene $corner]
   puts "$corner setup_wns_ps [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]"
   puts "$corner setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]"
@@ -208,4 +333,4 @@ foreach corner {SS FF} {
 report_check_types -max_slew -max_capacitance -violators
 report_design_area
 
-write_db $build/5_4_eco_vt.odb
+write_db $build/5_5_eco_vt.odb

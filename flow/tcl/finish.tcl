@@ -1,6 +1,6 @@
 # Stage 6: filler cells and the final database and DEF
 source flow/tcl/load.tcl
-read_db $build/5_4_eco_vt.odb
+read_db $build/5_5_eco_vt.odb
 
 # Fill
 # Only the plain fillers are used. Decap cells placed after routing can

@@ -10,6 +10,7 @@ file mkdir $views
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
+set ::no_flow_margins 1
 source scripts/read_constraints.tcl
 rename set_driving_cell {}
 rename set_driving_cell_ignored set_driving_cell
@@ -28,4 +29,26 @@ read_spef $views/$level.spef
 
 report_worst_slack -max
 report_worst_slack -min
+
+# The top's port reference registers
+# The SDC counts port budgets from the register nearest the mean clock
+# arrival. With the tiles expanded, flat timing would take that mean over
+# the tiles' registers too and pick a register inside a tile (run top_15:
+# 42.8 ps ahead of the partition's at FF), so it reads the partition's
+# choice from here, one file a corner.
+if {$level eq "godwit_fdd"} {
+  set references {}
+  foreach clock {core_clk cfg_clk} {
+    set words [at_mean_arrival $clock]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at < 0} {
+      error "views: no reference register for $clock"
+    }
+    dict set references $clock [get_full_name [lindex $words $at+1]]
+  }
+  set channel [open $views/${level}_port_reference_$corner.txt w]
+  puts $channel $references
+  close $channel
+}
+
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

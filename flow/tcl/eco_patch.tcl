@@ -1,0 +1,285 @@
+# Stage 5.4: clock-net splits and hold-buffer removal on the routed block, routed incrementally
+# The threshold swaps come after this stage (5.5), timed on its parasitics,
+# so that no swap is judged on wires that change afterwards.
+set level $::env(LEVEL)
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+set top_layer [dict get {fdd_tile M6 godwit_fdd M7} $level]
+
+# Slow, typical and fast libraries in one session
+define_corners SS TT FF
+suppress_message STA 1212
+suppress_message STA 1111
+foreach corner {SS TT FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib.gz
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner $corner [string map [list _SS.lib _$corner.lib] $lib]
+  }
+}
+
+read_db $build/5_3_eco.odb
+source $platform/setRC.tcl
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build/reports
+file mkdir $reports
+
+# Parasitics of the ECO stage's routing
+read_spef -corner SS $build/eco.spef
+read_spef -corner TT $build/eco.spef
+read_spef -corner FF $build/eco.spef
+set ::clock_tree_built 1
+source scripts/read_constraints.tcl
+report_worst_slack -max
+report_worst_slack -min
+
+# Incremental routing from the stored guides
+# Global routing is redone only for the nets whose pins change below. The
+# detailed router still passes over the whole block from the guides, which
+# took about 40 minutes at 3 threads on the tile.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3-$top_layer 0.2
+global_route -start_incremental
+
+# Nets and their pins before the edits
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Clock nets with slow register pins
+# The ECO's reroute can leave part of a tree net's sinks far from its
+# buffer. In run tile_16 lane A's write-address registers sat 50 um from
+# their level-3 buffer at the port edge and saw 70.3 ps at TT. The slow
+# registers, and any register of the net nearer to them than to the
+# driver, get a buffer of their own at their centre, fed from the same net.
+# The limit is 60 ps at TT, about 63 at SS.
+set slew_limit 56.0
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_limit} {
+    dict lappend slow_pins [sta::sta_to_db_net [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+  }
+}
+set splits 0
+set new_buffers {}
+set moved_registers {}
+dict for {net slow} $slow_pins {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set cx 0
+  set cy 0
+  foreach iterm $slow {
+    lassign [$iterm getAvgXY] found x y
+    incr cx $x
+    incr cy $y
+  }
+  set cx [expr {$cx / [llength $slow]}]
+  set cy [expr {$cy / [llength $slow]}]
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+      lappend moved $iterm
+    }
+  }
+  incr splits
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_far_$splits]
+  set branch [odb::dbNet_create $block clknet_far_$splits]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $branch
+    lappend moved_registers [$iterm getInst]
+  }
+  $buffer setLocation $cx $cy
+  $buffer setPlacementStatus PLACED
+  lappend new_buffers $buffer
+  puts "clock net [$net getName]: [llength $moved] sinks to [$buffer getName]"
+}
+puts "clock nets split: $splits"
+
+# Scan inputs behind the new buffers
+# A new buffer adds about 10 ps of clock latency at FF to the registers it
+# takes, while their scan inputs come straight from a chain neighbour with
+# a few ps of hold (u_lane_a/ac_write_addr[3] ended at -1.2 ps without this).
+# Each such SI pin with ample setup room gets a hold buffer before routing,
+# because the latency shows only once the new nets are extracted.
+set scan_buffers 0
+foreach inst $moved_registers {
+  set pin [get_pins -quiet [$inst getName]/SI]
+  if {$pin eq "" || [get_property $pin slack_max] < 100.0} {
+    continue
+  }
+  incr scan_buffers
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_hold_$scan_buffers -net_name scan_hold_net_$scan_buffers
+}
+puts "scan inputs buffered behind new clock buffers: $scan_buffers"
+
+# Hold buffers on setup misses
+# The ECO stage buffers hold on its first extraction, before the reroute.
+# spine_in_q[29] in run tile_16 missed setup by 0.5 ps at SS behind its ECO
+# hold buffer, after the threshold swaps had made every other cell on the
+# path SLVT, while it had 15.5 ps of hold at FF. Such a buffer is taken out
+# where the endpoint's hold, less the buffer's own delay, keeps 2 ps; the
+# threshold swaps that follow are timed on the new routing and slow the
+# path down again where hold needs it. A buffer is only ever taken out
+# here: putting one back while the incremental global route is open
+# stopped a trial of this stage with GRT-0703.
+set hold_margin 2.0
+set candidates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  set iterm [sta::sta_to_db_pin [$path pin]]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set source [[$iterm getNet] getFirstOutput]
+  if {$source ne "NULL" && [regexp {^(eco_hold|hold_leftover)_} [[$source getInst] getName]]} {
+    lappend candidates [list [get_full_name [$path pin]] [[$source getInst] getName]]
+  }
+}
+set removed {}
+foreach candidate $candidates {
+  lassign $candidate endpoint name
+  set pin [get_pins $endpoint]
+  set delay 0.0
+  foreach edge {rise fall} {
+    set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_min_$edge]
+                                - [get_property [get_pins $name/A] arrival_min_$edge])}]
+  }
+  set hold [expr {[get_property $pin slack_min] - $delay}]
+  set setup [get_property $pin slack_max]
+  if {$hold < $hold_margin} {
+    puts "$name kept: $endpoint setup [format %.1f $setup] ps, hold without it about [format %.1f $hold] ps"
+    continue
+  }
+  lappend removed $name
+  puts "$name removed: $endpoint setup [format %.1f $setup] ps, hold without it about [format %.1f $hold] ps"
+}
+if {[llength $removed]} {
+  remove_buffers {*}$removed
+}
+puts "hold buffers removed: [llength $removed]"
+
+# Legalize new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# The new tree buffers are frozen like the rest of the tree. global_connect
+# skips a dont_touch cell, so this comes after it.
+foreach buffer $new_buffers {
+  $buffer setDoNotTouch 1
+}
+
+# Route the changed nets
+# With no net changed, the routing and the ECO stage's parasitics stand as
+# they are: the router would otherwise pass over the whole block again.
+set after [net_pins]
+set changed 0
+foreach name [dict keys $after] {
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  incr changed
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_patch: $changed nets changed"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco_patch.rpt
+if {!$changed} {
+  write_db $build/5_4_eco_patch.odb
+  file copy -force $build/eco.spef $build/eco_patch.spef
+  puts "eco_patch: nothing to route, the ECO stage's routing and parasitics kept"
+  return
+}
+detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1
+if {![file exists $reports/eco_patch_drc.rpt]} {
+  error "eco_patch: the router wrote no marker report"
+}
+set drc_file [open $reports/eco_patch_drc.rpt]
+set markers [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+puts "router markers: $markers"
+if {![design_is_routed -verbose]} {
+  error "eco_patch: unrouted nets left"
+}
+
+# The database is written before extraction, which drops the router's patches
+write_db $build/5_4_eco_patch.odb
+
+# Timing after the patch
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_patch.spef
+read_spef -corner SS $build/eco_patch.spef
+read_spef -corner TT $build/eco_patch.spef
+read_spef -corner FF $build/eco_patch.spef
+source scripts/read_constraints.tcl
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/eco_patch_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $reports/eco_patch_hold_ff.rpt
+# The per-corner TNS call of the other stages stopped this stage with
+# "invalid command name sne" once the router had run in the session, so
+# the summary uses the plain reports.
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set worst 0.0
+foreach pin [all_registers -clock_pins] {
+  set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+puts "worst register clock slew at SS: [format %.1f $worst] ps"
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
+
+if {$markers} {
+  error "eco_patch: $markers router markers, see $reports/eco_patch_drc.rpt"
+}
