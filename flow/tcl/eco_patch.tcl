@@ -112,6 +112,12 @@ dict for {net slow} $slow_pins {
       lappend moved $iterm
     }
   }
+  # A net whose slow pins are no register's (at the top, the tiles' clock
+  # pins) has nothing to move: run top_16 got five BUFx4 without a load.
+  if {![llength $moved]} {
+    puts "clock net [$net getName]: no register to move, left"
+    continue
+  }
   incr splits
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_far_$splits]
   set branch [odb::dbNet_create $block clknet_far_$splits]

@@ -15,96 +15,96 @@ eight SRAM macros.
 
 ## Targets and results
 
-The tile's figures come from run tile_16 (commit d766e24, `make THREADS=8
-views-tile gds-tile` from an empty build folder). The top's come from run
-top_15 at commit d6eeea6: the top built again from its grid stage on the
-same tile with `make THREADS=12 bumps`, `make THREADS=12 route-top` and
-`make THREADS=12 gds-top views-top` (the ECO stage with its reroute). Each
-level was run whole through the `signoff` command with `--record`. The tile
-says SIGNOFF OPEN (slack, clocks). The top says SIGNOFF OPEN: 26 checks
-pass, slack is open on one hold path of -3.6 ps, levels on the tile's
-verdict and goals on the knot interval.
+The tile's figures come from run tile_17 (commit 1aaf31e): run tile_16's
+ECO database taken through the new patch stage and the threshold swaps,
+then `signoff run` whole, which says **SIGNOFF PASS** for fdd_tile. The
+top's sign-off figures still come from run top_15 (commit d6eeea6, built on
+the tile of run tile_16), which says SIGNOFF OPEN. Run top_16 rebuilt the
+top on the views of run tile_17 at commit 1aaf31e; its flow figures are in
+the Status below and in its run record, and its whole sign-off run had not
+ended when this README was written.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
-| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | -0.5 ps, 1 endpoint (missed) | +2.1 ps in both modes by sign-off on the tile's Liberty; flat timing -24.5 ps, 11 endpoints, spine broadcast into tile_10 and tile_11 (missed) | tile_16, top_15 |
-| hold at FF, 8 ps uncertainty | -1.7 ps, 8 endpoints (missed) | -3.6 ps, 1 scan path (missed); flat timing -14.9 ps, 7 endpoints from solver_out_ready and the scan path | tile_16, top_15 |
-| clock slew at most 60 ps (TT) | 70.3 ps on 13 pins (missed) | 37.8 ps | tile_16, top_15 |
-| port registers within 5% of the period (44.4 ps) of the mean clock arrival | pass | 35.2 ps at SS, 30.8 ps at TT, 28.2 ps at FF | tile_16, top_15 |
-| routing, DRC, LVS | pass, 0 markers | pass: 0 router markers, LVS and DRC PASS in the whole run | tile_16, top_15 |
-| IR drop, tile 0.4%, top 1.6% | 0.32% | VDD 1.24% (8.67 mV), VSS 0.95% (6.64 mV) | tile_16, top_15 |
-| power from the workload activity | 9.41 mW (TT) | 183.6 mW (power check PASS) | tile_16, top_15 |
-| register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +3.3, +8.5, +36.1, +66.0, +52.8 ps | - | tile_16 |
-| SLVT at most 25% | 23.07% | 6.96% | tile_16, top_15 |
+| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | +2.2 ps | +2.1 ps in both modes by sign-off on the tile's Liberty; flat timing -24.5 ps, 11 endpoints, spine broadcast into tile_10 and tile_11 (missed) | tile_17, top_15 |
+| hold at FF, 8 ps uncertainty | +1.2 ps | -3.6 ps, 1 scan path (missed); flat timing -4.2 ps at FF on the same path once the partition's port reference is used | tile_17, top_15 |
+| clock slew at most 60 ps (TT) | 39.8 ps | 37.8 ps | tile_17, top_15 |
+| port registers within 5% of the period (44.4 ps) of the mean clock arrival | 11.9 ps | 35.2 ps at SS, 30.8 ps at TT, 28.2 ps at FF | tile_17, top_15 |
+| routing, DRC, LVS | pass, 0 markers | pass: 0 router markers, LVS and DRC PASS in the whole run | tile_17, top_15 |
+| IR drop, tile 0.4%, top 1.6% | 0.32% | VDD 1.24% (8.67 mV), VSS 0.95% (6.64 mV) | tile_17, top_15 |
+| power from the workload activity | 9.41 mW (TT) | 183.6 mW (power check PASS) | tile_17, top_15 |
+| register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +4.0, +9.5, +36.4, +64.7, +52.3 ps | - | tile_17 |
+| SLVT at most 25% | 23.10% | 6.96% | tile_17, top_15 |
 | utilization 54% (tile), 52% (top) at placement | 54.6% | 53.9% | tile_16, top_15 |
 | keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI on the placed tile's abstract | top_15 |
 | tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509 um (PASS) | top_15 |
-| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS | tile_16, top_15 |
-| flat timing across the hierarchy, SS and FF, both modes | - | FAIL: setup -24.5 ps (SS), hold -14.9 ps (FF), 1 unconstrained endpoint in shift | top_15 |
+| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS | tile_17, top_15 |
+| flat timing across the hierarchy, SS and FF, both modes | - | FAIL: setup -24.5 ps (SS), hold -14.9 ps (FF) with the old port reference, 1 unconstrained endpoint in shift | top_15 |
 | no control output unknown after reset (four-state) | - | XCHECK PASS | RTL at b2ee526 |
-| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 31,446 placed (kernel ROM about 10,200 gates) | tile_16, top_15 |
+| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 31,446 placed (kernel ROM about 10,200 gates) | tile_17, top_15 |
 | knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top bench workload |
-| bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS (bench 15 runs; mutants) | tile_16, top_15 |
-| coverage 90% lines and branches | 100% / 100% | PASS | tile_16, top_15 |
-| sign-off verdict | SIGNOFF OPEN (slack, clocks) | SIGNOFF OPEN (slack, and levels and goals on the listed misses) | tile_16, top_15 |
+| bench, mutants (26/30, 14/20) | PASS, 30/30 and 20/20 | PASS (bench 15 runs; mutants) | tile_17, top_15 |
+| coverage 90% lines and branches | 100% / 100% | PASS | tile_17, top_15 |
+| sign-off verdict | **SIGNOFF PASS** | SIGNOFF OPEN (slack, and levels and goals on the listed misses) | tile_17, top_15 |
 
 
 ## Status
 
 Closed:
 
-* Top IR drop: M8 now carries each net every 8.75 um (2.0 um wide, from
-  35 um), and each bump sits on an M8 strap of its own net. Sign-off gives
-  1.24% on VDD and 0.95% on VSS against 1.6% (run top_15; 2.78% and 4.57%
-  in top_14). The floorplan document gives the grid and the probe that
-  chose it.
-* Top clocks: after the tree, a register left on a trunk net moves to a
-  leaf, and the port registers are brought near the mean arrival. Port skew
-  is 35.2 ps at SS against 44.4 ps, clock slew 37.8 ps against 60 ps, and
-  the clocks check passes.
-* Both levels build to GDS and hand-off views with the committed flow, and
-  both were run whole through `signoff` (runs tile_16 and top_15, records in
-  runs/). LVS, DRC, routing, grid, IR, power, electrical, clocks, crossings,
-  equivalence and gate-level simulation pass at the top.
-* The own checks pass except flat timing: scan shift, SLVT share,
-  register-file read ports, hop, floorplan and the four-state run.
-* `.ci/run` passed in a clean clone with an empty HOME at commit 6fedd34
-  (about 20 minutes on 12 cores).
+* fdd_tile is signed off: SIGNOFF PASS in run tile_17, 26 checks passed.
+  A new stage after the ECO splits clock nets whose far registers see a
+  slow edge, buffers their scan inputs and takes out ECO hold buffers that
+  cost setup; the threshold swaps then run on the final routing with SS, TT
+  and FF loaded, with faster capture flops and leaves for hold, in passes
+  (floorplan document, section Routing and ECO stages). Scan, SLVT share
+  (23.10%) and the read ports pass.
+* Top IR drop (run top_15): 1.24% on VDD and 0.95% on VSS against 1.6%.
+* Top clocks (run top_15): port skew 35.2 ps at SS against 44.4 ps, clock
+  slew 37.8 ps.
+* Flat timing now counts the port budgets from the partition's reference
+  registers, which the views stage writes; on top_15's views the hold at FF
+  in func went from -14.9 ps to -4.2 ps, the hierarchical scan-path miss
+  (probe with the views of top_15, not a committed run). The check fails on
+  a reference register inside a tile, which was run once.
+* `.ci/run` passed in a clean clone with an empty HOME at commit 6fedd34.
 
 Open (each miss of sign-off stands in signoff/pending with its figure):
 
-* godwit_fdd hold: -3.6 ps on one scan path (u_spine.tile_in_data[128] to
-  the scan input of u_spine.tile_in_valid[4], clocks 80 ps apart at FF).
-  The ECO's reroute left -7.4 ps and the threshold swaps -3.6 ps; no stage
-  adds hold buffers after the reroute.
-* Flat timing fails. Setup misses by 24.5 ps on the broadcast bus into
-  tile_10 and tile_11, which the hierarchical analysis passes. The tiles'
-  Liberty comes from write_timing_model, which leaves the 5% OCV derate out
-  of its arcs, and this is the likely gap (not measured path by path). Hold
-  misses by 14.9 ps at the stream control registers from solver_out_ready.
-  In the flat netlist the SDC's port reference is a register inside tile_3,
-  42.8 ps ahead of the hierarchical mean at FF, so the flat port budgets
-  are not yet those of the partition; the script still uses it.
-  tile_rst_n[0]/D is listed as unconstrained in shift (its only path,
-  from core_rst_n, has a set_max_delay). Run record top_15 has the detail.
-* fdd_tile: setup -0.5 ps, hold -1.7 ps and 70.3 ps of clock slew, as in
-  run tile_16. A trial on a copy of the tile (not committed, not routed to
-  the end) found the causes: an ECO hold buffer that costs setup, the
-  capture clock of broadcast_q on another branch than its reference, and a
-  level-3 clock buffer 50 um from lane A's write-address registers.
+* Run top_16 (the top on run tile_17's views, with the flow-only 27 ps
+  setup margin on the tiles' clock pins and the bypass buffers for late
+  port registers) reached GDS and views with 0 router markers. Flow
+  figures: port registers at most 40.6 ps from the mean at SS after the
+  tree, setup +3.4 ps at global route, after the ECO's reroute setup
+  -95.1 ps and hold -14.4 ps, after the patch stage and 178 setup swaps
+  setup +2.2 ps at SS (with the margin), hold +1.1 ps at FF and +13.4 ps at
+  TT. Its whole sign-off run was started at the end of the session and is
+  not in this README; the two top hold rows were taken out of
+  signoff/pending for it, since the flow reads +1.1 ps.
+* The patch stage of run top_16 split five leaf nets whose slow pins were
+  the tiles' clock pins, and so left five BUFx4 without a load
+  (clkbuf_far_1 to 5). The stage now skips a net with no register to move;
+  that fix is committed but not yet run, so `make` redoes both levels from
+  the patch stage.
+* Flat timing: the setup miss of -24.5 ps into tile_10 and tile_11 (run
+  top_15) comes from the tile's Liberty view, whose setup arcs carry no OCV
+  derate: on that path the view was 26.7 ps more generous than the expanded
+  tile (probe at SS on the views' netlist and SPEF). Run top_16 carries a
+  27 ps flow margin for it; flat timing on top_16 was started with the
+  sign-off run and is not reported here. In shift, tile_rst_n[0]/D is
+  listed as unconstrained (its only path, from core_rst_n, has a
+  set_max_delay).
 * The knot interval is 19,317 cycles at 12 joints against 160 (Engine
   schedule, section Knot interval): links run one after another and the
   spine's one word a cycle binds. Reaching 160 needs a new architecture.
 * The top holds about 31,000 cells against the planned 16,000, mostly the
   kernel ROM.
-* IR drop is judged by sign-off's ir check alone. The project has no IR
-  script of its own, because the sign-off command makes that check; the
-  probe figures in the floorplan document are a design estimate only.
-* `make signoff` as one command has not been run in one session. Its steps
-  were run one by one; the tile's sign-off is from the previous session, on
-  the same tile.
+* IR drop is judged by sign-off's ir check alone; the project has no IR
+  script of its own, because the sign-off command makes that check.
+* `make signoff` as one command has not been run in one session.
 
-The project is not signed off: no level has given SIGNOFF PASS.
+The project is not signed off as a whole: fdd_tile is (SIGNOFF PASS), the
+top is not.
 
 
 ## RTL freeze
@@ -162,4 +162,4 @@ Other targets:
 | `make images-routed` | the routed pictures in doc/img |
 
 `make ... ECO_REROUTE=no` keeps the routed database in the ECO stage
-whatever its hold misses, and goes on to the threshold swaps.
+whatever its hold misses, and goes on to the patch stage and the threshold swaps.
