@@ -21,8 +21,12 @@ then `signoff run` whole, which says **SIGNOFF PASS** for fdd_tile. The
 top's sign-off figures still come from run top_15 (commit d6eeea6, built on
 the tile of run tile_16), which says SIGNOFF OPEN. Run top_16 rebuilt the
 top on the views of run tile_17 at commit 1aaf31e; its flow figures are in
-the Status below and in its run record, and its whole sign-off run had not
-ended when this README was written.
+the Status below and in its run record, and its whole sign-off run (`signoff run
+signoff/godwit_fdd.toml -j 12 --record`, 62 min) says SIGNOFF FAIL: 27
+checks pass, among them slack (42 of 42, both modes and all corners),
+clocks, IR, LVS, DRC, routing, power and levels (on the tile's PASS);
+electrical fails on slew, 10 pins over 320 ps at SS (worst place9067/A
+335.6 ps; 16 at FF, 355.5 ps), and goals is open on the knot interval.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
@@ -78,9 +82,15 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   tree, setup +3.4 ps at global route, after the ECO's reroute setup
   -95.1 ps and hold -14.4 ps, after the patch stage and 178 setup swaps
   setup +2.2 ps at SS (with the margin), hold +1.1 ps at FF and +13.4 ps at
-  TT. Its whole sign-off run was started at the end of the session and is
-  not in this README; the two top hold rows were taken out of
-  signoff/pending for it, since the flow reads +1.1 ps.
+  TT. Sign-off on run top_16: SIGNOFF FAIL, slack passes in both modes
+  (the two hold rows are gone from signoff/pending), electrical fails on
+  10 to 16 pins of slew over 320 ps (listed in signoff/pending; no slew
+  repair runs after the ECO's reroute). Own checks on top_16: scan PASS,
+  SLVT 7.80% PASS, hop 5 cycles PASS; flat timing FAIL, though its slack
+  passes: setup +2.2 ps at SS and hold +0.6 ps at FF in func (+9.1 ps at
+  SS), but 13 to 16 slew misses, 5 drivers without parasitics (not read:
+  likely the five unloaded BUFx4 below) and 1 unconstrained endpoint in
+  shift. The floorplan check did not report before the session ended.
 * The patch stage of run top_16 split five leaf nets whose slow pins were
   the tiles' clock pins, and so left five BUFx4 without a load
   (clkbuf_far_1 to 5). The stage now skips a net with no register to move;
