@@ -295,6 +295,16 @@ partition's reference registers, which the views stage writes for each
 corner (``godwit_fdd_port_reference_CORNER.txt``). Sign-off and the flow
 leave the variable unset.
 
+Flat timing fails on any endpoint that OpenSTA's ``check_setup`` lists as
+unconstrained, except one that a path search finds a timed path to: in
+shift, ``tile_rst_n[0]/D`` has as its only start the port core_rst_n, which
+has no input delay, and ``check_setup`` lists it although the SDC's
+``set_max_delay 888 -from core_rst_n`` times it (675.6 ps of slack at SS in
+a probe on run top_16's views without parasitics). Such endpoints are
+listed apart in the session's ``check_setup.rpt``. The same probe, with the
+tiles read as their Liberty views and no parasitics, kept 7,414 endpoints
+unconstrained, so the count still fails where endpoints are untimed.
+
 One margin is the flow's own and not in the SDC: at the top,
 ``flow/godwit_fdd/margins.tcl`` sets 54 ps of setup uncertainty (27 ps
 more than the specification's) on the tiles' clock pins, which only the
@@ -394,8 +404,11 @@ stage  script      what it does
                    BUFx2 at the scan input of each moved register that has
                    100 ps of setup room), takes out an ECO hold buffer that
                    drives a setup miss where the endpoint keeps 2 ps of hold
-                   without it, legalizes the new cells only and routes the
-                   changed nets; with nothing changed it keeps the routing
+                   without it, gives a signal net whose loads pass 300 ps a
+                   BUFx8 at the centre of the slow loads (or, where the
+                   driver's own output passes 240 ps, the driver two sizes
+                   up), legalizes the new cells only and routes the changed
+                   nets; with nothing changed it keeps the routing
 5.5    eco_vt      threshold swaps on the patched routing's parasitics, with
                    SS, TT and FF in one session: clock buffers whose sinks see
                    more than 64 ps to SLVT, setup paths to SLVT, then passes of

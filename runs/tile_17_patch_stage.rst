@@ -59,3 +59,14 @@ differ, so the top was built again on them (run top_16).
 The hold margin at FF and TT is 1.2 ps. Hold inside a block has read some
 ps worse in flat timing than alone, which the flat run of the top shows for
 this tile (run top_16).
+
+Rebuild from the patch stage after the slew step was added (the patch stage
+of the next commit, ``make THREADS=8 views-tile gds-tile``): the step found
+no signal load over 300 ps in the tile ("slew: 0 buffers, 0 drivers
+resized"), the router left 0 markers, and the DEF, LEF, Liberty views and
+netlist came out byte-identical to run tile_17's, the SPEF identical but for
+its date line and the GDS identical in content (KLayout's layout compare;
+the files differ only in their time stamps). Run tile_17's sign-off
+therefore stands for the committed flow, and the top's stages before the
+patch stage, whose only input that changed was the tile views' dates, were
+not run again.

@@ -274,10 +274,49 @@ dict set figures unconnected_drivers $unconnected
 
 # Unconstrained endpoints
 set text [captured {check_setup -verbose}]
-write_file $out/check_setup.rpt $text
+set listed 0
+regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> listed
+# check_setup also lists an endpoint whose only start is an input port
+# without an input delay, even where a set_max_delay from that port times it
+# (in shift, core_rst_n through its synchronizer's scan bypass to
+# tile_rst_n[0]/D, 675.6 ps of slack on the path delay in a probe of run
+# top_16's views). Such an endpoint counts as constrained when the path
+# search finds a path to it without -unconstrained; it is listed in the
+# report as timed by a path delay only.
+set names {}
+set section 0
+foreach line [split $text \n] {
+  if {[regexp {unconstrained endpoints?\.} $line]} {
+    set section 1
+  } elseif {$section && [regexp {^  (\S.*)$} $line -> name]} {
+    lappend names $name
+  } else {
+    set section 0
+  }
+}
+if {[llength $names] != $listed} {
+  error "check_setup: $listed unconstrained endpoints, [llength $names] listed"
+}
 set unconstrained 0
-regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> unconstrained
+set path_delay_only {}
+foreach name $names {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] == 1 && [llength [find_timing_paths -to $pin -path_delay max]]} {
+    lappend path_delay_only $name
+  } else {
+    incr unconstrained
+  }
+}
+append text "\nTimed by a path delay only: [llength $path_delay_only]\n"
+foreach name $path_delay_only {
+  append text "  $name\n"
+}
+write_file $out/check_setup.rpt $text
 dict set figures unconstrained $unconstrained
+dict set figures path_delay_only [llength $path_delay_only]
 
 # Figures for the summary, written last so that a session cut short leaves none
 dict set figures seconds [expr {[clock seconds] - $started}]

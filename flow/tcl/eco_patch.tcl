@@ -201,6 +201,114 @@ if {[llength $removed]} {
 }
 puts "hold buffers removed: [llength $removed]"
 
+# Signal nets over the slew limit
+# The ECO stage's fresh route can leave a signal net's far loads behind a
+# long thin wire. In run top_16 net9070 (BUFx16f place9070, 29 loads) had
+# 24.8 ps at its driver and 355 ps at SS at loads 45 um away, against the
+# 320 ps limit, and sign-off failed on it. A net whose loads pass 300 ps
+# gets a BUFx8 of its driver's threshold at the centre of the slow loads,
+# which takes every load nearer to it than to the driver. A net whose
+# driver's own output passes 240 ps (run top_16: INVx1 _35661_ at 322.6 ps
+# on a tile input) gets its driver two sizes up instead. The 20 ps under
+# the limit is for the change in extraction once the nets are rerouted.
+set signal_slew_limit 300.0
+set driver_slew_limit 240.0
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set slew_buffers 0
+set upsized 0
+foreach sta_net [get_nets *] {
+  set net [sta::sta_to_db_net $sta_net]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver NULL
+  set driver_pin ""
+  set slow {}
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $sta_net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      set driver_pin $pin
+      continue
+    }
+    set slew [pin_slew $pin]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $signal_slew_limit} {
+      lappend slow $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![llength $slow]} {
+    continue
+  }
+  set driver_slew [pin_slew $driver_pin]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set resizable [expr {![$inst isDoNotTouch] && ![regexp {^(SDF|DFF|ICG|TAP|FILL|DECAP|TIE)} $master]
+                       && [regexp {^(.*)x([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem size fast suffix]}]
+  if {$driver_slew > $driver_slew_limit && $resizable} {
+    # Two sizes up in the same family and threshold
+    set larger {}
+    foreach cell [get_lib_cells ${stem}x*$suffix] {
+      if {[regexp "^${stem}x(\[0-9\]+)f?$suffix\$" [get_name $cell] -> n] && $n > $size && [lsearch $larger $n] < 0} {
+        lappend larger $n
+      }
+    }
+    set larger [lsort -integer $larger]
+    if {[llength $larger]} {
+      set target [lindex $larger [expr {min(1, [llength $larger] - 1)}]]
+      set cell [lindex [concat [get_lib_cells -quiet ${stem}x$target$suffix] [get_lib_cells -quiet ${stem}x${target}f$suffix]] 0]
+      replace_cell [get_cells [$inst getName]] $cell
+      incr upsized
+      puts "slew: [$net getName] driver [$inst getName] $master at [format %.1f $driver_slew] ps to [get_name $cell]"
+      continue
+    }
+  }
+  # A tile or memory driver gets a buffer of regular threshold
+  set flavour R
+  regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour
+  lassign [$driver getAvgXY] found dx dy
+  set cx 0
+  set cy 0
+  foreach iterm $slow {
+    lassign [$iterm getAvgXY] found x y
+    incr cx $x
+    incr cy $y
+  }
+  set cx [expr {$cx / [llength $slow]}]
+  set cy [expr {$cy / [llength $slow]}]
+  set moved {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+      lappend moved $iterm
+    }
+  }
+  incr slew_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_$flavour] slewbuf_$slew_buffers]
+  set branch [odb::dbNet_create $block slewnet_$slew_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation $cx $cy
+  $buffer setPlacementStatus PLACED
+  puts "slew: [$net getName] loads at up to [format %.1f $worst] ps, [llength $moved] of $loads loads to [$buffer getName]"
+}
+puts "slew: $slew_buffers buffers, $upsized drivers resized"
+
 # Legalize new cells only
 set locked {}
 foreach inst [$block getInsts] {
