@@ -61,7 +61,7 @@ ps worse in flat timing than alone, which the flat run of the top shows for
 this tile (run top_16).
 
 Rebuild from the patch stage after the slew step was added (the patch stage
-of the next commit, ``make THREADS=8 views-tile gds-tile``): the step found
+of commit fe3af8b, ``make THREADS=8 views-tile gds-tile``): the step found
 no signal load over 300 ps in the tile ("slew: 0 buffers, 0 drivers
 resized"), the router left 0 markers, and the DEF, LEF, Liberty views and
 netlist came out byte-identical to run tile_17's, the SPEF identical but for
@@ -70,3 +70,12 @@ the files differ only in their time stamps). Run tile_17's sign-off
 therefore stands for the committed flow, and the top's stages before the
 patch stage, whose only input that changed was the tile views' dates, were
 not run again.
+
+The patch stage was changed once more before the top's run (a pin's record
+names its cell, so that a resized driver's nets are routed again), and the
+tile was rebuilt from the patch stage a second time the same way, with the
+same result: DEF, LEF, Liberty and netlist byte-identical, SPEF identical
+but for its date, GDS identical in content. Since sign-off compares the
+GDS file itself, ``signoff run signoff/fdd_tile.toml -j 3 --record`` was
+run again on the rebuilt files (15 min): SIGNOFF PASS, 26 checks, with the
+same figures (runs/signoff.csv did not change).

@@ -58,7 +58,9 @@ proc net_pins {} {
     }
     set terms {}
     foreach iterm [$net getITerms] {
-      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+      # The master is part of a pin's record, so that a resized driver's
+      # nets are routed again to its new pin shapes.
+      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] [[$iterm getInst] getLocation]"
     }
     dict set pins [$net getName] [lsort $terms]
   }
