@@ -24,4 +24,4 @@ top_13_cut_rows,godwit_fdd,views and GDS (ECO without reroute),2.6,0.0,-7.1,0,0,
 top_14_scan_bypass,godwit_fdd,views and GDS (ECO without reroute); whole sign-off OPEN (ir slack clocks),2.1,0.0,-0.5,0,0,88951
 top_15_grid_tree,godwit_fdd,views and GDS (ECO with reroute); whole sign-off OPEN (slack levels goals),2.1,0.0,-3.6,0,0,88960
 tile_17_patch_stage,fdd_tile,signoff PASS (whole run),2.2,0.0,1.2,0,0,3403
-top_16_tile_margin,godwit_fdd,views and GDS (ECO with reroute); sign-off not recorded,2.2 (flow with 27 ps margin),0.0,1.1,0,0,88997
+top_16_tile_margin,godwit_fdd,views and GDS (ECO with reroute); whole sign-off FAIL (electrical slew; goals open),2.2 (flow with 27 ps margin),0.0,1.1,0,0,88997

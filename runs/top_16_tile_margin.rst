@@ -44,6 +44,17 @@ Faults found in this run:
 * The setup figure after the ECO's reroute (-95.1 ps with the margin) was not
   read path by path; the threshold swaps closed it with 178 cells to SLVT.
 
-Not done in this session: the whole sign-off run and the own checks on this
-database were started at the end of the session and are not recorded here;
-the README gives the state.
+Sign-off, ``signoff run signoff/godwit_fdd.toml -j 12 --record`` (62 min),
+run after this record was first written: SIGNOFF FAIL, 27 checks passed,
+among them slack (42 of 42 items, both modes and all corners), clocks, IR,
+LVS, DRC, routing, power and levels. Electrical failed on slew over 320 ps:
+10 pins at SS (worst place9067/A 335.6 ps), 15 at TT (341.2 ps) and 16 at
+FF (355.5 ps), the same in shift, all but one on net9070, which a BUFx16f
+drove to 28 loads 45 um away after the ECO's reroute; the other was an
+INVx1 driving a tile input. Goals stayed open on the knot interval.
+
+Own checks on this database: scan shift PASS, SLVT share 7.80% PASS, hop 5
+cycles PASS. Flat timing FAIL: its slack passed (setup +2.2 ps at SS, hold
++0.6 ps at FF in func), but it counted 13 to 16 slew misses, 5 drivers
+without parasitics and, in shift, 1 unconstrained endpoint. The floorplan
+check was stopped at the end of the session before it reported.

@@ -208,8 +208,9 @@ puts "hold buffers removed: [llength $removed]"
 # long thin wire. In run top_16 net9070 (BUFx16f place9070, 29 loads) had
 # 24.8 ps at its driver and 355 ps at SS at loads 45 um away, against the
 # 320 ps limit, and sign-off failed on it. A net whose loads pass 300 ps
-# gets a BUFx8 of its driver's threshold at the centre of the slow loads,
-# which takes every load nearer to it than to the driver. A net whose
+# gets a BUFx8 of its driver's threshold at the centre of the slow loads
+# (halfway there if they lie more than 100 um away), which takes every load
+# nearer to it than to the driver. A net whose
 # driver's own output passes 240 ps (run top_16: INVx1 _35661_ at 322.6 ps
 # on a tile input) gets its driver two sizes up instead. The 20 ps under
 # the limit is for the change in extraction once the nets are rerouted.
@@ -284,6 +285,15 @@ foreach sta_net [get_nets *] {
   }
   set cx [expr {$cx / [llength $slow]}]
   set cy [expr {$cy / [llength $slow]}]
+  # Slow loads far from their driver sit behind a long line, whose far end
+  # stays slow however light its load: in run top_17 a
+  # BUFx8 at the centre of tile_4's and tile_5's op_in_addr[0] pins, 218 um
+  # from the BUFx3 driver, saw 377.6 ps at its own input. Such a buffer goes
+  # halfway along instead.
+  if {abs($cx - $dx) + abs($cy - $dy) > 100 * $dbu} {
+    set cx [expr {($cx + $dx) / 2}]
+    set cy [expr {($cy + $dy) / 2}]
+  }
   set moved {}
   set loads 0
   foreach iterm [$net getITerms] {
