@@ -25,3 +25,5 @@ top_14_scan_bypass,godwit_fdd,views and GDS (ECO without reroute); whole sign-of
 top_15_grid_tree,godwit_fdd,views and GDS (ECO with reroute); whole sign-off OPEN (slack levels goals),2.1,0.0,-3.6,0,0,88960
 tile_17_patch_stage,fdd_tile,signoff PASS (whole run),2.2,0.0,1.2,0,0,3403
 top_16_tile_margin,godwit_fdd,views and GDS (ECO with reroute); whole sign-off FAIL (electrical slew; goals open),2.2 (flow with 27 ps margin),0.0,1.1,0,0,88997
+top_17_slew_step,godwit_fdd,swaps done and stopped at GDS (slew 377.6 ps at slewbuf_2/A),2.0 (flow with 27 ps margin),0.0,1.6,0,0,88997
+top_18_slew_step,godwit_fdd,views and GDS (ECO with reroute); whole sign-off OPEN (goals only),2.0 (flow with 27 ps margin; sign-off 2.04),0.0,1.6,0,0,88997
