@@ -428,6 +428,15 @@ changed 37 nets, which routed with no marker; the swaps then gave setup
 +2.18 ps at SS and hold +1.19 ps at FF and +1.18 ps at TT in a fresh
 OpenSTA session (not sign-off's figures; the run record has those).
 
+In run top_18 the patch stage's slew step gave net9070 (28 loads at up to
+355 ps behind a BUFx16f) a BUFx8 for 20 of its loads, put a BUFx8 halfway
+along a 260 um line to four tiles' op_in_addr[0] pins, and took three
+drivers two sizes up; the stage then reported no slew violator, and
+sign-off's electrical check passed in every mode and corner. In run top_17,
+with the buffer on the long line at the far loads' centre, that buffer's
+own input saw 377.6 ps, which is why a buffer for loads more than 100 um
+away goes halfway.
+
 Checks
 ------
 

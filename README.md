@@ -60,9 +60,8 @@ Closed:
   section Routing and ECO stages), which removed top_16's slew misses.
 * The own checks pass on run top_18: flat timing, scan shift, SLVT share,
   hop and floorplan.
-* `.ci/run` passed in a clean clone with an empty HOME at commit fe3af8b
-  (18 min on 7 cores); the later commits change the flow after placement,
-  which CI does not reach, and the records.
+* `.ci/run` passed in a clean clone with an empty HOME at commit 97b414c
+  (21 min on 15 cores).
 
 Open (each miss of sign-off stands in signoff/pending with its figure):
 
