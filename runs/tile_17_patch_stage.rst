@@ -79,3 +79,11 @@ but for its date, GDS identical in content. Since sign-off compares the
 GDS file itself, ``signoff run signoff/fdd_tile.toml -j 3 --record`` was
 run again on the rebuilt files (15 min): SIGNOFF PASS, 26 checks, with the
 same figures (runs/signoff.csv did not change).
+
+The patch stage's next change (a slew buffer for loads more than 100 um
+from their driver goes halfway, commit 68d5447) was not followed by a tile
+rebuild. The changed lines run only for a net with a load over 300 ps, and
+the tile's patch stage found none ("slew: 0 buffers, 0 drivers resized" in
+both rebuilds). The tile's products after the patch stage had their dates
+brought forward so that make would not build them again. A clean build
+(`make signoff`) runs the tile through the committed stage.
