@@ -174,18 +174,35 @@ bumps: $(TOP)/2_3_pdn.odb scripts/bump_sources.tcl
 		|| { echo "bumps: signoff/godwit_fdd.bumps.toml differs from the grid, copy $(TOP)/bumps.toml"; exit 1; }
 
 # Sign-off of both levels from a clean checkout
-# The tile comes first, since the top is built on its views and its levels
-# check reads the tile's verdict. A FAIL verdict stops here; OPEN goes on.
-# The own checks run with -k, so that every one of them reports.
+# Each level is built at the thread count of its recorded runs (a run repeats
+# exactly only at the same count): the tile at 8, the top at 12. The tile's
+# sign-off and own checks run on 3 cores beside the top's build, which needs
+# only the tile's views; the top's levels check reads the tile's verdict, so
+# the top's sign-off waits for both. A FAIL verdict or a failed own check
+# stops make before the top's sign-off; OPEN goes on. The own checks run with
+# -k, so that every one of them reports. SIGNOFF_FLAGS=--record writes the
+# figures to runs/signoff.csv.
+TILE_THREADS ?= 8
+TOP_THREADS ?= 12
+SIDE_JOBS ?= 3
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff signoff-side-tile signoff-side-top
+
 signoff:
-	$(MAKE) views-tile gds-tile
-	$(MAKE) scan-chains-tile
-	$(MAKE) signoff-tile
-	$(MAKE) -k scan-tile vt-tile rf-ports
-	$(MAKE) bumps views-top gds-top
-	$(MAKE) scan-chains-top
-	$(MAKE) signoff-top
-	$(MAKE) -k scan-top vt-top hop-top flat-timing check-floorplan xcheck
+	$(MAKE) THREADS=$(TILE_THREADS) views-tile gds-tile
+	$(MAKE) THREADS=$(TILE_THREADS) scan-chains-tile
+	$(MAKE) -j2 signoff-side-tile signoff-side-top
+	signoff run signoff/godwit_fdd.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -k THREADS=4 FLAT_THREADS=4 scan-top vt-top hop-top flat-timing check-floorplan xcheck
+
+signoff-side-tile:
+	signoff run signoff/fdd_tile.toml -j $(SIDE_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) -j1 -k THREADS=$(SIDE_JOBS) scan-tile vt-tile rf-ports
+
+signoff-side-top:
+	$(MAKE) -j1 THREADS=$(TOP_THREADS) bumps views-top gds-top
+	$(MAKE) -j1 THREADS=$(TOP_THREADS) scan-chains-top
 
 # Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the
 # scan-chain descriptions

@@ -3,6 +3,9 @@
 # ECO_REROUTE=no: the ECO stage keeps the routed database (see flow/tcl/eco.tcl)
 ECO_REROUTE ?= auto
 
+# Cores for a whole sign-off run started on its own (make signoff-tile, signoff-top)
+SIGNOFF_JOBS ?= 12
+
 .PHONY: cts-tile route-tile gds-tile views-tile signoff-tile cts-top route-top gds-top views-top signoff-top
 
 # fdd_tile
@@ -67,7 +70,7 @@ views-tile: $(TILE)/views/fdd_tile_SS.lib
 # Whole runs write to build/signoff/NAME, where the top's levels check finds
 # the tile's verdict.
 signoff-tile: $(TILE)/final.gds $(TILE)/views/fdd_tile_SS.lib
-	signoff run signoff/fdd_tile.toml
+	signoff run signoff/fdd_tile.toml -j $(SIGNOFF_JOBS)
 
 # godwit_fdd
 $(TOP)/4_1_cts.odb: $(TOP)/3_2_detail_place.odb flow/tcl/cts.tcl scripts/report_clock_tree.tcl \
@@ -130,4 +133,4 @@ $(TOP)/views/godwit_fdd_SS.lib: $(TOP)/6_final.odb flow/tcl/views.tcl
 views-top: $(TOP)/views/godwit_fdd_SS.lib
 
 signoff-top: $(TOP)/final.gds $(TOP)/views/godwit_fdd_SS.lib
-	signoff run signoff/godwit_fdd.toml
+	signoff run signoff/godwit_fdd.toml -j $(SIGNOFF_JOBS)
