@@ -437,6 +437,11 @@ with the buffer on the long line at the far loads' centre, that buffer's
 own input saw 377.6 ps, which is why a buffer for loads more than 100 um
 away goes halfway.
 
+In run top_19 the patch stage's router stopped in its second pass with
+DRT-1231 on u_sequencer.ancestors[62]/D, a pin whose net the stage had not
+changed. When the router stops on that message, the stage takes up the
+wires of each net named in it and routes again, three times at most.
+
 Checks
 ------
 

@@ -17,7 +17,8 @@ eight SRAM macros.
 
 All figures come from the tree at commit 68d5447. fdd_tile: run tile_17,
 rebuilt from its patch stage with identical DEF, views and GDS content, and
-`signoff run` whole says **SIGNOFF PASS**. godwit_fdd: run top_18, built on
+again from a clean checkout at commit 2e85c71 by `make signoff` (run
+tile_18), and `signoff run` whole says **SIGNOFF PASS**. godwit_fdd: run top_18, built on
 those views, and `signoff run` whole says **SIGNOFF OPEN**: 28 checks pass
 and nothing fails, and goals stays open on the knot interval, a miss of the
 architecture listed in signoff/pending. The tile is signed off; the design
@@ -83,8 +84,16 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   mostly the kernel ROM.
 * IR drop is judged by sign-off's ir check alone; the project has no IR
   script of its own, because the sign-off command makes that check.
-* `make signoff` as one command has not been run in one session; the runs
-  above went stage by stage through the same targets.
+* `make signoff` from a clean checkout (run top_19, commit 2e85c71) rebuilt
+  the tile identical to run tile_17 and signed it off again (SIGNOFF PASS),
+  but stopped in the top's patch stage with DRT-1231, a pin without access
+  point, after 4 h 32 min. The patch stage now takes up the named net's
+  wires and routes again; that fix has not yet run through a whole build.
+* The top's build does not repeat exactly: from the same placement the
+  clock-tree stage's `optimize_mirroring` mirrored 19,312 cells in top_19
+  against 19,314 in top_16, and the stage figures then differ by tens of
+  picoseconds. Run top_18's +2.0 ps of setup is one draw of that spread,
+  not a figure that a new build is sure to repeat.
 
 
 ## RTL freeze
@@ -133,7 +142,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from synthesis to GDS and views, the scan-chain descriptions, `signoff run` whole on the tile and then on the top, and the own checks (scan shift, SLVT share, register-file read ports, hop, flat timing, floorplan, four-state) |
+| `make signoff` | both levels from synthesis to GDS and views (the tile at 8 threads, the top at 12, as in the recorded runs), the scan-chain descriptions, `signoff run` whole on the tile beside the top's build and then on the top, and the own checks (scan shift, SLVT share, register-file read ports, hop, flat timing, floorplan, four-state); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, SDC by mode and the scan-chain description |
 | `make place-tile`, `make place-top` | each level through detailed placement |
 | `make route-tile`, `make route-top` | each level through detailed routing |
