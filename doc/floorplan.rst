@@ -439,8 +439,9 @@ away goes halfway.
 
 In run top_19 the patch stage's router stopped in its second pass with
 DRT-1231 on u_sequencer.ancestors[62]/D, a pin whose net the stage had not
-changed. When the router stops on that message, the stage takes up the
-wires of each net named in it and routes again, three times at most.
+changed. Taking up that net's wires and routing again stopped at the same
+pass on another register pin, so the stage has no fix for it yet and fails
+on the message (run record top_19).
 
 Checks
 ------

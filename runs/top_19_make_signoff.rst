@@ -64,15 +64,28 @@ saw 345.9 ps). Its detailed route stopped in the second pass::
     [ERROR DRT-1231] Pin u_sequencer.ancestors\[62\]$_DFFE_PP_/D does not have access point
 
 The signoff help for ASAP7 notes the same stop on nets that an ECO did not
-touch, and taking up those nets' wires too as the fix. The patch stage now
-catches DRT-1231, takes up the wires of the net at each pin named, and runs
-the router again, three times at most.
+touch, and taking up those nets' wires too as the fix. We tried that in the
+patch stage (commit 675c4d4): catch DRT-1231, take up the wires of the
+net at the pin named, and route again. Run by its make command line on the
+stopped build, the stage repeated the first attempt's figures exactly (411
+and 363 markers after the first two passes), caught the stop and took up
+net _07430_. The second attempt stopped at the same pass on another pin::
+
+    [ERROR DRT-1231] Pin u_stream_out.slot_a\[0\]\[5\]$_DFFE_PP_/SE does not have access point
+
+The pins that lose access come up in the router's second pass, and taking
+up one net does not remove the cause. We stopped the trial before a third
+attempt and took the retry out of the stage again, so that the stage fails
+at once on DRT-1231. The cause is not found yet. Both pins belong to
+registers; whether the cells that the patch stage legalized next to them
+block their access was not looked at.
 
 What this shows
 ---------------
 
 * `make signoff` works as one command through the whole tile and the
-  top's build up to the patch stage. It has not yet reached the end.
+  top's build up to the patch stage. It has not yet reached the end, and
+  the top's patch stage has no fix for DRT-1231 yet.
 * The top's build does not repeat exactly at a fixed thread count, so
   run top_18's figures are not what a new build gives. The two builds
   differ by tens of picoseconds at each stage, in both directions (setup

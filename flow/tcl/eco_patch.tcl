@@ -367,29 +367,7 @@ if {!$changed} {
   puts "eco_patch: nothing to route, the ECO stage's routing and parasitics kept"
   return
 }
-# The router can stop with DRT-1231 on a pin whose net this stage did not
-# change (u_sequencer.ancestors[62]/D in the top's build from a clean
-# checkout at commit 2e85c71). The wires of each net named are taken up
-# too, and the router runs again.
-set route_attempts 0
-while {[catch {tee -variable route_log {detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1}} message]} {
-  set no_access [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {[incr route_attempts] > 3 || ![llength $no_access]} {
-    error $message
-  }
-  foreach {line pin_name} $no_access {
-    set split [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco_patch: no instance for $pin_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco_patch: $pin_name had no access point, wires of [$net getName] taken up"
-  }
-}
+detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1
 if {![file exists $reports/eco_patch_drc.rpt]} {
   error "eco_patch: the router wrote no marker report"
 }

@@ -87,8 +87,9 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
 * `make signoff` from a clean checkout (run top_19, commit 2e85c71) rebuilt
   the tile identical to run tile_17 and signed it off again (SIGNOFF PASS),
   but stopped in the top's patch stage with DRT-1231, a pin without access
-  point, after 4 h 32 min. The patch stage now takes up the named net's
-  wires and routes again; that fix has not yet run through a whole build.
+  point, after 4 h 32 min. Routing again with the named net's wires taken
+  up stopped at the same pass on another pin, so that trial was taken out
+  again, and the cause is open.
 * The top's build does not repeat exactly: from the same placement the
   clock-tree stage's `optimize_mirroring` mirrored 19,312 cells in top_19
   against 19,314 in top_16, and the stage figures then differ by tens of
