@@ -367,7 +367,26 @@ if {!$changed} {
   puts "eco_patch: nothing to route, the ECO stage's routing and parasitics kept"
   return
 }
-detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1
+# The router can stop with DRT-1231 (a pin without access point) on a net
+# this stage did not change: u_sequencer.ancestors[62]/D in run top_19,
+# twenty minutes in. Taking up only the named net's wires and routing again
+# stopped at the same pass on another register pin. On DRT-1231 every
+# signal wire is therefore taken up and the block is routed afresh from the
+# guides of the incremental global route above, as the ECO stage routes
+# after its edits. Any other error, or a second stop, ends the stage.
+if {[catch {tee -variable route_log {detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1}} message]} {
+  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error $message
+  }
+  puts "eco_patch: the router stopped, $pin_name had no access point; every signal wire taken up, routed again from the guides"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  file delete $reports/eco_patch_drc.rpt
+  detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1
+}
 if {![file exists $reports/eco_patch_drc.rpt]} {
   error "eco_patch: the router wrote no marker report"
 }
