@@ -440,8 +440,16 @@ away goes halfway.
 In run top_19 the patch stage's router stopped in its second pass with
 DRT-1231 on u_sequencer.ancestors[62]/D, a pin whose net the stage had not
 changed. Taking up that net's wires and routing again stopped at the same
-pass on another register pin, so the stage has no fix for it yet and fails
-on the message (run record top_19).
+pass on another register pin (run record top_19). A replay of the stage's
+edits on that build put the register 88 um from the nearest new or moved
+cell, so the cells that the stage legalizes do not take its access; the
+cause lies in the router's second pass over a block routed by an earlier
+session, and is not found. Since commit 7b0ae58 the stage catches
+DRT-1231, takes up every signal wire and routes the block again from the
+guides of its incremental global route, as the ECO stage routes after its
+edits. Any other router error, or a second stop, still ends the stage. A
+build that does not meet DRT-1231 routes as before, so the tile's patch
+stage is unchanged.
 
 Checks
 ------

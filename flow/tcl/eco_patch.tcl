@@ -369,23 +369,30 @@ if {!$changed} {
 }
 # The router can stop with DRT-1231 (a pin without access point) on a net
 # this stage did not change: u_sequencer.ancestors[62]/D in run top_19,
-# twenty minutes in. Taking up only the named net's wires and routing again
-# stopped at the same pass on another register pin. On DRT-1231 every
-# signal wire is therefore taken up and the block is routed afresh from the
-# guides of the incremental global route above, as the ECO stage routes
-# after its edits. Any other error, or a second stop, ends the stage.
-if {[catch {tee -variable route_log {detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1}} message]} {
+# twenty minutes in, 88 um from the nearest cell that the stage had placed.
+# Taking up only the named net's wires and routing again stopped at the same
+# pass on another register pin. A route of every net from this session's
+# incremental guides ran 64 passes and left 363 spacing markers at the
+# pins of clock-tree BUFx12s. On DRT-1231 the stage therefore does what the
+# ECO stage does after its edits: it takes up every signal wire, routes the
+# block globally afresh and routes it again. Any other router error, or a
+# second stop, ends the stage. tee takes its command as a list, without
+# substitution, so the list is built here.
+file delete $reports/eco_patch_drc.rpt
+set route_command [list detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1]
+if {[catch {tee -variable route_log $route_command} message]} {
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
     error $message
   }
-  puts "eco_patch: the router stopped, $pin_name had no access point; every signal wire taken up, routed again from the guides"
+  puts "eco_patch: the router stopped, $pin_name had no access point; every signal wire taken up, routed again from a fresh global route"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -congestion_report_file $reports/congestion_eco_patch_reroute.rpt
   file delete $reports/eco_patch_drc.rpt
-  detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1
+  {*}$route_command
 }
 if {![file exists $reports/eco_patch_drc.rpt]} {
   error "eco_patch: the router wrote no marker report"
