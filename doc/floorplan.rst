@@ -442,14 +442,21 @@ DRT-1231 on u_sequencer.ancestors[62]/D, a pin whose net the stage had not
 changed. Taking up that net's wires and routing again stopped at the same
 pass on another register pin (run record top_19). A replay of the stage's
 edits on that build put the register 88 um from the nearest new or moved
-cell, so the cells that the stage legalizes do not take its access; the
-cause lies in the router's second pass over a block routed by an earlier
-session, and is not found. Since commit 7b0ae58 the stage catches
-DRT-1231, takes up every signal wire and routes the block again from the
-guides of its incremental global route, as the ECO stage routes after its
-edits. Any other router error, or a second stop, still ends the stage. A
-build that does not meet DRT-1231 routes as before, so the tile's patch
-stage is unchanged.
+cell, so the cells that the stage legalizes do not take its access. From
+the first pass on, that route showed about 360 spacing markers at the input
+pins of clock-tree BUFx12s and beside clock gates, which the router in
+runs tile_17 and top_18 cleared only in its fourth pass. A route of every
+net from the incremental global route's guides kept 363 of them through
+all 64 passes; a fresh global route and detailed route of the same
+database ended with none (run record top_20). The cause of the markers, and
+of the lost access, is not found; the incremental guides of the clock nets
+are the first suspect.
+
+Since commit e5bb026 the stage catches DRT-1231 and then does what the ECO
+stage does after its edits: it takes up every signal wire, routes the block
+globally afresh and routes it in detail again. Any other router error, or a
+second stop, still ends the stage. A build that does not meet DRT-1231
+routes as before, so the tile's patch stage is unchanged.
 
 Checks
 ------

@@ -29,3 +29,4 @@ top_17_slew_step,godwit_fdd,swaps done and stopped at GDS (slew 377.6 ps at slew
 top_18_slew_step,godwit_fdd,views and GDS (ECO with reroute); whole sign-off OPEN (goals only),2.0 (flow with 27 ps margin; sign-off 2.04),0.0,1.6,0,0,88997
 tile_18_make_signoff,fdd_tile,signoff PASS (whole run; make signoff from a clean checkout; identical to tile_17),2.2,0.0,1.2,0,0,3403
 top_19_make_signoff,godwit_fdd,patch stage stopped (DRT-1231); ECO stage end -45.1 ps setup (flow with 27 ps margin),-45.1,-1002.5,-12.6,0,0,89008
+tile_19_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at e5bb026; identical to tile_17),2.2,0.0,1.2,0,0,3403

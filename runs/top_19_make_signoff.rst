@@ -85,7 +85,8 @@ What this shows
 
 * `make signoff` works as one command through the whole tile and the
   top's build up to the patch stage. It has not yet reached the end, and
-  the top's patch stage has no fix for DRT-1231 yet.
+  the top's patch stage has no fix for DRT-1231 yet (run record top_20
+  has the fallback added since).
 * The top's build does not repeat exactly at a fixed thread count, so
   run top_18's figures are not what a new build gives. The two builds
   differ by tens of picoseconds at each stage, in both directions (setup

@@ -1,0 +1,106 @@
+make signoff from a clean checkout, second attempt (runs tile_19 and top_20)
+============================================================================
+
+Run top_19 stopped in the top's patch stage with DRT-1231. This record
+holds the replays of that stage on top_19's database that led to the
+stage's fallback, the first attempt of this session's clean build, which
+stopped on a fault of that fallback, and the second attempt, at commit
+e5bb026.
+
+Replays of the patch stage on run top_19's database
+---------------------------------------------------
+
+Each replay read top_19's ECO-stage database and parasitics (the patch
+stage's inputs) and the tile views of run tile_18, and ran the stage's
+script as committed at the commit named, at 7 threads (top_19 ran at 12).
+The stage's edits came out as in top_19: one clock net split, three scan
+inputs buffered, one driver resized, two slew buffers, 14 nets changed.
+
+* Where the new cells went (a copy of the stage's script, commit f3f3e4b,
+  that stops before routing and lists the cells). The register whose pin
+  lost access, u_sequencer.ancestors[62] at (280.2, 117.7) um, is 87.6 um
+  from the nearest new or moved cell (a scan-input buffer at (338.4, 88.3)
+  um).
+  The cells that the stage legalizes do not take its access.
+* Fallback taking up every wire and routing from the incremental global
+  route's guides (commit 7b0ae58). The first route stopped as in top_19,
+  in the second pass, on the same pin::
+
+      [ERROR DRT-1231] Pin u_sequencer.ancestors\[62\]$_DFFE_PP_/D does not have access point
+
+  The route of every net from the same guides then ran all 64 passes and
+  ended with 363 markers, 131 on M1 and 232 on M2, all metal spacing: the
+  input pins of clock-tree BUFx12s (clkbuf_4_5_0__26971_/A and others)
+  against VDD and VSS, and clock-gate outputs against their ICGs. Setup
+  -50.0 ps at SS, hold -14.3 ps at FF (flow figures, with the 27 ps
+  margin on the tiles' clock pins).
+* Fallback with a fresh global route (commit e5bb026), the first route
+  skipped in a copy of the script so that the fallback ran at once. The
+  route ended with 0 markers (16,648 after the first pass, 152 after the
+  fourth, 4 after the fifth); setup -51.8 ps at SS, hold -9.7 ps at FF. The threshold-swap
+  stage, run on it as committed: setup +2.0 ps at SS, hold +1.0 ps at FF
+  (flow figures). The worst clock slew at a register or tile clock pin was
+  114.2 ps at SS, tile_11's clock pin as in run top_18.
+
+Every patch-stage route that we have logs for shows such a set of M1 and
+M2 spacing markers that the second and third passes leave standing: top_18
+had 380 (138 on M1, 241 on M2) and cleared them in the fourth pass, top_19
+stopped in the third, and the tile (runs tile_17 and tile_19) keeps 94 on
+M1 and 154 on M2 until its fourth pass clears them; where the tile's lie
+was not looked at. The ECO stage's routes, after a fresh global route, show
+no such standing set. Their
+cause is not found; the incremental guides of the clock nets, which the
+tree routes on M4 to M7, are the first suspect.
+
+Clock-tree mirroring
+--------------------
+
+Run top_19 differed from top_16 first at the clock-tree stage's
+``optimize_mirroring`` (19,312 cells mirrored against 19,314). We ran
+``detailed_placement`` and ``optimize_mirroring`` on top_19's placed
+database seven times, at 1, 4 and 12 threads: every run mirrored 14,344
+cells and wrote the same DEF. The call repeats on the placed database; inside
+the clock-tree stage it does not: run top_20, from a placed database and a
+synthesized netlist byte-identical to top_19's, mirrored 19,315 cells, a
+third count, with the stage's log identical line for line up to that
+call. Whether the database going into the call already differs (the log
+gives counts, not positions) is not known; writing it out before the call
+in two runs would tell. The call was left in the flow.
+
+First attempt, commit 7b0ae58
+-----------------------------
+
+Cloned into an empty folder next to the working folder and started with
+``make signoff SIGNOFF_FLAGS=--record``. The tile's patch stage routed its
+37 changed nets to 0 markers and then stopped::
+
+    [ERROR ODB-0269] Unable to open $reports/eco_patch_drc.rpt to write markers
+
+``tee`` runs its command as a list of words without substitution, so the
+router got the marker file's name with ``$reports`` in it. The fallback
+code at 7b0ae58 had put the router's command inside ``tee`` in braces.
+make stopped after 1 h 45 min. Commit e5bb026 builds the command as a list
+first; a short OpenROAD session showed that ``tee`` then passes the
+substituted name.
+
+Second attempt, commit e5bb026 (runs tile_19 and top_20)
+-------------------------------------------------------
+
+Cloned into an empty folder next to the working folder at 04:16 UTC and
+started with ``make signoff SIGNOFF_FLAGS=--record``, held to cores 0 to
+7 while the replays ran and to cores 0 to 14 from 05:32.
+
+fdd_tile (run tile_19): synthesis to views and GDS in 88 minutes. The
+final DEF, the LEF, the three Liberty views and the netlist are
+byte-identical to run tile_17's. ``signoff run signoff/fdd_tile.toml -j 3
+--record`` beside the top's build::
+
+    SIGNOFF PASS fdd_tile: 26 passed; not applicable: frozen, macros,
+    antenna, rebuilt, levels, goals, faults, record
+    figures: setup_slack_ns=0.002178 hold_slack_ns=0.001161 power_mw=9.4128
+
+With the checkout next to the working folder, lock ran and passed this
+time. The tile's own checks passed: scan shift (2 chains of 852, 0
+mismatches), SLVT share and the register-file read ports.
+
+godwit_fdd (run top_20): STATUS_TOP

@@ -17,8 +17,9 @@ eight SRAM macros.
 
 All figures come from the tree at commit 68d5447. fdd_tile: run tile_17,
 rebuilt from its patch stage with identical DEF, views and GDS content, and
-again from a clean checkout at commit 2e85c71 by `make signoff` (run
-tile_18), and `signoff run` whole says **SIGNOFF PASS**. godwit_fdd: run top_18, built on
+again from clean checkouts by `make signoff` at commits 2e85c71 (run
+tile_18) and e5bb026 (run tile_19) with identical DEF, LEF, Liberty and
+netlist, and `signoff run` whole says **SIGNOFF PASS** on each. godwit_fdd: run top_18, built on
 those views, and `signoff run` whole says **SIGNOFF OPEN**: 28 checks pass
 and nothing fails, and goals stays open on the knot interval, a miss of the
 architecture listed in signoff/pending. The tile is signed off; the design
@@ -84,17 +85,25 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   mostly the kernel ROM.
 * IR drop is judged by sign-off's ir check alone; the project has no IR
   script of its own, because the sign-off command makes that check.
-* `make signoff` from a clean checkout (run top_19, commit 2e85c71) rebuilt
-  the tile identical to run tile_17 and signed it off again (SIGNOFF PASS),
-  but stopped in the top's patch stage with DRT-1231, a pin without access
-  point, after 4 h 32 min. Routing again with the named net's wires taken
-  up stopped at the same pass on another pin, so that trial was taken out
-  again, and the cause is open.
+* `make signoff` has not yet run to its end from a clean checkout. Run
+  top_19 (commit 2e85c71) stopped in the top's patch stage with DRT-1231,
+  a pin without access point. Since commit e5bb026 the patch stage answers
+  DRT-1231 with a fresh global and detailed route of the block, as the ECO
+  stage does; replayed on top_19's database, that route ended with 0
+  markers, and the threshold swaps after it gave +2.0 ps setup and +1.0 ps
+  hold (flow figures, run record top_20). Why the router loses the pin's
+  access, and why the patch stage's routes start with about 360 spacing
+  markers at clock-tree buffer pins, is not found.
+* The second clean build, at commit e5bb026 (runs tile_19 and top_20),
+  rebuilt the tile identical to run tile_17 and signed it off again,
+  SIGNOFF PASS with lock run. The top's build was stopped after STAGE_TOP,
+  and make resumes it from the last finished stage.
 * The top's build does not repeat exactly: from the same placement the
-  clock-tree stage's `optimize_mirroring` mirrored 19,312 cells in top_19
-  against 19,314 in top_16, and the stage figures then differ by tens of
-  picoseconds. Run top_18's +2.0 ps of setup is one draw of that spread,
-  not a figure that a new build is sure to repeat.
+  clock-tree stage's `optimize_mirroring` mirrored 19,314 cells in top_16,
+  19,312 in top_19 and 19,315 in top_20, and the stage figures then differ
+  by tens of picoseconds. On the placed database the call repeated in
+  seven runs at 1, 4 and 12 threads. Run top_18's +2.0 ps of setup is one
+  draw of that spread, not a figure that a new build is sure to repeat.
 
 
 ## RTL freeze
