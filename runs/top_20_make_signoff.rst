@@ -103,4 +103,4 @@ With the checkout next to the working folder, lock ran and passed this
 time. The tile's own checks passed: scan shift (2 chains of 852, 0
 mismatches), SLVT share and the register-file read ports.
 
-godwit_fdd (run top_20): STATUS_TOP
+godwit_fdd (run top_20): synthesis and placement are byte-identical to run top_19's; the clock-tree stage mirrored 19,315 cells (above). The build was still running when this record was written.
