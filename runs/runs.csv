@@ -30,3 +30,4 @@ top_18_slew_step,godwit_fdd,views and GDS (ECO with reroute); whole sign-off OPE
 tile_18_make_signoff,fdd_tile,signoff PASS (whole run; make signoff from a clean checkout; identical to tile_17),2.2,0.0,1.2,0,0,3403
 top_19_make_signoff,godwit_fdd,patch stage stopped (DRT-1231); ECO stage end -45.1 ps setup (flow with 27 ps margin),-45.1,-1002.5,-12.6,0,0,89008
 tile_19_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at e5bb026; identical to tile_17),2.2,0.0,1.2,0,0,3403
+top_20_make_signoff,godwit_fdd,stopped by hand after the ECO stage (make signoff from a clean checkout at e5bb026); ECO stage end -42.8 ps setup (flow with 27 ps margin),-42.8,-1005.0,-15.2,0,0,89008

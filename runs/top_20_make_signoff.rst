@@ -103,4 +103,26 @@ With the checkout next to the working folder, lock ran and passed this
 time. The tile's own checks passed: scan shift (2 chains of 852, 0
 mismatches), SLVT share and the register-file read ports.
 
-godwit_fdd (run top_20): synthesis and placement are byte-identical to run top_19's; the clock-tree stage mirrored 19,315 cells (above). The build was still running when this record was written.
+godwit_fdd (run top_20): synthesis and placement are byte-identical to
+run top_19's; the clock-tree stage mirrored 19,315 cells (above), and the
+build differs from there.
+
+===============================  ===============  ==============  ==============
+figure (SS setup / FF hold, ps)  top_16, top_18   top_19          top_20
+===============================  ===============  ==============  ==============
+mirrored at the tree             19,314           19,312          19,315
+global route, after repair       +3.4 / +11.2     -19.7 / +10.8   -19.7 / +13.8
+detailed route                   0 markers        0 markers       0 markers (34 min)
+first extraction (ECO stage)     -43.3 / -21.3    -69.1 / -23.2   -48.2 / -23.3
+after the ECO's reroute          -95.1 / -14.4    -45.1 / -12.6   -42.8 / -15.2
+===============================  ===============  ==============  ==============
+
+Setup figures include the flow's 27 ps margin on the tiles' clock pins.
+The ECO stage found one slew miss and hold at -23.3 ps, changed 41 nets and
+routed the block afresh to 0 markers. We stopped make at 07:51 UTC, just
+after the patch stage had started, 3 h 35 min after the start, so that no
+stage was cut off while writing its database; ``make -n signoff`` in the
+checkout now begins with the top's patch stage. Not run yet from this
+checkout: the top's patch stage, threshold swaps, GDS, views, sign-off and
+own checks. The build folder is outside the repository, so a new clean
+build starts again from synthesis.

@@ -96,8 +96,10 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   markers at clock-tree buffer pins, is not found.
 * The second clean build, at commit e5bb026 (runs tile_19 and top_20),
   rebuilt the tile identical to run tile_17 and signed it off again,
-  SIGNOFF PASS with lock run. The top's build was still running when this was written (past its clock-tree stage),
-  and make resumes it from the last finished stage.
+  SIGNOFF PASS with lock run. The top's build reached the end of its ECO
+  stage (0 router markers, setup -42.8 ps, hold -15.2 ps before the patch
+  stage and the swaps) and was stopped there after 3 h 35 min; make
+  resumes it from the patch stage.
 * The top's build does not repeat exactly: from the same placement the
   clock-tree stage's `optimize_mirroring` mirrored 19,314 cells in top_16,
   19,312 in top_19 and 19,315 in top_20, and the stage figures then differ
