@@ -84,7 +84,7 @@ first; a short OpenROAD session showed that ``tee`` then passes the
 substituted name.
 
 Second attempt, commit e5bb026 (runs tile_19 and top_20)
--------------------------------------------------------
+--------------------------------------------------------
 
 Cloned into an empty folder next to the working folder at 04:16 UTC and
 started with ``make signoff SIGNOFF_FLAGS=--record``, held to cores 0 to
@@ -107,15 +107,15 @@ godwit_fdd (run top_20): synthesis and placement are byte-identical to
 run top_19's; the clock-tree stage mirrored 19,315 cells (above), and the
 build differs from there.
 
-===============================  ===============  ==============  ==============
+===============================  ===============  ==============  ==================
 figure (SS setup / FF hold, ps)  top_16, top_18   top_19          top_20
-===============================  ===============  ==============  ==============
+===============================  ===============  ==============  ==================
 mirrored at the tree             19,314           19,312          19,315
 global route, after repair       +3.4 / +11.2     -19.7 / +10.8   -19.7 / +13.8
-detailed route                   0 markers        0 markers       0 markers (34 min)
+detailed route                   0 markers        0 markers       0 markers, 34 min
 first extraction (ECO stage)     -43.3 / -21.3    -69.1 / -23.2   -48.2 / -23.3
 after the ECO's reroute          -95.1 / -14.4    -45.1 / -12.6   -42.8 / -15.2
-===============================  ===============  ==============  ==============
+===============================  ===============  ==============  ==================
 
 Setup figures include the flow's 27 ps margin on the tiles' clock pins.
 The ECO stage found one slew miss and hold at -23.3 ps, changed 41 nets and
