@@ -3,7 +3,7 @@ make signoff from a clean checkout, second attempt (runs tile_19 and top_20)
 
 Run top_19 stopped in the top's patch stage with DRT-1231. This record
 holds the replays of that stage on top_19's database that led to the
-stage's fallback, the first attempt of this session's clean build, which
+stage's fallback, the first attempt of a new clean build, which
 stopped on a fault of that fallback, and the second attempt, at commit
 e5bb026.
 
