@@ -93,7 +93,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_detail_route.odb flow/tcl/eco.tcl
 $(TOP)/5_4_eco_patch.odb: $(TOP)/5_3_eco.odb flow/tcl/eco_patch.tcl
 	$(TOP_ENV) $(call stage,godwit_fdd,eco_patch)
 
-$(TOP)/5_5_eco_vt.odb: $(TOP)/5_4_eco_patch.odb flow/tcl/eco_vt.tcl
+$(TOP)/5_5_eco_vt.odb: $(TOP)/5_4_eco_patch.odb flow/tcl/eco_vt.tcl flow/godwit_fdd/eco_vt.tcl
 	$(TOP_ENV) $(call stage,godwit_fdd,eco_vt)
 
 $(TOP)/6_final.odb: $(TOP)/5_5_eco_vt.odb flow/tcl/finish.tcl

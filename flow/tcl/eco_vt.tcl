@@ -1,4 +1,4 @@
-# Stage 5.4: threshold swaps on the routed block, timed on extracted parasitics
+# Stage 5.5: threshold swaps on the routed block, timed on extracted parasitics
 # Cells of one size share their layout across LVT, RVT and SLVT, so a swap
 # needs no new routing. Setup paths go faster, and hold paths slower where
 # their own setup slack allows.
@@ -309,6 +309,11 @@ proc hold_passes {} {
       break
     }
   }
+}
+
+# The level's own steps, on the clock tree
+if {[file exists flow/$level/eco_vt.tcl]} {
+  source flow/$level/eco_vt.tcl
 }
 
 # Margins for this session's timing
