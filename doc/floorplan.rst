@@ -317,6 +317,17 @@ pin gave -24.7 ps on that path against the view (OpenSTA probe at SS on the
 views' netlist and SPEF, not a sign-off figure). Sign-off times the top with
 the SDC alone.
 
+That uncertainty acts where a tile captures, not where it launches. The
+view's clock-to-output arcs are tables of output load only, as for a sharp
+clock edge, while a slow edge at a tile's clock pin makes the tile's first
+clock buffer slower. In run top_20 tile_11's clock pin saw 115.5 ps at SS
+(the other tiles 21 to 79 ps), its spine output came 18.7 ps later in flat
+timing than in the view, and flat setup missed by 5.9 ps on a path that
+had +16.2 ps against the view. The top's swap stage therefore gives each
+tile a late derate for its setup repair, 18.7 ps on a 374 ps arc scaled by
+the pin's slew above 25 ps (1.100 for tile_11, 1.080 for tile_7). Sign-off
+and the hand-off views do not see it.
+
 The only exceptions are the register-port crossing and the two asynchronous
 resets. Both are bounded to one core cycle and have their hold check removed,
 with the reason written above each. In shift mode scan_mode bypasses the
@@ -388,6 +399,12 @@ routed block sign-off's clocks check gives 35.2 ps at SS (u_stream_out
 .solver_out_last at 600 ps against 564 ps), 30.8 ps at TT and 28.2 ps at FF,
 and 37.8 ps of clock slew at TT.
 
+The balance is made on placement parasitics, and routing moves it. In run
+top_20 the mean at SS fell from 602.2 ps at the clock-tree stage to 563.1 ps
+on the routed block, while u_stream_out.skid_valid only went from 626.6 to
+607.7 ps, and sign-off's clocks check failed at 44.67 ps. The top's swap
+stage (5.5 below) now corrects such registers on the final wires.
+
 Routing and ECO stages
 ----------------------
 
@@ -415,7 +432,12 @@ stage  script      what it does
                    three hold steps (a faster capture flop, a faster capture
                    leaf buffer, one flavour slower near the endpoint) while
                    hold is under 1 ps and a pass changes a cell; a hold swap
-                   may not take setup under 2 ps
+                   may not take setup under 2 ps. At the top two steps come
+                   before the setup swaps: the leaf buffer of a port
+                   register more than 35.5 ps (80% of the limit) from the
+                   mean clock arrival takes the flavour that brings the port
+                   registers nearest the mean, and the tiles get the late
+                   derate above
 6      finish      filler cells and the final database
 =====  ==========  ==========================================================
 

@@ -30,4 +30,8 @@ top_18_slew_step,godwit_fdd,views and GDS (ECO with reroute); whole sign-off OPE
 tile_18_make_signoff,fdd_tile,signoff PASS (whole run; make signoff from a clean checkout; identical to tile_17),2.2,0.0,1.2,0,0,3403
 top_19_make_signoff,godwit_fdd,patch stage stopped (DRT-1231); ECO stage end -45.1 ps setup (flow with 27 ps margin),-45.1,-1002.5,-12.6,0,0,89008
 tile_19_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at e5bb026; identical to tile_17),2.2,0.0,1.2,0,0,3403
-top_20_make_signoff,godwit_fdd,stopped by hand after the ECO stage (make signoff from a clean checkout at e5bb026); ECO stage end -42.8 ps setup (flow with 27 ps margin),-42.8,-1005.0,-15.2,0,0,89008
+top_20_make_signoff,godwit_fdd,views and GDS by make signoff from a clean checkout (e5bb026; sign-off again at d0b59ee); whole sign-off OPEN on port skew 44.67 ps and goals; flat setup -5.9 ps,2.1 (flow with 27 ps margin; sign-off 2.14),0.0,1.3,0,0,89009
+top_21_port_leaves,godwit_fdd,top_20 from its patch stage with the port-leaf swaps; views and GDS; port skew passes in sign-off; flat setup -5.9 ps,2.1 (flow with 27 ps margin),0.0,1.3,0,0,89009
+top_22_tile_derate,godwit_fdd,top_20 from its patch stage with port-leaf swaps and tile derate (488a79d); views and GDS; whole sign-off OPEN (goals only); flat setup +2.0 ps,2.1 (flow with 27 ps margin),0.0,1.3,0,0,89009
+tile_20_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at 488a79d; identical to tile_19),2.2,0.0,1.2,0,0,3403
+top_23_make_signoff,godwit_fdd,stopped by hand after the clock-tree stage (make signoff from a clean checkout at 488a79d; placement identical to top_20; 19314 mirrored),not timed,not timed,not timed,not run,not routed,not routed

@@ -121,8 +121,85 @@ Setup figures include the flow's 27 ps margin on the tiles' clock pins.
 The ECO stage found one slew miss and hold at -23.3 ps, changed 41 nets and
 routed the block afresh to 0 markers. We stopped make at 07:51 UTC, just
 after the patch stage had started, 3 h 35 min after the start, so that no
-stage was cut off while writing its database; ``make -n signoff`` in the
-checkout now begins with the top's patch stage. Not run yet from this
-checkout: the top's patch stage, threshold swaps, GDS, views, sign-off and
-own checks. The build folder is outside the repository, so a new clean
-build starts again from synthesis.
+stage was cut off while writing its database. The build folder is outside
+the repository, and it was kept.
+
+The same checkout, unchanged, was started again at 08:12 UTC with ``make
+signoff SIGNOFF_FLAGS=--record`` on cores 0 to 14, and make went on from
+the top's patch stage:
+
+* Patch stage, 26 min: one clock net split (clknet_2_1_0__26978_, 3
+  sinks), three scan inputs buffered, one driver resized and two slew
+  buffers, 14 nets changed. Its route ran 22 min 43 s with 429, 381, 380,
+  9, 5, 5 and 0 markers after its passes. No DRT-1231 came, so the
+  fallback did not run. The standing M1 and M2 set of the earlier patch
+  routes came again (380 markers in the second and third passes).
+* Threshold swaps: 16 clock buffers to SLVT, 117 setup swaps, 6 hold swaps.
+  Flow figures at SS: setup +2.1 ps, hold +1.3 ps.
+* Fill, views at SS, TT and FF, and GDS, done at 08:42 UTC.
+* fdd_tile's sign-off beside the top's build: SIGNOFF PASS, 26 passed, as
+  before. Its own checks passed.
+
+``signoff run signoff/godwit_fdd.toml -j 12 --record``, whole::
+
+    FAIL  clocks       15 of 16 items passed, 2178 s
+            fail port_skew/func/SS/core_clk: 0.044673 ns (at most 0.0444),
+            u_stream_out.skid_valid$_SDFFE_PP0P_/CLK at 0.6077, mean 0.5631;
+            1 of 266 port registers over
+    SIGNOFF FAIL godwit_fdd (not signed off): 27 passed; failed: clocks;
+    open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Everything else passed: setup +2.14 ps (SS), hold +1.28 ps (FF), no slew
+or capacitance miss, clock slew 35.8 ps at TT, IR drop 1.23% (VDD),
+183.9 mW, routing, DRC, LVS and the tile's level. The FAIL stopped make
+(exit 1) before the top's own checks.
+
+The port register u_stream_out.skid_valid sits 40 um from its leaf buffer
+(clkbuf_leaf_36_core_clk_regs, a BUFx8 in LVT). The clock-tree stage had
+moved it there with 626.6 ps against a mean of 602.2 ps on placement
+parasitics (24.4 ps late). After routing the mean fell to 563.1 ps and the
+register only to 607.7 ps, 44.6 ps late. In run top_18 the same register
+was the worst too, at 41.6 ps. So the tree's balance of the port registers
+is not held after routing, and which side of the limit a build lands on
+is a matter of the draw. The miss went into signoff/pending with its
+figure (commit d0b59ee), the checkout was brought to that commit, which
+changes no flow file, and ``make signoff SIGNOFF_FLAGS=--record`` was run
+again: nothing was rebuilt, fdd_tile signed off again (SIGNOFF PASS), and the top's
+whole run ended::
+
+    OPEN  clocks       15 of 16 items passed, 3679 s
+    SIGNOFF OPEN godwit_fdd (not signed off): 27 passed; open: clocks,
+    goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+with the same figures. make then ran the own checks and ended with status
+2, because flat timing failed:
+
+=========================  ==============================================
+own check                  result (run top_20)
+=========================  ==============================================
+scan shift                 PASS, 8 chains (6 of 3,408, 5,563, 81), 0 mismatches
+SLVT share                 PASS, 7.09%
+tile-to-tile hop           PASS, 5 cycles, tile_5 to tile_6
+floorplan, both levels     PASS
+four-state                 PASS
+flat timing                FAIL: func SS setup -5.9 ps, 3 endpoints;
+                           func FF +173.6 / +0.7, shift SS +78.3 / +0.6,
+                           shift FF +391.6 / +0.7 (setup / hold, ps)
+=========================  ==============================================
+
+The three flat misses start at tile_11's spine_out_data[12] and end at
+u_spine.stage[44], stage[12] and broadcast_data[12]. Against the tile's
+Liberty view the worst of them has +16.2 ps (OpenSTA at SS, sign-off's
+constraints, on top_20's database and SPEF). The view's clock-to-output
+arcs are tables of output load alone. tile_11's clock pin sees 115.5 ps of
+slew at SS, against 21 to 79 ps at the other tiles, and with the tile
+expanded its first clock buffer takes 48.0 ps where the view assumes a
+sharp edge: the output comes at 393.0 ps after the clock pin in flat
+timing and at 374.3 ps in the view. The flow's 27 ps of extra setup
+uncertainty on the tiles' clock pins (floorplan document, section
+Constraints) covers paths into a tile, not paths out of one. Run top_18's
+worst flat path was of the same kind, from tile_11's spine_out_data[2],
+and passed at +0.1 ps.
+
+Both misses, the port skew and the flat setup, are answered in the swap
+stage's top steps; the run record top_22 has the change and its runs.

@@ -11,59 +11,62 @@ eight SRAM macros.
 
 ![godwit_fdd routed](doc/img/godwit_fdd_routed.png)
 
-*Routed top after the threshold swaps (run top_18), before fill: SRAM bank at the west edge, two rows of six tiles around the spine band, sequencer, kernel ROM and spine logic in the band, keep-out (red) in the band between tile columns 4 and 5. Cells are coloured by unit; fill is left out so that they show.*
+*Routed top after the threshold swaps (run top_22), before fill: SRAM bank at the west edge, two rows of six tiles around the spine band, sequencer, kernel ROM and spine logic in the band, keep-out (red) in the band between tile columns 4 and 5. Cells are coloured by unit; fill is left out so that they show.*
 
 ## Targets and results
 
-All figures come from the tree at commit 68d5447. fdd_tile: run tile_17,
-rebuilt from its patch stage with identical DEF, views and GDS content, and
-again from clean checkouts by `make signoff` at commits 2e85c71 (run
-tile_18) and e5bb026 (run tile_19) with identical DEF, LEF, Liberty and
-netlist, and `signoff run` whole says **SIGNOFF PASS** on each. godwit_fdd: run top_18, built on
-those views, and `signoff run` whole says **SIGNOFF OPEN**: 28 checks pass
-and nothing fails, and goals stays open on the knot interval, a miss of the
-architecture listed in signoff/pending. The tile is signed off; the design
-as a whole is not.
+fdd_tile: run tile_19, built by `make signoff` from a clean checkout at
+commit e5bb026. Its DEF, LEF, Liberty and netlist are byte-identical to
+runs tile_17 and tile_18, and `signoff run` whole says **SIGNOFF PASS**.
+godwit_fdd: run top_22, which is run top_20 (the top of the same clean
+build) from its patch-stage database on, with the swap stage of commit
+488a79d. `signoff run` whole says **SIGNOFF OPEN**: 28 checks
+pass and nothing fails, and goals stays open on the knot interval, a miss of
+the architecture listed in signoff/pending. The tile is signed off; the
+design as a whole is not. The make-built top, run top_20, is OPEN on one
+more item (port skew 44.67 ps, pending at commit d0b59ee) and fails flat
+timing by 5.9 ps; run top_22 is the fix of both.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
-| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | +2.2 ps | +2.0 ps in func (+93.0 ps in shift) by sign-off on the tile's Liberty; flat timing +0.1 ps | tile_17, top_18 |
-| hold at FF, 8 ps uncertainty | +1.2 ps | +1.6 ps (sign-off); flat timing +1.0 ps | tile_17, top_18 |
-| slew at most 320 ps | electrical PASS | electrical PASS, all modes and corners | tile_17, top_18 |
-| clock slew at most 60 ps (TT) | 39.8 ps | 39.0 ps | tile_17, top_18 |
-| port registers within 5% of the period (44.4 ps) of the mean clock arrival | 11.9 ps | 41.6 ps | tile_17, top_18 |
-| routing, DRC, LVS | pass, 0 markers | pass, 0 router markers | tile_17, top_18 |
-| IR drop, tile 0.4%, top 1.6% | 0.32% | 1.24% (8.6 mV) | tile_17, top_18 |
-| power from the workload activity | 9.41 mW (TT) | 183.9 mW, of which the SRAMs and tiles 170.3 mW | tile_17, top_18 |
-| register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +4.0, +9.5, +36.4, +64.7, +52.3 ps | - | tile_17 |
-| SLVT at most 25% | 23.10% | 7.74% | tile_17, top_18 |
+| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | +2.2 ps | +2.1 ps in func (+78.3 ps in shift) by sign-off on the tile's Liberty; flat timing +2.0 ps | tile_19, top_22 |
+| hold at FF, 8 ps uncertainty | +1.2 ps | +1.3 ps (sign-off); flat timing +0.7 ps at FF (+0.6 ps at SS) | tile_19, top_22 |
+| slew at most 320 ps | electrical PASS | electrical PASS, all modes and corners | tile_19, top_22 |
+| clock slew at most 60 ps (TT) | 39.8 ps | 35.8 ps | tile_19, top_22 |
+| port registers within 5% of the period (44.4 ps) of the mean clock arrival | 11.9 ps | 38.2 ps (SS), 32.2 ps (TT), 30.2 ps (FF) | tile_19, top_22 |
+| routing, DRC, LVS | pass, 0 markers | pass, 0 router markers | tile_19, top_22 |
+| IR drop, tile 0.4%, top 1.6% | 0.32% | 1.23% (8.6 mV) | tile_19, top_22 |
+| power from the workload activity | 9.41 mW (TT) | 183.9 mW, of which the SRAMs and tiles 170.3 mW | tile_19, top_22 |
+| register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +4.0, +9.5, +36.4, +64.7, +52.3 ps | - | tile_19 |
+| SLVT at most 25% | 23.10% | 7.11% | tile_19, top_22 |
 | utilization 54% (tile), 52% (top) at placement | 54.6% | 53.9% | tile_16, top_16 |
-| keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI on the placed tile's abstract | top_18 |
-| tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509 um (PASS) | top_18 |
-| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS | tile_17, top_18 |
-| flat timing across the hierarchy, SS and FF, both modes | - | PASS: setup +0.1 ps (SS), hold +1.0 ps (FF), no slew miss, every driver annotated | top_18 |
-| no control output unknown after reset (four-state) | - | XCHECK PASS | RTL at b2ee526 |
-| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 29,364 at synthesis, 43,755 placed in sign-off's count (kernel ROM about 10,200 gates) | tile_17, top_18 |
-| knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top_18 |
-| bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 runs; mutants 100%, control 85%) | tile_17, top_18 |
-| coverage 90% lines and branches | 100% / 100% | 99.83% / 99.73% | tile_17, top_18 |
-| sign-off verdict | **SIGNOFF PASS** | SIGNOFF OPEN (goals only) | tile_17, top_18 |
-
+| keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI on the placed tile's abstract | top_20 |
+| tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509 um (PASS) | top_22 |
+| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS | tile_19, top_22 |
+| flat timing across the hierarchy, SS and FF, both modes | - | PASS: setup +2.0 ps (SS), hold +0.6 ps, no slew miss, every driver annotated | top_22 |
+| no control output unknown after reset (four-state) | - | XCHECK PASS | top_20 (RTL at b2ee526) |
+| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 29,364 at synthesis, 43,935 placed in sign-off's count (kernel ROM about 10,200 gates) | tile_19, top_22 |
+| knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top_22 |
+| bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 runs; mutants 100%, control 85%) | tile_19, top_22 |
+| coverage 90% lines and branches | 100% / 100% | 99.83% / 99.73% | tile_19, top_22 |
+| sign-off verdict | **SIGNOFF PASS** | SIGNOFF OPEN (goals only) | tile_19, top_22 |
 
 ## Status
 
 Closed:
 
-* fdd_tile is signed off: SIGNOFF PASS in run tile_17, 26 checks passed,
-  run again on the rebuilt files with the same figures.
-* Top timing, electrical, clocks, IR, LVS, DRC, routing and levels pass in
-  sign-off on run top_18. The patch stage now buffers or upsizes a signal
-  net whose loads pass 300 ps after the ECO's reroute (floorplan document,
-  section Routing and ECO stages), which removed top_16's slew misses.
-* The own checks pass on run top_18: flat timing, scan shift, SLVT share,
-  hop and floorplan.
-* `.ci/run` passed in a clean clone with an empty HOME at commit 97b414c
-  (21 min on 15 cores).
+* fdd_tile is signed off: SIGNOFF PASS in runs tile_17, tile_18 and
+  tile_19, the last two built by `make signoff` from clean checkouts.
+* `make signoff` has run to its end from a clean checkout (commit e5bb026,
+  sign-off again at d0b59ee, which adds only a pending row): both levels to
+  GDS and views, `signoff run` whole on each (tile PASS, top OPEN on port
+  skew and goals) and the own checks, of which flat timing failed (run
+  record top_20).
+* On run top_22 every sign-off check but goals passes, and the own checks
+  pass: flat timing, scan shift, SLVT share and hop (floorplan and
+  four-state on top_20, which has the same placement and RTL).
+* `.ci/run` passed in a clean clone with an empty HOME at commit 488a79d
+  (18 min on 15 cores).
 
 Open (each miss of sign-off stands in signoff/pending with its figure):
 
@@ -71,12 +74,23 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   schedule, section Knot interval): links run one after another and the
   spine's one word a cycle binds. Reaching 160 needs a new architecture.
   This keeps the top at SIGNOFF OPEN.
-* Margins are thin: flat setup at SS is +0.1 ps, and the top's port skew
-  is 41.6 ps against 44.4 ps. The tile's Liberty view has no OCV in its
-  setup arcs, and the flow carries 27 ps of its own setup margin on the
-  tiles' clock pins for it (floorplan document, section Constraints).
-* tile_11's clock pin sees 114.3 ps of slew at SS after the ECO's reroute;
-  sign-off's clock figures count only the top's own registers.
+* Run top_22 is not a build from a clean checkout: its database up to the
+  patch stage is top_20's. A clean build at commit 488a79d (runs tile_20
+  and top_23) signed the tile off again, identical to tile_19, and was
+  stopped after the top's clock-tree stage; the top needs about five more
+  hours.
+* The top's swap stage carries two corrections that the clock-tree and
+  routing stages should not need: port registers that routing moves more
+  than 35.5 ps from the mean get a leaf buffer of another flavour, and
+  tiles whose clock pin is slow get a late derate for the setup repair,
+  because the tile's Liberty view has clock-to-output arcs by load only.
+  The derate is scaled by slew from the one tile measured (tile_11, 18.7
+  ps at 115.5 ps of slew); the other tiles' figures are not measured.
+  tile_11's clock pin still sees 115.5 ps at SS from a long wire, which is
+  not fixed.
+* Margins are thin: setup at SS +2.1 ps in sign-off and +2.0 ps in flat
+  timing, hold +1.3 ps. The flow carries 27 ps of its own setup margin
+  on the tiles' clock pins (floorplan document, section Constraints).
 * Synthesis merged the twelve tile reset registers of the RTL into one,
   tile_rst_n[0], which drives all twelve tiles. Timing passes; the RTL's
   intent of one register near each tile is not met, and changing it would
@@ -85,27 +99,23 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   mostly the kernel ROM.
 * IR drop is judged by sign-off's ir check alone; the project has no IR
   script of its own, because the sign-off command makes that check.
-* `make signoff` has not yet run to its end from a clean checkout. Run
-  top_19 (commit 2e85c71) stopped in the top's patch stage with DRT-1231,
-  a pin without access point. Since commit e5bb026 the patch stage answers
-  DRT-1231 with a fresh global and detailed route of the block, as the ECO
-  stage does; replayed on top_19's database, that route ended with 0
-  markers, and the threshold swaps after it gave +2.0 ps setup and +1.0 ps
-  hold (flow figures, run record top_20). Why the router loses the pin's
-  access, and why the patch stage's routes start with about 360 spacing
-  markers at clock-tree buffer pins, is not found.
-* The second clean build, at commit e5bb026 (runs tile_19 and top_20),
-  rebuilt the tile identical to run tile_17 and signed it off again,
-  SIGNOFF PASS with lock run. The top's build reached the end of its ECO
-  stage (0 router markers, setup -42.8 ps, hold -15.2 ps before the patch
-  stage and the swaps) and was stopped there after 3 h 35 min; make
-  resumes it from the patch stage.
+* The patch stage's routes start with about 360 M1 and M2 spacing markers
+  at clock-tree buffer pins, which the fourth pass clears, and in run
+  top_19 the router lost a pin's access (DRT-1231). Since commit e5bb026
+  the stage answers DRT-1231 with a fresh global and detailed route; that
+  fallback has run only in a replay. The cause of both is not found.
+* Two earlier `.ci/run` attempts at commit 488a79d, made while the
+  machine ran about 25 jobs on 15 cores, failed in sign-off's mutants
+  check of fdd_tile: its bench could not start a case script ("Text file
+  busy"). The third attempt, on a lighter machine, passed. The cause lies
+  in how the check starts its scripts, not in the design; it is listed
+  here because CI can fail on it.
 * The top's build does not repeat exactly: from the same placement the
   clock-tree stage's `optimize_mirroring` mirrored 19,314 cells in top_16,
   19,312 in top_19 and 19,315 in top_20, and the stage figures then differ
   by tens of picoseconds. On the placed database the call repeated in
-  seven runs at 1, 4 and 12 threads. Run top_18's +2.0 ps of setup is one
-  draw of that spread, not a figure that a new build is sure to repeat.
+  seven runs at 1, 4 and 12 threads. The port-skew miss of run top_20 was
+  one such draw (41.6 ps in top_18, 44.67 ps in top_20).
 
 
 ## RTL freeze
