@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# frozen outline, 66.96 x 92.34 um from 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6183.1

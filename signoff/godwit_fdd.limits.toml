@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned 16,000 top-level cells; ceiling at twice the estimate
-cells = 32000
+# top-level cells: 29,364 at synthesis with the kernel ROM in logic, against
+# 16,000 planned; ceiling at twice the corrected estimate
+cells = 60000
 
 # top share of the 2% static drop budget
 [limits]
@@ -64,3 +65,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_knot_cycles"
 max = 160
+
+# frozen outline, 574.56 x 289.44 um from 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 166301
