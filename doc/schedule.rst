@@ -241,23 +241,60 @@ The chain and the branched tree cost the same, because links run one after
 the other whatever the tree. The figures grow with N as 1,587 slots a link.
 A lane issue slot of the pairs pass drives every tile of its role at once.
 
-At 160 cycles a knot point would get 160 spine words and 160 cycles of each
-macro. Four resources are over by more than an order of magnitude, and the
-one that binds is the spine, with one move a cycle: 10,680 words must enter
-the tiles, so no schedule of these kernels goes below 10,680 cycles. It comes
-from the 24 entries. Each kernel reloads its operands from SRAM, and an
-operand is typically loaded again for every sum that needs it.
+Lower bounds
+~~~~~~~~~~~~
 
-The chain's critical path, if links did overlap, is set by the dependent hops
-from parent to child. From the kernels' own stage latencies a forward hop
-(load the parent's rows, 5 slots to the entry, then the o, S, v and a sums at
-5 slots each, then the store and the SRAM turnaround) is about 48 cycles, a
-backward hop about 20, a Minv backward hop about 90 (21 loads, U, D, 20 for
-the reciprocal, the parent's articulated inertia) and a Minv forward hop about
-30. Eleven hops of each give about 2,070 cycles, plus 624 for the pairs pass
-and 144 for the product, so about 2,800 cycles even with unlimited spine and
-lane resources. The 160-cycle target is therefore missed by the formulation
-and storage as much as by the issue order.
+Each resource bounds the interval from below by the work it must do for one
+knot point over what it can do in a cycle. For the signed-off top
+(``python3 model/schedule_report.py --bounds``):
+
+=====================================  ==========  ===========  =============  ==============
+resource                               chain work  chain bound  branched work  branched bound
+=====================================  ==========  ===========  =============  ==============
+lane products, busiest tile (2 lanes)  1,867       934          1,735          868
+issue slots (1 a cycle)                19,241      19,241       19,241         19,241
+spine moves (1 a cycle)                14,392      14,392       14,392         14,392
+spine words into one tile (1 a cycle)  890         890          890            890
+broadcast words (1 a cycle)            516         516          516            516
+lt port cycles (1 a cycle)             396         396          396            396
+ii port cycles (1 a cycle)             3,276       3,276        3,276          3,276
+fp0 port cycles (1 a cycle)            3,847       3,847        3,847          3,847
+fp1 port cycles (1 a cycle)            4,704       4,704        4,704          4,704
+dependent chain, one knot point        4,193       4,193        2,660          2,660
+dependent chain, two knot buffers      4,193       2,097        2,660          1,330
+=====================================  ==========  ===========  =============  ==============
+
+A tile's products can only go to its own two lanes, so the busiest tile sets
+the lane bound. In the chain that is tile 11, which is in the subtree of
+every link during the pairs pass. Issue slots are all cycles that the
+sequencer spends on a link (the kernel's slots, the instruction-register
+fill and the end cycle) plus the 144 product rows. Spine moves are all words
+through the spine's source select, whether they go into a tile, the stage
+register, the reciprocal unit or the broadcast bus. Port cycles count the
+macro of the knot buffer in use. The loader's 144 writes of the next record
+go to the other link-transform macro, so they are left out.
+
+The dependent chain is the longest path through one knot point with
+unlimited lanes, issue and spine. A link's kernels follow one another, and a
+link starts a pass no sooner than one row distance after its parent (forward
+passes) or after each of its children (backward passes). The row distance is
+the least spacing of two link starts that keeps every SRAM row's reads and
+writes in link order, taken from the kernels' own slots. The pairs pass waits
+for every derivative kernel and the fill pass for every column, and the
+product adds N x N cycles. With two knot buffers at most two knot points are
+in flight, so overlapping them could at best halve the chain (last row).
+Because the two macros of a pair serve alternate knot points, the same
+overlap would at best halve the port bounds as well, and it would leave the
+other rows as they are.
+
+Issue slots bind. 19,241 of the 19,317 cycles that the RTL takes are issue
+slots, because one context issues one word a cycle for one link. The next
+bounds are the spine's single source select (14,392 moves) and the fp1 macro
+(4,704 port cycles). The lanes (934 cycles) and the broadcast bus (516) are
+far from binding. Against the 160-cycle target the issue bound is 120 times
+over. Even the chain's dependent path alone, 4,193 cycles or 2,097 with two
+knot points in flight, is 13 times over, so the target is missed by the
+formulation and storage as much as by the issue order.
 
 Measured with the RTL (Verilator, ``solver_out_last`` to ``solver_out_last``):
 
@@ -273,6 +310,184 @@ joints1     1       1,678
 The next knot point's sweeps do not overlap the product. The fill pass puts
 the columns into all 24 entries, so no entry is free for them, and the
 sequencer starts the next knot point after the product's last row.
+
+Staggered multi-issue (model only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second design for the interval goes at the two bounds on top: issue
+slots and the spine's one move a cycle. It leaves the signed-off tile as it
+is, because every tile already has its own operation, spine input, output
+and broadcast ports, and changes only the sequencer, the spine and the SRAM
+request path. It exists in the model (``machine.Machine`` with
+``contexts=3``), not in the RTL.
+
+The sequencer gets three issue contexts. Link k always runs in context
+k mod 3, so each context serves four fixed tiles (context 0 serves tiles 0,
+3, 6 and 9). Within a pass the links start a fixed stagger apart in pass
+order, and a context never stalls. The kernel ROM is folded to match: row r
+of a pass holds three words, those at cycles r, r + stagger and
+r + 2 x stagger of a link's run, so one row read a cycle serves the three
+links in flight, and each context takes its own link's word through a
+rotation. The pass table gives each pass its first row, stagger and order.
+A pass ends with its last link's run, and the next pass starts there, as
+today. A run keeps today's instruction-register fill and end cycles as idle
+cycles, so the kernels' slot distances stay as they are.
+
+Each context has its own decode (link, parent, roles, masks and SRAM
+address) and its own move path: a source select over its four tiles' output
+registers, the SRAM rows, the reciprocal unit and the constants, then a
+spine register, a stage register, an SRAM request register and the
+four-slot pipeline of spine-input writes. A context's spine register drives
+the repeaters of its own four tiles, so up to three words a cycle enter
+three tiles, and no select sits in front of a repeater. Only the lane fields
+of the operation registers need a select of all three contexts, because the
+pairs pass drives the lanes of other links' tiles. The broadcast bus, the
+reciprocal unit, the gather register and every SRAM macro stay single, and
+the product runs as before.
+
+There is no arbitration. The assembler chooses each pass's stagger so that
+two links of a pass never meet, and the hardware only counts it out:
+
+* Every macro gets at most one request a cycle. The assembler books each
+  kernel's SRAM accesses modulo the stagger (an access at slot s also holds
+  slot s + m x stagger, m = 1 to 11, for the later links) and places the
+  kernel with that booking.
+* The broadcast register, the reciprocal unit (from the divisor move to the
+  result move), the gather register (from the gather to its last SRAM write)
+  and, in the pairs pass, every tile's lane (from its first product to the
+  gather of its write-back register) belong to one link at a time.
+* Every SRAM row is read and written in the order that one link after the
+  other gives. For every two accesses that can name the same row, one of
+  them a write, the stagger must exceed the distance from the earlier link's
+  access to the later link's. A link's own rows can meet its child's parent
+  rows, two siblings' parent rows can meet, and an absolute row can meet any
+  link row of the same address.
+* Three contexts cover one link's run: 3 x stagger is at least the kernel's
+  slots plus 2, so a ROM row never needs more than three words.
+
+The staggers hold for any tree of up to 12 joints whose parents are numbered
+below their children, so the sequencer needs no rule that depends on the
+tree. The model raises an error if two contexts meet on a macro, on a tile's
+lane, output register or spine input, on the broadcast or gather register or
+on the reciprocal unit, if a context reaches a tile that is not its own, or
+if a run needs more than three words in a ROM row. What sets each stagger
+(``python3 model/schedule_report.py --bounds --contexts 3``):
+
+=============  ===  ==============  ============  ==============  =======
+pass           run  busiest port    row distance  run / contexts  stagger
+=============  ===  ==============  ============  ==============  =======
+forward        128  31 (fp0)        45            43              52
+inertia        228  49 (fp0)        1             76              76
+backward       129  37 (fp0)        36            43              49
+minv_backward  469  98 (fp0)        128           157             160
+minv_forward   389  162 (ii)        162           130             163
+derivative     372  147 (fp1)       1             124             149
+pairs          52   31 (broadcast)  1             18              48
+fill           33   24 (fp1)        1             11              24
+=============  ===  ==============  ============  ==============  =======
+
+Cycles a knot point, from one solver_out_last to the next in the RTL and
+from the knot point's start to the end of its product in the model
+(``python3 model/check_model.py`` with and without ``--contexts 3``):
+
+==========  ======  =============  ===============  =====================
+case        joints  RTL, today     model, today     model, three contexts
+==========  ======  =============  ===============  =====================
+chain12     12      19,317         19,319           10,006
+tree12      12      19,317         19,319           10,006
+joints7     7       11,286         11,288           6,305
+joints1     1       1,678          1,680            1,893
+==========  ======  =============  ===============  =====================
+
+The model check passes with three contexts, and every output word of the
+four robots, and of eight random trees of 2 to 12 joints with several links
+on the base, equals the one-context model's. With the five vector cases
+(including the full-range case) the rows, SATURATED and RECIP_RANGE are the
+same too, and so is every SRAM word except words 1 to 3 of each link's
+torque row, which hold whatever the context's stage register last held and
+are never read. One joint is slower, because the kernels placed with the
+booked macros are longer (the derivative kernel's run takes 372 cycles
+against 337) and a single link has nothing to overlap. The booked program
+also has 1,557 ROM words against 1,484. Two contexts give 11,571 cycles for
+the 12-joint cases in the model.
+
+Bounds of the staggered design, from the same command:
+
+=====================================  ==========  ===========  =============  ==============
+resource                               chain work  chain bound  branched work  branched bound
+=====================================  ==========  ===========  =============  ==============
+lane products, busiest tile (2 lanes)  1,867       934          1,735          868
+issue slots (3 a cycle)                21,797      7,266        21,797         7,266
+spine moves (3 a cycle)                14,392      4,798        14,392         4,798
+spine words into one tile (1 a cycle)  890         890          890            890
+broadcast words (1 a cycle)            516         516          516            516
+lt port cycles (1 a cycle)             396         396          396            396
+ii port cycles (1 a cycle)             3,276       3,276        3,276          3,276
+fp0 port cycles (1 a cycle)            3,847       3,847        3,847          3,847
+fp1 port cycles (1 a cycle)            4,704       4,704        4,704          4,704
+dependent chain, one knot point        5,704       5,704        3,345          3,345
+dependent chain, two knot buffers      5,704       2,852        3,345          1,673
+=====================================  ==========  ===========  =============  ==============
+
+The issue bound falls to 7,266 cycles, and the spine's to 4,798. The booked
+kernels are longer, so the issue work grows to 21,797 context cycles. The
+interval of 10,006 cycles sits well above every bound, because a pass takes
+eleven staggers and one run, and each stagger is set by the one resource that
+its pass uses most. The ii macro sets it in the Minv forward pass (162
+accesses a link, stagger 163), fp1 in the derivative pass (147, stagger 149)
+and in the fill pass, so 3,696 cycles are staggers set by one macro. The three
+contexts set it, or nearly, in the inertia and Minv backward passes (one run
+over three), and the row distance together with the booking in the forward and
+backward passes. What binds next is therefore the SRAM port of one macro per
+pass, which every link of the pass uses, and after it the context count. Fewer
+accesses a link would help most: a row read that feeds all the words of the
+row, and reads of ancestors' Minv rows for real ancestors only. The 160-cycle
+target stays out of reach of this design, since even its dependent chain is
+5,704 cycles.
+
+Cost in the top. The folded ROM (774 rows of 276 bits, without the end and
+wait fields) gave 10,562 cells in a generic yosys synthesis of the ROM
+alone, against 10,198 for today's ROM by the same script, so folding costs
+almost nothing. Three copies of the unfolded, booked ROM (1,557 words,
+10,448 cells each) would cost about 21,000 cells more. The rest is counted,
+not synthesized:
+
+================================================================  ==================
+item                                                              three contexts
+================================================================  ==================
+folded kernel ROM, one read a cycle                               +364 cells
+276-bit row register in place of the 96-bit instruction register  +180 flops
+rotation of the three words to the contexts                       about 1,400 gates
+two more context decoders                                         about 2,000 gates
+two more move paths (registers)                                   about 700 flops
+three source selects over four tiles in place of one over twelve  about 1,000 gates
+3:1 select of the lane fields of 12 operation registers           about 2,100 gates
+3:1 select of SRAM requests and write data                        about 2,200 gates
+pass table fields, row and iteration counters                     about 150 gates
+total                                                             about 10,100 cells
+================================================================  ==================
+
+That takes the top from 29,364 cells at synthesis to about 39,500, and at
+today's ratio of placed to synthesized cells (43,935 to 29,364) to about
+59,000 placed, against the ceiling of 60,000. A count this rough cannot say
+on which side of the ceiling the design lands. Two contexts would add about
+half as much, for 11,571 cycles.
+
+The hop stays five registers (tile output, the context's spine register,
+repeater, tile input, register-file write) and gets no new logic. Each spine
+register now drives four repeaters instead of twelve, but the band carries
+three 32-bit buses where it has one today, also around the keep-out. Today's
+longest hop (tile_5 to tile_6, 509 um) closes with no cycle to spare and the
+top's setup slack is +2.1 ps, so the wider wiring is the hop's risk. The
+lane-field select adds about two gate levels in front of the operation
+registers, on the sequencer's decode path, which was the second-worst path at
+placement in run top_06 (+12.3 ps). Requests from three contexts meet in a
+select in front of the SRAM wrappers at the west end, the far end of the band
+from the sequencer. If that path does not close, one more register there adds
+a cycle to every SRAM read, which the assembler's slot distances can absorb.
+In the floorplan, about 15,000 more placed cells (about 2,400 um2 at the mean
+cell area of run top_06) raise the top's utilization from 53.9% to about 55.4%
+in the frozen outline, mostly in the band.
 
 Accuracy
 --------
@@ -327,9 +542,11 @@ Open
 ----
 
 * The knot interval is 19,317 cycles at 12 joints against the 160-cycle
-  target, bound by the spine's one move a cycle (10,680 words a knot point).
+  target, bound by issue slots (19,241 a knot point at one a cycle).
 * Links at the same depth do not run together, and the next knot point's
-  sweeps do not overlap the product.
+  sweeps do not overlap the product. The staggered multi-issue design
+  reaches 10,006 cycles in the model but is not in the RTL, and its cost is
+  estimated at the top's cell ceiling.
 * The kernel ROM is 1,484 words of 96 bits in logic. A generic yosys
   synthesis gives 25,400 gates for the top without tiles and macros, 13,200 of
   them in the sequencer and about 10,200 in the ROM, against the 16,000 cells

@@ -112,9 +112,9 @@ class Kernel:
 
     # --- scheduling ----------------------------------------------------------
 
-    def assemble(self):
+    def assemble(self, modulo=None):
         placed = self._allocate()
-        table = Schedule()
+        table = Schedule(modulo)
         for kind, target, arg, mapping in placed:
             if kind == "dot":
                 terms = [(mapping[x], None if y == ONE else mapping[y], neg) for x, y, neg in arg]
@@ -133,7 +133,9 @@ class Kernel:
 
 
 class Schedule:
-    def __init__(self):
+    def __init__(self, modulo=None):
+        self.modulo = modulo
+        self.modulo_busy = set()
         self.slots = {}
         self.ready = [0] * ENTRIES
         self.landing = [0] * ENTRIES
@@ -150,6 +152,19 @@ class Schedule:
     def busy(self, slot, *fields):
         w = self.slots.get(slot, {})
         return any(field in w for field in fields)
+
+    # A macro taken at slot s is also taken, for the other links of the pass,
+    # at every s + m * stagger, so with a stagger the port is booked modulo it
+    def port_free(self, macro, slot):
+        if self.modulo is None:
+            return True
+        if sum(1 for m, _ in self.modulo_busy if m == macro) >= self.modulo:
+            raise KernelError(f"macro {macro} has more accesses than the stagger {self.modulo}")
+        return (macro, slot % self.modulo) not in self.modulo_busy
+
+    def take_port(self, macro, slot):
+        if self.modulo is not None:
+            self.modulo_busy.add((macro, slot % self.modulo))
 
     def _write_bounds(self, entry, land_low):
         """Earliest landing for a write: after old readers and the previous write."""
@@ -204,14 +219,18 @@ class Schedule:
         self._written(target, land, land)
 
     # spine moves into an entry
-    def _place_move_in(self, target, earliest, extra_fields, fill, mask=None):
+    def _place_move_in(self, target, earliest, extra_fields, fill, mask=None, macro=None):
         slot = max(earliest, 0)
         while True:
             land_first = slot + mc.MOVE_TO_IN_WRITE
             clear = not self.busy(slot, "msrc", "mmask", *extra_fields)
             if mask is not None:
                 clear = clear and not self.busy(slot, "sop", "gather")
+            if macro is not None:
+                clear = clear and self.port_free(macro, slot)
             if land_first >= self._write_bounds(target, 0) and clear:
+                if macro is not None:
+                    self.take_port(macro, slot)
                 w = self.word(slot)
                 fill(w)
                 if mask is not None:
@@ -230,7 +249,7 @@ class Schedule:
             w.update({"sop": mc.SRAM_READ, "smacro": macro, "smode": mode, "saddr": row,
                       "msrc": mc.SRC_SRAM, "mword": word})
 
-        slot = self._place_move_in(target, earliest, ("sop", "mword"), fill, mask)
+        slot = self._place_move_in(target, earliest, ("sop", "mword"), fill, mask, macro)
         self.row_read[key] = max(self.row_read.get(key, -1), slot)
 
     def place_const(self, target, code, mask=None):
@@ -278,8 +297,10 @@ class Schedule:
         write = max(moves) + mc.MOVE_TO_STAGE if moves else slot
         write = max(write, self.row_read.get(key, -1) + 1)
         while self.busy(write, "sop", "mword", "mmask") or \
-                (mask is not None and self.busy(write, "msrc", "gather")):
+                (mask is not None and self.busy(write, "msrc", "gather")) or \
+                not self.port_free(macro, write):
             write += 1
+        self.take_port(macro, write)
         w = self.word(write)
         w.update({"sop": mc.SRAM_WRITE, "smacro": macro, "smode": mode, "saddr": row, "mword": 0})
         if mask is not None:
@@ -311,3 +332,149 @@ class Schedule:
             if not any(w.get(p + "en") for p in ("a_", "b_")):
                 w["lrole"] = mc.ROLE_NONE
         return words
+
+
+# --- staggered links ----------------------------------------------------------
+#
+# With several issue contexts the sequencer starts the links of a pass one
+# stagger apart, in pass order, and never stalls a context. The stagger is
+# chosen here so that two links never meet on a shared resource and every
+# SRAM row is accessed in the order that one link after the other would give.
+
+def expand(words):
+    """One entry per issue slot, None for the idle slots of a wait."""
+    slots = []
+    for w in words:
+        slots.append(w)
+        slots.extend([None] * w.get("wait", 0))
+    return slots
+
+
+def run_length(words):
+    """Cycles a context is busy with one link: the slots, the instruction
+    register fill before them and the end cycle after them."""
+    return len(expand(words)) + 2
+
+
+def fold(run, stagger):
+    """Rows of the wide ROM for one pass. Row r holds, for each stage c, the
+    word at cycle r + c * stagger of a link's run (None where it is idle), so
+    that one row read serves every link in flight."""
+    stages = -(-len(run) // stagger)
+    return [[run[r + c * stagger] if r + c * stagger < len(run) else None
+             for c in range(stages)] for r in range(stagger)]
+
+
+def sram_accesses(words):
+    out = []
+    for slot, w in enumerate(expand(words)):
+        if w is not None and w.get("sop"):
+            out.append((slot, w["smacro"], w.get("smode", 0), w.get("saddr", 0),
+                        w["sop"] == mc.SRAM_WRITE))
+    return out
+
+
+def reservations(words):
+    """Slots at which one link holds each shared resource."""
+    held = {}
+    recip_start = None
+    lanes = {}
+    for slot, w in enumerate(expand(words)):
+        if w is None:
+            continue
+        if w.get("sop"):
+            held.setdefault(("macro", w["smacro"]), set()).add(slot)
+        if w.get("mdst") == mc.DST_BROADCAST:
+            held.setdefault("broadcast", set()).add(slot)
+        if w.get("mdst") == mc.DST_RECIP:
+            recip_start = slot
+        if w.get("msrc") == mc.SRC_RECIP:
+            held.setdefault("recip", set()).update(range(recip_start, slot + 1))
+        if w.get("gather"):
+            held.setdefault("gather", set()).update(range(slot, slot + 6))
+        if w.get("sop") == mc.SRAM_WRITE and w.get("mword", 0) in (1, 2, 3):
+            held.setdefault("gather", set()).add(slot)
+        if w.get("lrole", mc.ROLE_NONE) not in (mc.ROLE_NONE, mc.ROLE_SELF):
+            for lane in ("a_", "b_"):
+                if w.get(lane + "en"):
+                    lanes.setdefault(lane, []).append(slot)
+        if w.get("orole") == mc.ROLE_ALL:
+            lanes.setdefault(w["osel"], []).append(slot)
+
+    # Lanes driven in other links' tiles hold every tile's lane from the
+    # first product to the gather of its write-back register
+    for lane, osel in (("a_", 2), ("b_", 3)):
+        if lane in lanes:
+            held[lane + "all"] = set(range(min(lanes[lane]), max(lanes[osel]) + 1))
+    return held
+
+
+def may_meet(first, second, order, siblings=True):
+    """Whether two accesses, by a link and by one that runs after it in the
+    pass, can name the same row for some tree (parents below children)."""
+    _, macro_a, mode_a, row_a, _ = first
+    _, macro_b, mode_b, row_b, _ = second
+    if macro_a != macro_b:
+        return False
+    absolute, own, parent = mc.ADDR_ABSOLUTE, mc.ADDR_SELF, mc.ADDR_PARENT
+    if mode_a == absolute and mode_b == absolute:
+        return row_a == row_b
+    if absolute in (mode_a, mode_b):
+        address, mode, row = (row_a, mode_b, row_b) if mode_a == absolute else (row_b, mode_a, row_a)
+        links = range(12) if mode == own else list(range(12)) + [15]
+        return (address >> 4) in links and address & 15 == row & 15
+    if row_a & 15 != row_b & 15 or (mode_a == own and mode_b == own):
+        return False
+    if mode_a == parent and mode_b == parent:
+        return siblings
+    if order == mc.ORDER_FORWARD:
+        return mode_a == own and mode_b == parent
+    return mode_a == parent and mode_b == own
+
+
+def hop_latency(words, order, siblings=True):
+    """Least distance between the starts of two consecutive links of a pass
+    that keeps every row's accesses in link order (1 if they share none)."""
+    accesses = sram_accesses(words)
+    hop = 1
+    for first in accesses:
+        for second in accesses:
+            if (first[4] or second[4]) and may_meet(first, second, order, siblings):
+                hop = max(hop, first[0] - second[0] + 1)
+    return hop
+
+
+def collides(held, stagger, length):
+    for shift in range(stagger, length, stagger):
+        for slots in held.values():
+            if any(slot + shift in slots for slot in slots):
+                return True
+    return False
+
+
+def stagger_of(words, order, contexts):
+    """Smallest stagger that is safe for these words as they are placed."""
+    length = run_length(words)
+    held = reservations(words)
+    stagger = max(hop_latency(words, order), -(-length // contexts))
+    while collides(held, stagger, length):
+        stagger += 1
+    return stagger
+
+
+def assemble_staggered(kernel, order, contexts):
+    """Assemble with the macros booked modulo the stagger, for the smallest
+    stagger whose words are safe at that stagger. The row distance between
+    links moves with the booking, so every stagger is tried in turn."""
+    plain = kernel.assemble()
+    counts = {}
+    for _, macro, _, _, _ in sram_accesses(plain):
+        counts[macro] = counts.get(macro, 0) + 1
+    stagger = max([1] + list(counts.values()))
+    while True:
+        words = kernel.assemble(modulo=stagger)
+        length = run_length(words)
+        need = max(hop_latency(words, order), -(-length // contexts))
+        if need <= stagger and not collides(reservations(words), stagger, length):
+            return words, stagger
+        stagger += 1

@@ -6,7 +6,9 @@ dqdd/dq and dqdd/dqd are compared with central differences of float forward
 dynamics. The tolerance of each matrix is six standard deviations of the same
 recursion in float with a uniform rounding error of half a Q16.16 step added
 wherever the kernels round, as derived in the schedule document.
-Exit status 1 when any entry is outside its tolerance.
+With --contexts the model runs the staggered sequencer of that many issue
+contexts, and every output word must also equal the one-context model's.
+Exit status 1 when any entry is outside its tolerance or differs.
 """
 
 import argparse
@@ -49,19 +51,30 @@ def tolerances(robot, q, qd, qdd, seed):
     return SIGMAS * spread_q + STEP, SIGMAS * spread_qd + STEP
 
 
-def model_jacobians(words, passes, robot, knots):
+def model_rows(words, passes, robot, knots, contexts=1, staggers=None):
     engine = machine.Machine(words, passes, robot.joints, records.parent_table(robot),
-                             records.base_accel_words(robot))
-    n = robot.joints
+                             records.base_accel_words(robot), contexts, staggers)
     out = []
     for index, (q, qd, qdd) in enumerate(knots):
         buffer = index % 2
         engine.load_record(buffer, records.record_words(robot, q, qd, qdd))
         rows, info = engine.run_knot(buffer)
+        out.append((rows, info["cycles"]))
+    return out, engine
+
+
+def model_jacobians(words, passes, robot, knots, contexts=1, staggers=None):
+    runs, engine = model_rows(words, passes, robot, knots, contexts, staggers)
+    return jacobians(runs, robot.joints), engine
+
+
+def jacobians(runs, n):
+    out = []
+    for rows, cycles in runs:
         jq = np.array([[fixed.to_float(rows[i][0][j]) for j in range(n)] for i in range(n)])
         jqd = np.array([[fixed.to_float(rows[i][1][j]) for j in range(n)] for i in range(n)])
-        out.append((jq, jqd, info["cycles"]))
-    return out, engine
+        out.append((jq, jqd, cycles))
+    return out
 
 
 def corrupt(words):
@@ -74,31 +87,62 @@ def corrupt(words):
     raise SystemExit("no negated product to corrupt")
 
 
-def single_joint_check(words, passes):
+def single_joint_check(words, passes, contexts=1, staggers=None):
     """One joint of inertia 0.5 about its axis must give Minv = 2.0 exactly."""
     robot = random_robot([BASE], 1)
     robot.masses[0] = 1.0
     robot.first_moments[0] = np.zeros(3)
     robot.inertias[0] = np.diag([0.5, 0.5, 0.5])
-    engine = machine.Machine(words, passes, 1, [BASE], records.base_accel_words(robot))
+    engine = machine.Machine(words, passes, 1, [BASE], records.base_accel_words(robot),
+                             contexts, staggers)
     engine.load_record(0, records.record_words(robot, [0.3], [0.0], [0.0]))
     engine.run_knot(0)
     minv = engine.ii[0][8] & 0xFFFFFFFF
     return minv == 0x20000, minv
 
 
+def differing_words(first, second):
+    return sum(a != b for (x, _), (y, _) in zip(first, second)
+               for row_x, row_y in zip(x, y) for lane in (0, 1)
+               for a, b in zip(row_x[lane], row_y[lane]))
+
+
+def random_trees(reference, program, contexts, staggers, count=8):
+    """Output words of the staggered sequencer that differ from the
+    one-context model's, over random trees (forests on the base included)."""
+    rng = np.random.default_rng(5)
+    differ = 0
+    for trial in range(count):
+        joints = int(rng.integers(2, 13))
+        parents = [BASE] + [int(rng.integers(-1, k)) for k in range(1, joints)]
+        parents = [BASE if p < 0 else p for p in parents]
+        robot = random_robot(parents, 100 + trial)
+        q, qd, tau, qdd = random_state(robot, 200 + trial)
+        same, _ = model_rows(*reference, robot, [(q, qd, qdd)])
+        mine, _ = model_rows(*program, robot, [(q, qd, qdd)], contexts, staggers)
+        differ += differing_words(same, mine)
+    return differ
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corrupt", action="store_true",
                         help="run with one kernel word damaged; the check must fail")
+    parser.add_argument("--contexts", type=int, default=1,
+                        help="issue contexts of the staggered sequencer (1: links one after the other)")
     args = parser.parse_args()
 
     words, passes = kernels.build_program()
+    staggers = None
+    if args.contexts > 1:
+        reference = (words, passes)
+        words, passes, staggers = kernels.build_staggered_program(args.contexts)
+        print(f"{args.contexts} issue contexts, staggers {' '.join(str(s) for s in staggers)}")
     if args.corrupt:
         words = corrupt(words)
     failures = 0
 
-    exact, minv = single_joint_check(words, passes)
+    exact, minv = single_joint_check(words, passes, args.contexts, staggers)
     print(f"one joint, inertia 0.5: Minv word 0x{minv:08x} ({'ok' if exact else 'FAIL'})")
     failures += not exact
 
@@ -110,7 +154,13 @@ def main():
         robot = random_robot(parents, seed)
         states = [random_state(robot, seed + 17 * knot) for knot in range(count)]
         knots = [(q, qd, qdd) for q, qd, tau, qdd in states]
-        results, _ = model_jacobians(words, passes, robot, knots)
+        runs, _ = model_rows(words, passes, robot, knots, args.contexts, staggers)
+        results = jacobians(runs, robot.joints)
+        if args.contexts > 1:
+            same, _ = model_rows(*reference, robot, knots)
+            differ = differing_words(same, runs)
+            print(f"{name}: {differ} output words differ from the one-context model")
+            failures += differ > 0
         for index, ((q, qd, tau, qdd), (jq, jqd, cycles)) in enumerate(zip(states, results)):
             ref_q, ref_qd = robot.jacobians_by_differences(q, qd, tau)
             tol_q, tol_qd = tolerances(robot, q, qd, qdd, seed + index)
@@ -121,6 +171,10 @@ def main():
             print(f"{name:8} {index:4d} {cycles:7d} {np.abs(ref_q).max():10.3f} {err_q:9.2e} "
                   f"{tol_q:9.2e} {np.abs(ref_qd).max():10.3f} {err_qd:9.2e} {tol_qd:9.2e}"
                   f"{'' if ok else '  FAIL'}")
+    if args.contexts > 1:
+        differ = random_trees(reference, (words, passes), args.contexts, staggers)
+        print(f"random trees: {differ} output words differ from the one-context model")
+        failures += differ > 0
     print("CHECK PASS" if failures == 0 else f"CHECK FAIL ({failures})")
     return 1 if failures else 0
 

@@ -7,6 +7,7 @@ link's rows (link 15) hold the identity rotation, zero velocity and the base
 acceleration.
 """
 
+import assembler
 import microcode as mc
 from assembler import Kernel, ONE
 
@@ -652,9 +653,8 @@ def fill_kernel():
     return k
 
 
-def build_program():
-    """Return the ROM words and the pass table (start, order) of one knot point."""
-    passes_source = [
+def pass_sources():
+    return [
         (base_kernel(), mc.ORDER_ONCE),
         (forward_kernel(), mc.ORDER_FORWARD),
         (inertia_kernel(), mc.ORDER_FORWARD),
@@ -665,11 +665,36 @@ def build_program():
         (pair_words(), mc.ORDER_FORWARD),
         (fill_kernel(), mc.ORDER_FORWARD),
     ]
+
+
+def build_program():
+    """Return the ROM words and the pass table (start, order) of one knot point."""
     words = []
     passes = []
-    for source, order in passes_source:
+    for source, order in pass_sources():
         passes.append((len(words), order))
         body = source if isinstance(source, list) else source.assemble()
         words.extend(mc.unpack(mc.pack(w)) for w in body)
     return words, passes
 
+
+def build_staggered_program(contexts):
+    """ROM words, pass table and the stagger of every pass for a sequencer
+    with several issue contexts. The kernels are the same, placed with the
+    SRAM macros booked modulo the stagger."""
+    words = []
+    passes = []
+    staggers = []
+    for source, order in pass_sources():
+        passes.append((len(words), order))
+        if order == mc.ORDER_ONCE:
+            body = source.assemble()
+            stagger = assembler.run_length(body)
+        elif isinstance(source, list):
+            body = source
+            stagger = assembler.stagger_of(body, order, contexts)
+        else:
+            body, stagger = assembler.assemble_staggered(source, order, contexts)
+        staggers.append(stagger)
+        words.extend(mc.unpack(mc.pack(w)) for w in body)
+    return words, passes, staggers

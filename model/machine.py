@@ -7,6 +7,7 @@ is written straight into the link-transform macro, and a result row slot is
 returned eight cycles after its second word, as with a ready solver.
 """
 
+import assembler
 import fixed
 import microcode as mc
 
@@ -118,13 +119,28 @@ class Tile:
         self.op = op
 
 
+class Conflict(Exception):
+    pass
+
+
 class Machine:
-    def __init__(self, words, passes, joints, parents, base_accel):
+    """With one issue context the links of a pass run one after the other, as
+    in the signed-off top. With more, the links of a pass start one stagger
+    apart, link k in context k mod contexts, and every context has its own
+    move path, stage register and SRAM request register, wired to its own
+    tiles. The assembler picks the staggers so that contexts never meet on a
+    shared resource, and the model raises Conflict if they do."""
+
+    def __init__(self, words, passes, joints, parents, base_accel, contexts=1, staggers=None):
         self.words = words
         self.passes = passes
         self.joints = joints
         self.parents = list(parents) + [BASE] * (TILES - len(parents))
         self.base_accel = [fixed.to_unsigned(x) for x in base_accel]
+        self.contexts = contexts
+        self.staggers = staggers
+        if contexts > 1 and (staggers is None or len(staggers) != len(passes)):
+            raise ValueError("several issue contexts need a stagger for every pass")
         self.tiles = [Tile() for _ in range(TILES)]
         self.lt = [[0] * 256, [0] * 256]
         self.ii = [[0] * 256, [0] * 256]
@@ -155,40 +171,82 @@ class Machine:
 
     def run_knot(self, buffer, max_cycles=200000):
         """Run the passes and the product on knot buffer `buffer`; return the rows."""
-        schedule = self._issue_schedule(self.joints)
+        if self.contexts == 1:
+            schedule = self._issue_schedule(self.joints)
+        else:
+            schedule = self._staggered_schedule(self.joints)
         return self._simulate(buffer, schedule, max_cycles)
 
+    def _pass_links(self, order, n):
+        if order == mc.ORDER_ONCE:
+            return [0]
+        if order == mc.ORDER_BACKWARD:
+            return list(range(n - 1, -1, -1))
+        return list(range(n))
+
+    def _kernel(self, start):
+        pc = start
+        body = []
+        while True:
+            word = self.words[pc]
+            body.append(word)
+            body.extend([None] * word["wait"])
+            pc += 1
+            if word["end"]:
+                return body
+
     def _issue_schedule(self, n):
-        """Expand passes into the sequencer's issue slots (one entry per cycle)."""
-        slots = [None] * (1 + 12)          # IDLE -> ANCESTRY takes 12 edges
+        """Expand passes into the sequencer's issue slots (a list of
+        (word, link, context) a cycle), one link after the other."""
+        slots = [[] for _ in range(1 + 12)]     # IDLE -> ANCESTRY takes 12 edges
         for start, order in self.passes:
-            slots.append(None)             # PASS_SETUP
-            if order == mc.ORDER_ONCE:
-                links = [0]
-            elif order == mc.ORDER_BACKWARD:
-                links = list(range(n - 1, -1, -1))
-            else:
-                links = list(range(n))
-            for link in links:
-                slots.append(None)         # instruction register fill
-                pc = start
-                while True:
-                    word = self.words[pc]
-                    slots.append((word, link))
-                    slots.extend([None] * word["wait"])
-                    pc += 1
-                    if word["end"]:
-                        break
-                slots.append(None)         # at_end cycle
-        slots.append(None)                 # PASS_SETUP that finds no pass
+            slots.append([])                    # PASS_SETUP
+            body = self._kernel(start)
+            for link in self._pass_links(order, n):
+                slots.append([])                # instruction register fill
+                slots.extend([] if w is None else [(w, link, 0)] for w in body)
+                slots.append([])                # at_end cycle
+        slots.append([])                        # PASS_SETUP that finds no pass
+        return slots
+
+    def _staggered_schedule(self, n):
+        """Issue slots of the staggered sequencer. The i-th link of a pass
+        starts i staggers after the pass setup, and link k always runs in
+        context k mod contexts. One row of the wide ROM is read a cycle, and
+        stage c of the row goes to the context of the link that started c
+        staggers earlier. The pass ends with its last link's run."""
+        slots = [[] for _ in range(1 + 12)]
+        for (start, order), stagger in zip(self.passes, self.staggers):
+            slots.append([])
+            run = [None] + self._kernel(start) + [None]
+            rows = assembler.fold(run, stagger)
+            stages = len(rows[0])
+            links = self._pass_links(order, n)
+            if stages > self.contexts and len(links) > 1:
+                raise Conflict(f"pass at {start}: a run of {len(run)} cycles at a stagger of "
+                               f"{stagger} needs {stages} contexts")
+            base = len(slots)
+            end = base + (len(links) - 1) * stagger + len(run)
+            slots.extend([] for _ in range(end - base))
+            for iteration in range(len(links) + stages - 1):
+                for r, row in enumerate(rows):
+                    cycle = base + iteration * stagger + r
+                    for stage, word in enumerate(row):
+                        index = iteration - stage
+                        if word is not None and 0 <= index < len(links):
+                            link = links[index]
+                            slots[cycle].append((word, link, link % self.contexts))
+        slots.append([])
         return slots
 
     def _simulate(self, buffer, schedule, max_cycles):
         n = self.joints
+        contexts = self.contexts
         ancestry = self.ancestors()
         tiles = self.tiles
+        lane_fields = {prefix: [prefix + f for f, _ in mc.LANE_FIELDS] for prefix in ("a_", "b_")}
         zero_op = {name: 0 for name in
-                   ["a_" + f for f, _ in mc.LANE_FIELDS] + ["b_" + f for f, _ in mc.LANE_FIELDS]
+                   lane_fields["a_"] + lane_fields["b_"]
                    + ["out_sel", "out_addr", "in_wr", "in_addr", "clear_status"]}
 
         def macro_array(macro):
@@ -215,11 +273,16 @@ class Machine:
                 return set(range(TILES)) - subtree - set(ancestry[link])
             return set()
 
-        # sequencer registers
+        def claim(owner, key, what):
+            if key in owner:
+                raise Conflict(f"edge {edge}: two contexts on {what}")
+            owner.add(key)
+
+        # sequencer registers, one move path and SRAM request per context
         tile_ops = [dict(zero_op) for _ in range(TILES)]
-        move_reg = None
-        sram_reg = None
-        in_pipe = [(set(), 0)] * 4
+        move_reg = [None] * contexts
+        sram_reg = [None] * contexts
+        in_pipe = [[(set(), 0)] * 4 for _ in range(contexts)]
         issue_index = 0
         state = "sweeps"
         credit = 2
@@ -233,19 +296,18 @@ class Machine:
         done_edge = None
 
         # spine and SRAM registers
-        move_pipe = [None, None]
-        spine_q = 0
-        repeat_tiles = set()
+        move_pipe = [[None, None] for _ in range(contexts)]
+        spine_q = [0] * contexts
+        repeat_tiles = [set() for _ in range(contexts)]
         tile_in = {}
         broadcast_reg = None
-        broadcast_value = 0
         recip_start = None
         recip_result = fixed.WORD_MAX
         recip_pending = None
-        stage = [0, 0, 0, 0]
+        stage = [[0, 0, 0, 0] for _ in range(contexts)]
         gather = [0] * TILES
         macro_out = {}
-        read_pending = None
+        read_pending = set()
         rdata = {}
         rows = []
         current_row = {}
@@ -260,14 +322,14 @@ class Machine:
 
             # decode in the cycle before this edge
             new_ops = [dict(zero_op) for _ in range(TILES)]
-            new_move = None
-            new_sram = None
-            dst_tiles = set()
-            maddr = 0
-            slot = None
+            new_move = [None] * contexts
+            new_sram = [None] * contexts
+            dst_tiles = [set() for _ in range(contexts)]
+            maddr = [0] * contexts
+            items = []
             if state == "sweeps":
                 if issue_index < len(schedule):
-                    slot = schedule[issue_index]
+                    items = schedule[issue_index]
                     issue_index += 1
                 if issue_index >= len(schedule):
                     state = "product"
@@ -276,6 +338,8 @@ class Machine:
             if state == "product" and (product_column != 0 or credit > 0):
                 product_move = (product_row, product_column)
 
+            lanes_taken = set()
+            outs_taken = set()
             if lane_pipe[2] is not None:
                 column, last, _ = lane_pipe[2]
                 for t in range(n):
@@ -283,71 +347,80 @@ class Machine:
                         new_ops[t].update({prefix + "en": 1, prefix + "src": 1, prefix + "rd1": entry,
                                            prefix + "acc": int(column != 0), prefix + "neg": 1,
                                            prefix + "last": int(last)})
-            elif slot is not None:
-                word, link = slot
-                for t in role_tiles(word["lrole"], link):
-                    for prefix in ("a_", "b_"):
-                        for f, _ in mc.LANE_FIELDS:
-                            new_ops[t][prefix + f] = word[prefix + f]
+            else:
+                for word, link, _ in items:
+                    for t in role_tiles(word["lrole"], link):
+                        for prefix in ("a_", "b_"):
+                            if contexts == 1 or word[prefix + "en"]:
+                                claim(lanes_taken, (t, prefix), f"lane {prefix} of tile {t}")
+                                for name in lane_fields[prefix]:
+                                    new_ops[t][name] = word[name]
             result_move = None
             if out_a_pipe[4] is not None or out_b is not None:
                 lane = 0 if out_a_pipe[4] is not None else 1
                 for t in range(n):
                     new_ops[t]["out_sel"] = 2 + lane
                 result_move = (lane, (out_a_pipe[4] if lane == 0 else out_b))
-            elif slot is not None:
-                word, link = slot
-                for t in role_tiles(word["orole"], link):
-                    new_ops[t]["out_sel"] = word["osel"]
-                    new_ops[t]["out_addr"] = word["oaddr"]
+            else:
+                for word, link, _ in items:
+                    for t in role_tiles(word["orole"], link):
+                        claim(outs_taken, t, f"the output register of tile {t}")
+                        new_ops[t]["out_sel"] = word["osel"]
+                        new_ops[t]["out_addr"] = word["oaddr"]
 
             if product_move is not None:
                 row, column = product_move
                 if column < n:
-                    new_sram = ("read", mc.MACRO_II, 16 * row + 8 + column // 2, 0)
-                    new_move = {"src": mc.SRC_SRAM, "word": column % 2, "tile": 0,
-                                "dst": mc.DST_BROADCAST, "macro": mc.MACRO_II,
-                                "stage_word": 0, "gather": 0, "dst_tiles": set()}
-            elif slot is not None:
-                word, link = slot
-                parent = self.parents[link]
-                if word["mdst"] == mc.DST_SELF:
-                    dst_tiles = {link}
-                elif word["mdst"] == mc.DST_PARENT:
-                    dst_tiles = role_tiles(mc.ROLE_PARENT, link)
-                maddr = word["maddr"]
-                if word["smode"] == mc.ADDR_SELF:
-                    address = 16 * link + (word["saddr"] & 15)
-                elif word["smode"] == mc.ADDR_PARENT:
-                    address = (16 * parent + (word["saddr"] & 15)) & 255
-                else:
-                    address = word["saddr"]
-                if word["sop"] == mc.SRAM_READ:
-                    new_sram = ("read", word["smacro"], address, 0)
-                elif word["sop"] == mc.SRAM_WRITE:
-                    new_sram = ("write", word["smacro"], address, word["mword"] & 3)
-                mask = word["mmask"]
-                column = word["mcol"]
-                subtree = column < TILES and (column == link or link in ancestry[column])
-                passes_mask = {mc.MASK_NONE: True,
-                               mc.MASK_SUBTREE: subtree,
-                               mc.MASK_STRICT_SUBTREE: subtree and column != link,
-                               mc.MASK_ANCESTOR: column < TILES and column in ancestry[link],
-                               mc.MASK_SELF: column == link,
-                               mc.MASK_HAS_PARENT: parent != BASE}[mask]
-                if word["sop"] == mc.SRAM_WRITE and not passes_mask:
-                    new_sram = None
-                new_move = {"src": word["msrc"] if passes_mask else mc.SRC_NONE,
-                            "word": word["mword"],
-                            "tile": parent if word["orole"] == mc.ROLE_PARENT else link,
-                            "dst": word["mdst"], "macro": word["smacro"],
-                            "stage_word": word["maddr"] & 3, "gather": word["gather"],
-                            "dst_tiles": dst_tiles}
-            in_tiles, in_addr = in_pipe[3]
-            for t in range(TILES):
-                new_ops[t]["in_wr"] = int(t in in_tiles)
-                new_ops[t]["in_addr"] = in_addr
-            new_in_pipe = [(dst_tiles, maddr)] + in_pipe[:3]
+                    new_sram[0] = ("read", mc.MACRO_II, 16 * row + 8 + column // 2, 0)
+                    new_move[0] = {"src": mc.SRC_SRAM, "word": column % 2, "tile": 0,
+                                   "dst": mc.DST_BROADCAST, "macro": mc.MACRO_II,
+                                   "stage_word": 0, "gather": 0, "dst_tiles": set()}
+            else:
+                for word, link, c in items:
+                    parent = self.parents[link]
+                    if word["mdst"] == mc.DST_SELF:
+                        dst_tiles[c] = {link}
+                    elif word["mdst"] == mc.DST_PARENT:
+                        dst_tiles[c] = role_tiles(mc.ROLE_PARENT, link)
+                    maddr[c] = word["maddr"]
+                    if word["smode"] == mc.ADDR_SELF:
+                        address = 16 * link + (word["saddr"] & 15)
+                    elif word["smode"] == mc.ADDR_PARENT:
+                        address = (16 * parent + (word["saddr"] & 15)) & 255
+                    else:
+                        address = word["saddr"]
+                    if word["sop"] == mc.SRAM_READ:
+                        new_sram[c] = ("read", word["smacro"], address, 0)
+                    elif word["sop"] == mc.SRAM_WRITE:
+                        new_sram[c] = ("write", word["smacro"], address, word["mword"] & 3)
+                    mask = word["mmask"]
+                    column = word["mcol"]
+                    subtree = column < TILES and (column == link or link in ancestry[column])
+                    passes_mask = {mc.MASK_NONE: True,
+                                   mc.MASK_SUBTREE: subtree,
+                                   mc.MASK_STRICT_SUBTREE: subtree and column != link,
+                                   mc.MASK_ANCESTOR: column < TILES and column in ancestry[link],
+                                   mc.MASK_SELF: column == link,
+                                   mc.MASK_HAS_PARENT: parent != BASE}[mask]
+                    if word["sop"] == mc.SRAM_WRITE and not passes_mask:
+                        new_sram[c] = None
+                    new_move[c] = {"src": word["msrc"] if passes_mask else mc.SRC_NONE,
+                                   "word": word["mword"],
+                                   "tile": parent if word["orole"] == mc.ROLE_PARENT else link,
+                                   "dst": word["mdst"], "macro": word["smacro"],
+                                   "stage_word": word["maddr"] & 3, "gather": word["gather"],
+                                   "dst_tiles": dst_tiles[c]}
+            writes_taken = set()
+            for c in range(contexts):
+                in_tiles, in_addr = in_pipe[c][3]
+                for t in range(TILES):
+                    if t in in_tiles:
+                        claim(writes_taken, t, f"the spine input of tile {t}")
+                        new_ops[t]["in_wr"] = 1
+                        new_ops[t]["in_addr"] = in_addr
+                    elif contexts == 1:
+                        new_ops[t]["in_addr"] = in_addr
+            new_in_pipe = [[(dst_tiles[c], maddr[c])] + in_pipe[c][:3] for c in range(contexts)]
 
             # product pipelines
             new_lane_pipe = [None, lane_pipe[0], lane_pipe[1]]
@@ -359,15 +432,18 @@ class Machine:
                 new_out_a[0] = lane_pipe[2][2]
             new_out_b = out_a_pipe[4]
 
-            # spine action of the move registered three edges ago
-            new_spine_q = spine_q
-            new_repeat = set()
+            # spine action of the moves registered three edges ago
+            new_spine_q = list(spine_q)
+            new_repeat = [set() for _ in range(contexts)]
             new_broadcast = None
             new_recip = None
-            new_stage = list(stage)
+            new_stage = [list(words) for words in stage]
             new_gather = list(gather)
-            mv = move_pipe[1]
-            if mv is not None:
+            shared = set()
+            for c in range(contexts):
+                mv = move_pipe[c][1]
+                if mv is None:
+                    continue
                 select = mv["word"]
                 const = {1: fixed.ONE, 2: self.base_accel[0], 3: self.base_accel[1],
                          4: self.base_accel[2]}.get(select, 0)
@@ -381,17 +457,24 @@ class Machine:
                     value = recip_result
                 elif src == mc.SRC_CONST:
                     value = const
+                if contexts > 1 and src == mc.SRC_TILE and mv["tile"] % contexts != c:
+                    raise Conflict(f"edge {edge}: context {c} reads tile {mv['tile']}")
                 dst = mv["dst"]
                 if dst in (mc.DST_SELF, mc.DST_PARENT):
-                    new_spine_q = value
-                    new_repeat = set(mv["dst_tiles"])
+                    if contexts > 1 and any(t % contexts != c for t in mv["dst_tiles"]):
+                        raise Conflict(f"edge {edge}: context {c} writes tiles {mv['dst_tiles']}")
+                    new_spine_q[c] = value
+                    new_repeat[c] = set(mv["dst_tiles"])
                 elif dst == mc.DST_BROADCAST:
+                    claim(shared, "broadcast", "the broadcast register")
                     new_broadcast = value
                 elif dst == mc.DST_RECIP:
+                    claim(shared, "recip", "the reciprocal unit")
                     new_recip = value
                 elif dst == mc.DST_STAGE:
-                    new_stage[mv["stage_word"]] = value
+                    new_stage[c][mv["stage_word"]] = value
                 if mv["gather"]:
+                    claim(shared, "gather", "the gather register")
                     new_gather = [tiles[t].out_value if t < n else 0 for t in range(TILES)]
             res = result_queue.pop(edge, None)
             if res is not None:
@@ -403,7 +486,10 @@ class Machine:
                     rows.append((current_row[0], current_row[1]))
                     current_row = {}
                     row_free_edges.append(edge + 8)
-            new_tile_in = {t: spine_q for t in repeat_tiles}
+            new_tile_in = {}
+            for c in range(contexts):
+                for t in repeat_tiles[c]:
+                    new_tile_in[t] = spine_q[c]
 
             # reciprocal unit
             if recip_start is not None:
@@ -420,17 +506,21 @@ class Machine:
 
             # SRAM wrappers: macro edge, then the read-data register
             new_rdata = dict(rdata)
-            if read_pending is not None:
-                new_rdata[read_pending] = macro_out[read_pending]
-            new_read_pending = None
-            if sram_reg is not None:
-                kind, macro, address, wsel = sram_reg
+            for macro in read_pending:
+                new_rdata[macro] = macro_out[macro]
+            new_read_pending = set()
+            ports = set()
+            for c in range(contexts):
+                if sram_reg[c] is None:
+                    continue
+                kind, macro, address, wsel = sram_reg[c]
+                claim(ports, macro, f"macro {macro}")
                 array = macro_array(macro)
                 macro_out[macro] = array[address]
                 if kind == "read":
-                    new_read_pending = macro
+                    new_read_pending.add(macro)
                 else:
-                    chunk = stage if wsel == 0 else gather[4 * (wsel - 1): 4 * wsel]
+                    chunk = stage[c] if wsel == 0 else gather[4 * (wsel - 1): 4 * wsel]
                     data = chunk[0] | chunk[1] << 32 | chunk[2] << 64 | chunk[3] << 96
                     if macro in (mc.MACRO_LT, mc.MACRO_II):
                         data &= (1 << 64) - 1
@@ -445,7 +535,7 @@ class Machine:
             # commit
             tile_ops = new_ops
             in_pipe = new_in_pipe
-            move_pipe = [move_reg, move_pipe[0]]
+            move_pipe = [[move_reg[c], move_pipe[c][0]] for c in range(contexts)]
             move_reg = new_move
             sram_reg = new_sram
             if result_move is not None:
