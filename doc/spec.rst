@@ -11,7 +11,8 @@ streams, the register port and eight SRAM macros.
 
 This document is the plan with its floorplan and clocking. What is seen at the
 ports and registers is in the Godwit-FDD interface description, which the
-testbenches are written from.
+testbenches are written from. What the chip needs in order to place the
+block is in the Godwit-FDD integration notes.
 
 Function
 --------
