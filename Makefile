@@ -204,17 +204,69 @@ signoff-side-top:
 	$(MAKE) -j1 THREADS=$(TOP_THREADS) bumps views-top gds-top
 	$(MAKE) -j1 THREADS=$(TOP_THREADS) scan-chains-top
 
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC and the
-# scan-chain descriptions
-views: gds-tile views-tile gds-top views-top
+# Hand-off views
+# GDS, LEF, Liberty by corner, netlists with and without physical-only cells,
+# SPEF, integration SDC by mode and the scan-chain descriptions. They are
+# read back before the manifest lists them.
+.PHONY: views-check views-check-tile views-check-top views-check-damaged views-manifest
+
+views: views-tile views-top $(TILE)/views/fdd_tile.gds $(TOP)/views/godwit_fdd.gds
 	$(MAKE) scan-chains-tile
 	$(MAKE) scan-chains-top
-	cp constraints/fdd_tile/func.sdc $(TILE)/views/fdd_tile.func.sdc
-	cp constraints/fdd_tile/shift.sdc $(TILE)/views/fdd_tile.shift.sdc
-	cp $(TILE)/final.gds $(TILE)/views/fdd_tile.gds
-	cp constraints/godwit_fdd/func.sdc $(TOP)/views/godwit_fdd.func.sdc
-	cp constraints/godwit_fdd/shift.sdc $(TOP)/views/godwit_fdd.shift.sdc
-	cp $(TOP)/final.gds $(TOP)/views/godwit_fdd.gds
+	$(MAKE) views-check
+	$(MAKE) views-manifest
+
+# Read-back check
+# A session holds one mode, so each level takes two: the full netlist with
+# the func SDC, the abstract and the Liberty views, then the logical netlist
+# with the shift SDC.
+PYTHON_EXE ?= python3
+check_views = LEVEL=$(1) BUILD=build/$(1) VIEWS=$(2) NETLIST=$(3) MODE=$(4) ABSTRACTS=$(5) \
+	$(OPENROAD) -exit -no_init -threads $(THREADS) scripts/check_views.tcl
+
+views-check: views-check-tile views-check-top
+
+views-check-tile:
+	$(TILE_ENV) $(call check_views,fdd_tile,$(TILE)/views,fdd_tile.v,func,1)
+	$(TILE_ENV) $(call check_views,fdd_tile,$(TILE)/views,fdd_tile_logical.v,shift,0)
+	$(PYTHON_EXE) scripts/check_views_gds.py --gds $(TILE)/views/fdd_tile.gds --top fdd_tile
+
+views-check-top:
+	$(TOP_ENV) $(call check_views,godwit_fdd,$(TOP)/views,godwit_fdd.v,func,1)
+	$(TOP_ENV) $(call check_views,godwit_fdd,$(TOP)/views,godwit_fdd_logical.v,shift,0)
+	$(PYTHON_EXE) scripts/check_views_gds.py --gds $(TOP)/views/godwit_fdd.gds --top godwit_fdd \
+		--allow-empty '$(SRAM_EMPTY)'
+
+# The check must fail on a damaged view. A copy of the tile's views folder
+# (links, with the damaged file copied) gets an abstract cut at half its
+# length and a GDS without its last 100 bytes.
+DAMAGED = build/views_damaged
+
+views-check-damaged:
+	rm -rf $(DAMAGED)
+	mkdir -p $(DAMAGED)
+	for file in $(abspath $(TILE)/views)/fdd_tile*; do ln -s $$file $(DAMAGED)/; done
+	rm $(DAMAGED)/fdd_tile.lef $(DAMAGED)/fdd_tile.gds
+	head -c $$(($$(stat -c %s $(TILE)/views/fdd_tile.lef) / 2)) $(TILE)/views/fdd_tile.lef > $(DAMAGED)/fdd_tile.lef
+	head -c -100 $(TILE)/views/fdd_tile.gds > $(DAMAGED)/fdd_tile.gds
+	if $(TILE_ENV) $(call check_views,fdd_tile,$(DAMAGED),fdd_tile.v,func,1); then \
+		echo "views-check-damaged: the cut abstract passed"; exit 1; fi
+	if $(PYTHON_EXE) scripts/check_views_gds.py --gds $(DAMAGED)/fdd_tile.gds --top fdd_tile; then \
+		echo "views-check-damaged: the cut GDS passed"; exit 1; fi
+	echo "views-check-damaged: both damaged views failed as they should"
+
+# Manifest
+# runs/views_manifest.csv is committed. The run names go on the command line,
+# RUN=top_24, or TILE_RUN and TOP_RUN when the levels come from different runs.
+RUN ?=
+TILE_RUN ?= $(RUN)
+TOP_RUN ?= $(RUN)
+VIEW_SUFFIXES = .gds .lef _SS.lib _TT.lib _FF.lib .v _logical.v .spef .func.sdc .shift.sdc .chains
+
+views-manifest:
+	python3 scripts/views_manifest.py --out runs/views_manifest.csv \
+		--level fdd_tile --run '$(TILE_RUN)' --views $(addprefix $(TILE)/views/fdd_tile,$(VIEW_SUFFIXES)) \
+		--level godwit_fdd --run '$(TOP_RUN)' --views $(addprefix $(TOP)/views/godwit_fdd,$(VIEW_SUFFIXES))
 
 # Function: lock, design, bench, coverage and mutants at both levels, and the model's own check
 SIGNOFF_OUT = build/signoff

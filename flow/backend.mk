@@ -65,7 +65,17 @@ $(TILE)/views/fdd_tile_SS.lib: $(TILE)/6_final.odb flow/tcl/views.tcl
 	$(TILE_ENV) CORNER=TT $(call stage,fdd_tile,views)
 	$(TILE_ENV) CORNER=FF $(call stage,fdd_tile,views)
 
-views-tile: $(TILE)/views/fdd_tile_SS.lib
+# Integration SDC, one mode a session
+views_sdc = LEVEL=$(1) BUILD=build/$(1) MODE=$(2) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	-log build/$(1)/logs/views_sdc_$(2).log flow/tcl/views_sdc.tcl
+
+$(TILE)/views/fdd_tile.%.sdc: $(TILE)/views/fdd_tile_SS.lib flow/tcl/views_sdc.tcl constraints/fdd_tile/%.sdc
+	$(TILE_ENV) $(call views_sdc,fdd_tile,$*)
+
+$(TILE)/views/fdd_tile.gds: $(TILE)/final.gds
+	cp $< $@
+
+views-tile: $(TILE)/views/fdd_tile_SS.lib $(TILE)/views/fdd_tile.func.sdc $(TILE)/views/fdd_tile.shift.sdc
 
 # Whole runs write to build/signoff/NAME, where the top's levels check finds
 # the tile's verdict.
@@ -125,12 +135,18 @@ gds-top: $(TOP)/final.gds
 
 $(TOP)/views/godwit_fdd.lef: $(TOP)/views/godwit_fdd_SS.lib
 
-$(TOP)/views/godwit_fdd_SS.lib: $(TOP)/6_final.odb flow/tcl/views.tcl
+$(TOP)/views/godwit_fdd_SS.lib: $(TOP)/6_final.odb flow/tcl/views.tcl $(TILE_VIEWS)/fdd_tile_SS.lib
 	$(TOP_ENV) CORNER=SS $(call stage,godwit_fdd,views)
 	$(TOP_ENV) CORNER=TT $(call stage,godwit_fdd,views)
 	$(TOP_ENV) CORNER=FF $(call stage,godwit_fdd,views)
 
-views-top: $(TOP)/views/godwit_fdd_SS.lib
+$(TOP)/views/godwit_fdd.%.sdc: $(TOP)/views/godwit_fdd_SS.lib flow/tcl/views_sdc.tcl constraints/godwit_fdd/%.sdc
+	$(TOP_ENV) $(call views_sdc,godwit_fdd,$*)
+
+$(TOP)/views/godwit_fdd.gds: $(TOP)/final.gds
+	cp $< $@
+
+views-top: $(TOP)/views/godwit_fdd_SS.lib $(TOP)/views/godwit_fdd.func.sdc $(TOP)/views/godwit_fdd.shift.sdc
 
 signoff-top: $(TOP)/final.gds $(TOP)/views/godwit_fdd_SS.lib
 	signoff run signoff/godwit_fdd.toml -j $(SIGNOFF_JOBS)

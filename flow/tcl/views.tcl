@@ -22,8 +22,46 @@ if {$corner eq "SS"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/$level.spef
+
+  # Netlists with and without the physical-only cells
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set type [$master getType]
+      if {$type in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
   write_verilog $views/$level.v
+  write_verilog -remove_cells $physical $views/${level}_logical.v
+
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+  # Keep-out in the abstract
+  # Bloated layers cover the block on every layer it uses, so the keep-out's
+  # obstructions (M1 to M7 at the top) block nothing more. They are written
+  # into OBS all the same, so that the integrator sees where the keep-out is.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set keep_out ""
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    append keep_out "    LAYER [[$box getTechLayer] getName] ;\n     RECT  $corners ;\n"
+  }
+  if {$keep_out ne ""} {
+    set channel [open $views/$level.lef]
+    set abstract [read $channel]
+    close $channel
+    set end "  END\nEND $level\n"
+    if {[string first $end $abstract] < 0} {
+      error "views: no OBS section in $views/$level.lef"
+    }
+    set channel [open $views/$level.lef w]
+    puts -nonewline $channel [string map [list $end $keep_out$end] $abstract]
+    close $channel
+  }
 }
 read_spef $views/$level.spef
 

@@ -137,10 +137,10 @@ for the structure check's unread scan_mode; the specification lists it.
 | tests/ | vectors in tests/cases/ (written by model/gen_cases.py and tests/gen_tile_cases.py), the scan shift simulation and the four-state check |
 | constraints/ | SDC by level and mode (func, shift), in ps and fF |
 | flow/ | synthesis script, ORFS settings and the OpenROAD stages from floorplan to views |
-| scripts/ | scan, clock-tree report, floorplan, Vt share, read-port, hop and flat-timing scripts |
+| scripts/ | scan, clock-tree report, floorplan, Vt share, read-port, hop and flat-timing scripts, the views' read-back check and manifest |
 | signoff/ | sign-off configurations, the locked limits, the bump array and the pending list |
-| doc/ | specification, interface, schedule, floorplan and constraints, verification, design review |
-| runs/ | run table (runs.csv), sign-off figures (signoff.csv) and a record of each decisive run |
+| doc/ | specification, interface, schedule, floorplan and constraints, verification, design review, hand-off views |
+| runs/ | run table (runs.csv), sign-off figures (signoff.csv), the manifest of the hand-off views (views_manifest.csv) and a record of each decisive run |
 
 ## Tools and commands
 
@@ -165,7 +165,9 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | both levels from synthesis to GDS and views (the tile at 8 threads, the top at 12, as in the recorded runs), the scan-chain descriptions, `signoff run` whole on the tile beside the top's build and then on the top, and the own checks (scan shift, SLVT share, register-file read ports, hop, flat timing, floorplan, four-state); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
-| `make views` | hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF (one session each), netlist, SPEF, SDC by mode and the scan-chain description |
+| `make views RUN=NAME` | hand-off views of both levels (Godwit-FDD hand-off views): GDS, LEF, Liberty at SS, TT and FF (one session each), netlists with and without physical-only cells, SPEF, integration SDC by mode and the scan-chain description, then the read-back check and runs/views_manifest.csv (`TILE_RUN` and `TOP_RUN` when the levels come from different runs) |
+| `make views-check` | reads every view back in OpenROAD and KLayout and fails on a load error, a warning or a missing file |
+| `make views-check-damaged` | runs the read-back check on a tile abstract and GDS cut short, and passes only if it fails on both |
 | `make place-tile`, `make place-top` | each level through detailed placement |
 | `make route-tile`, `make route-top` | each level through detailed routing |
 | `make function-tile`, `make function-top` | the function checks of `signoff run` on one level |
