@@ -229,6 +229,7 @@ function-top:
 
 model-check:
 	python3 model/check_model.py
+	python3 model/check_model.py --mapping column
 	python3 model/check_review_cases.py
 
 # CI: function checks beside the flow through placement, then the early sign-off

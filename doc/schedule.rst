@@ -274,6 +274,166 @@ The next knot point's sweeps do not overlap the product. The fill pass puts
 the columns into all 24 entries, so no entry is free for them, and the
 sequencer starts the next knot point after the product's last row.
 
+Column-mapped Minv sweeps (model)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Minv recursions can be mapped by column, as the product and the pairs
+pass already are. A tile then keeps its own column's running values in its
+entries, and the sequencer puts the terms of the link being processed on the
+broadcast bus, so one broadcast word drives up to twelve updates. This
+program is in ``model/kernels.py`` as the mapping ``column``. The RTL's ROM
+and sequencer still run the mapping ``link``, so every figure in this
+subsection comes from the model.
+
+The articulated inertia of link k equals its composite inertia IC_k less
+W_d U_d^T for every link d below k, where W_d = U_d/D_d. So
+U_k = IC_k S_k - sum over d of W_d (U_d . S_k), and the 21-word articulated
+inertia is never formed. A forward pass leaves S_k and U_k = IC_k S_k in link
+k's tile. The articulated pass then goes backward. For link d its tile forms
+D_d, 1/D_d and W_d, the bus carries U_d and then W_d, and the tile of every
+ancestor a forms U_d . S_a and subtracts W_d times it from its own U_a.
+
+The Minv carries stay in the tiles as well. After a once-only pass that
+clears the entries,
+the column pass goes backward. For link k every tile j in the subtree of k
+forms t = S_k . c_j from the broadcast S_k, writes -t/D_k into its entry
+12 + k, and then adds U_k times that word to its carry c_j. Link k's own tile
+writes 1/D_k instead, because its carry is still zero. The rows pass goes
+forward. For link k the tiles of k's ancestors form w_a = W_k . S_a, the
+twelve w_a go one after another from their output registers to the bus (zero
+where a is not an ancestor), and every tile j forms
+Minv[k][j] = Minv_bw[k][j] - sum of w_a Minv[a][j] from its own column. A
+gather then takes row k from the lanes' write-back registers into the
+inverse-inertia rows that the product reads.
+
+===========  ==========================================================
+entries      use in tile j
+===========  ==========================================================
+0-5          S_j (articulated and rows passes), carry c_j (column pass)
+6-11         U_j (articulated pass)
+12-20        dot product, D, 1/D and W (articulated pass)
+6            scratch (column and rows passes)
+12-23        column j of Minv, row a in entry 12 + a (column and rows passes)
+===========  ==========================================================
+
+The same program keeps the derivative pass's operands in entries from one
+sum to the next, evicting the word needed furthest ahead, and lets a load
+take its word from a row that the macro's read-data register still holds.
+The wrapper loads that register only on a read, so this needs no hardware.
+The pairs pass takes the entries of alpha, 2 alpha, beta and S from the
+derivative kernel's allocation. The inertia pass no longer writes the
+articulated rows (fp1 rows 10 to 15 of a link then hold only the dtau
+columns), link k's
+inverse-inertia rows 5 to 7 hold W_k, two words a row, and the carry rows at
+fp0 0xC0 to 0xD7 are not used.
+
+The kernels need three codes that the sequencer does not decode today:
+
+==========================  =====  =============================================
+field                       code   meaning
+==========================  =====  =============================================
+msrc                        5      output register of tile mcol, zero when the
+                                   word's column mask fails
+entry fields of a word      31     entry 12 + link (lane rd0, rd1 and wr_addr,
+                                   oaddr and maddr)
+mword of an SRAM write      5-7    words 2 and 3 of gathered third 1 to 3, for
+                                   the 64-bit macros
+==========================  =====  =============================================
+
+==================  =========  ==========
+pass                order      slots/link
+==================  =========  ==========
+inertia             forward    173
+articulated_start   forward    36
+articulated         backward   65
+minv_clear          once       21
+minv_columns        backward   34
+minv_rows           forward    45
+derivative          forward    220
+==================  =========  ==========
+
+The other passes keep their slots. The ROM shrinks from 1,484 words to 837.
+A generic yosys synthesis of the generated ROM (``synth``, then ``abc`` to
+simple gates) gives 6,234 cells against 10,228 for today's.
+
+The check passes on every test robot. Its tolerance is derived as under
+Accuracy below, but from a float form of the column program's own Minv
+(``minv_column_sweep`` in ``model/dynamics.py``), with the half-step error
+added where its kernels round: U_k, every dot product U_d . S_a and update of
+U_a, D, 1/D, W, every carry and backward word, every w_a and each row. On
+the four robots the float form matches inv(M) to 2e-12. The largest error is
+0.44 of its tolerance (7 joints, knot 0) against 0.35 for the link mapping.
+
+Model figures, in cycles a knot point on today's sequencer
+(``python3 model/check_model.py --mapping column``):
+
+==========  ======  ===========  ============  ==============
+case        joints  RTL, link    model, link   model, column
+==========  ======  ===========  ============  ==============
+chain12     12      19,317       19,319        11,231
+tree12      12      19,317       19,319        11,231
+joints7     7       11,286       11,288        6,580
+joints1     1       1,678        1,680         1,028
+==========  ======  ===========  ============  ==============
+
+Each resource per knot point at 12 joints, which is also a lower bound on
+the interval in cycles (``python3 model/schedule_report.py --mapping
+column``, and without the option for the link mapping):
+
+=========================================  ========  ========  ========  ========
+resource                                   link      link      column    column
+                                           chain12   tree12    chain12   tree12
+=========================================  ========  ========  ========  ========
+issue slots, one word a cycle              19,097    19,097    11,006    11,006
+lane products / 24 lanes                   900       849       830       712
+busiest tile's lane products / 2 lanes     933       867       850       811
+busiest tile's operation slots             1,729     1,663     1,410     1,399
+spine moves, one a cycle                   14,392    14,392    6,677     6,677
+spine words into tiles                     10,680    10,680    4,032     4,032
+broadcast words                            516       516       1,033     1,033
+lt port cycles (loader included)           540       540       372       372
+ii port cycles (product included)          3,271     3,271     847       847
+fp0 port cycles                            3,710     3,634     1,214     1,214
+fp1 port cycles                            4,696     4,696     1,042     1,042
+dependent chain (estimate)                 5,789     3,444     3,341     2,262
+=========================================  ========  ========  ========  ========
+
+Port cycles count the accesses made, so a masked write that the sequencer
+drops is left out. The dependent chain runs the passes one after another.
+In a pass whose links depend on each other, a link may start a hop after
+the link before it, where the hop is the largest distance in the scheduled
+kernel from the first read of a row to the slot after the last write of that
+row (for the column passes, of an entry). Links of a pass that drives the
+broadcast bus take turns on it. Earlier in this section the chain was put at
+about 2,800 cycles from idealized stage latencies. Measured this way on the
+scheduled link-mapped kernels it is 5,789.
+
+On today's sequencer the column mapping is bound by its 11,006 issue slots.
+With a sequencer that issues to several tiles in one cycle the spine's one
+move a cycle binds next, at 6,677. With that relieved too, the dependent
+chain binds, at 3,341 cycles for the chain and 2,262 for the branched tree.
+Behind it come the busiest tile's own kernels (1,410 operation slots), fp0
+(1,214 port cycles), fp1 (1,042) and the broadcast bus (1,033).
+
+On the chain the Minv sweeps now take 1,246 cycles of the 3,341, against
+3,544 of 5,789 with the link mapping. Their hops are 53 slots (articulated),
+26 (columns) and 16 (rows). The RNEA forward and backward sweeps, still
+mapped by link with hops of 44 and 33 slots, are now the longest part at
+1,100 cycles, followed by the pairs pass at 372 on the broadcast bus.
+
+The hardware change is confined to the top. The sequencer needs the three
+decodes above (an estimate of about 100 gates) and a third bit of its SRAM
+write select, and the spine's 64-bit write data gets three more inputs. No
+tile change is needed. The substitution of code 31 adds a compare and a
+multiplexer to every entry field on the way from the instruction register to
+the tile operation registers, and the top closes setup with only 2.1 ps to
+spare, so the substitution should be made on the fetch side, into the
+instruction register. Reuse of
+the read-data register assumes that no other read of the same macro comes
+between the read and its last use. Once the product's Minv reads overlap the
+next knot point's sweeps, the product would have to keep to the ii macro's
+free slots.
+
 Accuracy
 --------
 

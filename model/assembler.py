@@ -19,9 +19,11 @@ class KernelError(Exception):
 
 
 class Kernel:
-    def __init__(self, name):
+    def __init__(self, name, entries=None, reuse=False):
         self.name = name
         self.ops = []
+        self.entries = list(range(ENTRIES)) if entries is None else list(entries)
+        self.reuse = reuse
 
     # --- program -------------------------------------------------------------
 
@@ -57,6 +59,11 @@ class Kernel:
         """Leave values in their entries when the kernel ends."""
         self.ops.append(("keep", None, list(names)))
 
+    def kept_entries(self):
+        """Entries of the kept values, in the order that keep() named them."""
+        self._allocate()
+        return [self.kept[name] for name in self.kept]
+
     # --- allocation ----------------------------------------------------------
 
     def _uses(self, op):
@@ -76,7 +83,7 @@ class Kernel:
         for index, op in enumerate(self.ops):
             for value in self._uses(op):
                 last_use[value] = index
-        free = list(range(ENTRIES))
+        free = list(self.entries)
         where = {}
         placed = []
         for index, op in enumerate(self.ops):
@@ -108,13 +115,15 @@ class Kernel:
                 where[name] = target
             if kind != "keep":
                 placed.append((kind, target, arg, mapping))
+            else:
+                self.kept = dict(mapping)
         return placed
 
     # --- scheduling ----------------------------------------------------------
 
     def assemble(self):
         placed = self._allocate()
-        table = Schedule()
+        table = Schedule(self.reuse)
         for kind, target, arg, mapping in placed:
             if kind == "dot":
                 terms = [(mapping[x], None if y == ONE else mapping[y], neg) for x, y, neg in arg]
@@ -133,7 +142,10 @@ class Kernel:
 
 
 class Schedule:
-    def __init__(self):
+    def __init__(self, reuse=False):
+        self.reuse = reuse
+        self.reads = {}
+        self.holds = {}
         self.slots = {}
         self.ready = [0] * ENTRIES
         self.landing = [0] * ENTRIES
@@ -225,6 +237,10 @@ class Schedule:
     def place_load(self, target, macro, mode, row, word, mask=None):
         key = (macro, mode, row)
         earliest = self.row_written.get(key, -1) + 1
+        if self.reuse:
+            slot = self._place_reused_load(target, key, word, earliest, mask)
+            self.row_read[key] = max(self.row_read.get(key, -1), slot)
+            return
 
         def fill(w):
             w.update({"sop": mc.SRAM_READ, "smacro": macro, "smode": mode, "saddr": row,
@@ -232,6 +248,49 @@ class Schedule:
 
         slot = self._place_move_in(target, earliest, ("sop", "mword"), fill, mask)
         self.row_read[key] = max(self.row_read.get(key, -1), slot)
+
+    # read-data register reuse
+    def _held_row(self, macro, slot):
+        """The latest read of the macro at or before slot, as (slot, key)."""
+        earlier = [read for read in self.reads.get(macro, []) if read[0] <= slot]
+        return max(earlier) if earlier else None
+
+    def _in_hold(self, macro, slot):
+        return any(start < slot <= end for start, end in self.holds.get(macro, []))
+
+    def _place_reused_load(self, target, key, word, earliest, mask):
+        """A load takes its word from the macro's read-data register when that
+        register still holds the row, and reads the row otherwise."""
+        macro, mode, row = key
+        slot = max(earliest, 0)
+        while True:
+            land_first = slot + mc.MOVE_TO_IN_WRITE
+            clear = land_first >= self._write_bounds(target, 0) and \
+                not self.busy(slot, "msrc", "mmask", "mword", "smacro")
+            if mask is not None:
+                clear = clear and not self.busy(slot, "sop", "gather")
+            if clear:
+                held = self._held_row(macro, slot)
+                w = self.word(slot)
+                if held is not None and held[1] == key and held[0] >= earliest:
+                    w.update({"smacro": macro, "msrc": mc.SRC_SRAM, "mword": word})
+                    self.holds.setdefault(macro, []).append((held[0], slot))
+                elif not self.busy(slot, "sop") and not self._in_hold(macro, slot):
+                    w.update({"sop": mc.SRAM_READ, "smacro": macro, "smode": mode, "saddr": row,
+                              "msrc": mc.SRC_SRAM, "mword": word})
+                    self.reads.setdefault(macro, []).append((slot, key))
+                else:
+                    if not w:
+                        del self.slots[slot]
+                    slot += 1
+                    continue
+                if mask is not None:
+                    w["mmask"], w["mcol"] = mask
+                w["mdst"] = mc.DST_SELF
+                w["maddr"] = target
+                self._written(target, land_first, slot + mc.MOVE_TO_ENTRY)
+                return slot
+            slot += 1
 
     def place_const(self, target, code, mask=None):
         def fill(w):

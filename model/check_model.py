@@ -5,7 +5,8 @@ For every test robot and knot point the model runs the kernel ROM, and its
 dqdd/dq and dqdd/dqd are compared with central differences of float forward
 dynamics. The tolerance of each matrix is six standard deviations of the same
 recursion in float with a uniform rounding error of half a Q16.16 step added
-wherever the kernels round, as derived in the schedule document.
+wherever the kernels round, as derived in the schedule document. Each kernel
+program has its own float form of Minv for this.
 Exit status 1 when any entry is outside its tolerance.
 """
 
@@ -23,27 +24,31 @@ import kernels  # noqa: E402
 import machine  # noqa: E402
 import microcode as mc  # noqa: E402
 import records  # noqa: E402
-from dynamics import (BASE, analytic_torque_derivatives, minv_three_sweep,  # noqa: E402
-                      random_robot, random_state)
+from dynamics import (BASE, analytic_torque_derivatives, minv_column_sweep,  # noqa: E402
+                      minv_three_sweep, random_robot, random_state)
 
 STEP = 2.0 ** -16
 TRIALS = 24
 SIGMAS = 6.0
 
 
-def rounded_jacobians(robot, q, qd, qdd, rng):
+# Float form of each kernel program's Minv, rounding where its kernels round
+MINV_SWEEPS = {"link": minv_three_sweep, "column": minv_column_sweep}
+
+
+def rounded_jacobians(robot, q, qd, qdd, rng, mapping="link"):
     """One float run with a rounding error of up to half a step at every stored word."""
     def noise(value):
         return value + rng.uniform(-STEP / 2, STEP / 2, np.shape(value))
 
     dq, dqd = analytic_torque_derivatives(robot, q, qd, qdd, noise)
-    minv = minv_three_sweep(robot, q, noise)
+    minv = MINV_SWEEPS[mapping](robot, q, noise)
     return noise(-minv @ dq), noise(-minv @ dqd)
 
 
-def tolerances(robot, q, qd, qdd, seed):
+def tolerances(robot, q, qd, qdd, seed, mapping="link"):
     rng = np.random.default_rng(seed)
-    runs = [rounded_jacobians(robot, q, qd, qdd, rng) for _ in range(TRIALS)]
+    runs = [rounded_jacobians(robot, q, qd, qdd, rng, mapping) for _ in range(TRIALS)]
     spread_q = np.std([r[0] for r in runs], axis=0).max()
     spread_qd = np.std([r[1] for r in runs], axis=0).max()
     return SIGMAS * spread_q + STEP, SIGMAS * spread_qd + STEP
@@ -91,9 +96,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corrupt", action="store_true",
                         help="run with one kernel word damaged; the check must fail")
+    parser.add_argument("--mapping", choices=kernels.MAPPINGS, default="link",
+                        help="kernel program: the ROM's (link) or Minv by column")
     args = parser.parse_args()
 
-    words, passes = kernels.build_program()
+    words, passes = kernels.build_program(args.mapping)
     if args.corrupt:
         words = corrupt(words)
     failures = 0
@@ -113,7 +120,7 @@ def main():
         results, _ = model_jacobians(words, passes, robot, knots)
         for index, ((q, qd, tau, qdd), (jq, jqd, cycles)) in enumerate(zip(states, results)):
             ref_q, ref_qd = robot.jacobians_by_differences(q, qd, tau)
-            tol_q, tol_qd = tolerances(robot, q, qd, qdd, seed + index)
+            tol_q, tol_qd = tolerances(robot, q, qd, qdd, seed + index, args.mapping)
             err_q = np.abs(jq - ref_q).max()
             err_qd = np.abs(jqd - ref_qd).max()
             ok = err_q <= tol_q and err_qd <= tol_qd

@@ -273,6 +273,51 @@ def minv_three_sweep(robot, q, noise=no_noise):
     return upper + np.triu(upper, 1).T
 
 
+def minv_column_sweep(robot, q, noise=no_noise):
+    """Minv as the column-mapped kernels form it, rounding where they round.
+
+    The articulated inertia of link k is its composite inertia less W_d U_d^T
+    for every link d below it, so U_k starts as IC_k S_k and every d subtracts
+    W_d (U_d . S_k). The carries then go backward and the rows forward as in
+    minv_three_sweep, one column at a time.
+    """
+    n = robot.joints
+    w = world_quantities(robot, q, np.zeros(n), np.zeros(n), noise)
+    axis = w["S"]
+    ancestors = ancestor_sets(robot.parents)
+    composite = [w["inertia"][k].copy() for k in range(n)]
+    for k in reversed(range(n)):
+        p = robot.parents[k]
+        if p != BASE:
+            composite[p] = noise(composite[p] + composite[k])
+    u_vec = [noise(composite[k] @ axis[k]) for k in range(n)]
+    d_inv = [None] * n
+    weight = [None] * n
+    for d in reversed(range(n)):
+        d_inv[d] = noise(1.0 / noise(axis[d] @ u_vec[d]))
+        weight[d] = noise(u_vec[d] * d_inv[d])
+        for a in ancestors[d]:
+            u_vec[a] = noise(u_vec[a] - weight[d] * noise(u_vec[d] @ axis[a]))
+
+    # backward rows and carries, then the final rows
+    minv = np.zeros((n, n))
+    carry = np.zeros((6, n))
+    for k in reversed(range(n)):
+        for j in range(n):
+            if j == k:
+                minv[k, j] = d_inv[k]
+            elif k in ancestors[j]:
+                minv[k, j] = noise(-d_inv[k] * noise(axis[k] @ carry[:, j]))
+            else:
+                continue
+            carry[:, j] = noise(carry[:, j] + u_vec[k] * minv[k, j])
+    for k in range(n):
+        terms = {a: noise(weight[k] @ axis[a]) for a in ancestors[k]}
+        for j in range(n):
+            minv[k, j] = noise(minv[k, j] - sum(terms[a] * minv[a, j] for a in terms))
+    return minv
+
+
 def random_robot(parents, seed):
     """Link lengths 0.1 to 0.5 m and masses 0.5 to 5 kg, so Q16.16 does not overflow."""
     rng = np.random.default_rng(seed)

@@ -2,13 +2,14 @@
 
 Every link keeps its own words in its rows of the force-partial macros
 (16 rows a link, four words a row), and a child finds its parent's words at
-the parent's rows, so kernels talk to each other only through SRAM. The base
+the parent's rows, so kernels talk to each other through SRAM. The base
 link's rows (link 15) hold the identity rotation, zero velocity and the base
-acceleration.
+acceleration. In the column mapping the Minv sweeps keep their carries and
+Minv columns in the tiles' entries instead.
 """
 
 import microcode as mc
-from assembler import Kernel, ONE
+from assembler import Kernel, KernelError, ONE
 
 FP0 = mc.MACRO_FP0
 FP1 = mc.MACRO_FP1
@@ -201,8 +202,12 @@ def forward_kernel():
     return k
 
 
-def inertia_kernel():
-    """World inertia of the link about the world origin, its momentum and force."""
+def inertia_kernel(articulated=True):
+    """World inertia of the link about the world origin, its momentum and force.
+
+    articulated also writes the spatial inertia into the articulated rows,
+    where the link-mapped Minv sweep starts from it.
+    """
     k = Kernel("inertia")
     rv = load_vector(k, "rk", FP0, SELF, ROW_ROTATION, 12)
     rotation = [rv[0:3], rv[3:6], rv[6:9]]
@@ -266,20 +271,22 @@ def inertia_kernel():
     hw = mass[1:4]
 
     # the articulated inertia starts as the spatial inertia [I_W, h x; (h x)^T, m]
-    negative = []
-    for i in range(3):
-        k.dot(f"nh{i}", [(hw[i], ONE, True)])
-        negative.append(f"nh{i}")
-    cross = [[None, negative[2], hw[1]], [hw[2], None, negative[0]], [negative[1], hw[0], None]]
-    spatial = []
-    for r, c in UPPER:
-        if r < 3 and c < 3:
-            spatial.append(world[(r, c)])
-        elif r < 3:
-            spatial.append(cross[r][c - 3] or CONST_ZERO)
-        else:
-            spatial.append(mass[0] if r == c else CONST_ZERO)
-    store_vector(k, FP1, ROW_ARTICULATED, spatial)
+    if articulated:
+        negative = []
+        for i in range(3):
+            k.dot(f"nh{i}", [(hw[i], ONE, True)])
+            negative.append(f"nh{i}")
+        cross = [[None, negative[2], hw[1]], [hw[2], None, negative[0]],
+                 [negative[1], hw[0], None]]
+        spatial = []
+        for r, c in UPPER:
+            if r < 3 and c < 3:
+                spatial.append(world[(r, c)])
+            elif r < 3:
+                spatial.append(cross[r][c - 3] or CONST_ZERO)
+            else:
+                spatial.append(mass[0] if r == c else CONST_ZERO)
+        store_vector(k, FP1, ROW_ARTICULATED, spatial)
     v = load_vector(k, "v", FP0, SELF, ROW_VELOCITY, 6)
     full = [[world[(min(i, j), max(i, j))] for j in range(3)] for i in range(3)]
 
@@ -572,12 +579,109 @@ def derivative_kernel():
     return k
 
 
-def pair_words():
+class OperandCache:
+    """SRAM words kept in entries from one sum to the next.
+
+    The sums are recorded first and emitted at the end. A word is loaded when
+    a sum needs it and is not held, and when the entries are full the held
+    word that is needed furthest ahead makes room.
+    """
+
+    def __init__(self, kernel, capacity=24):
+        self.kernel = kernel
+        self.capacity = capacity
+        self.steps = []
+
+    def sum(self, name, terms):
+        self.steps.append(("sum", name, terms))
+        return name
+
+    def store(self, macro, mode, row, names):
+        self.steps.append(("store", (macro, mode, row), names))
+
+    def keep(self, values):
+        """Leave these names and SRAM words in entries when the kernel ends."""
+        self.steps.append(("keep", None, values))
+
+    @staticmethod
+    def _refs(step):
+        kind, _, arg = step
+        if kind == "sum":
+            return {x for term in arg for x in term[:2] if isinstance(x, tuple)}
+        if kind == "keep":
+            return {x for x in arg if isinstance(x, tuple)}
+        return set()
+
+    @staticmethod
+    def _names(step):
+        kind, _, arg = step
+        if kind == "sum":
+            return {x for term in arg for x in term[:2] if isinstance(x, str) and x != ONE}
+        return {x for x in arg if isinstance(x, str)}
+
+    def emit(self):
+        """Write the loads, sums and stores into the kernel; return the load count."""
+        refs = [self._refs(step) for step in self.steps]
+        last_use = {}
+        for index, step in enumerate(self.steps):
+            for name in self._names(step):
+                last_use[name] = index
+        held = {}
+        live = set()
+        count = 0
+
+        def next_use(ref, index):
+            for later in range(index + 1, len(self.steps)):
+                if ref in refs[later]:
+                    return later
+            return len(self.steps)
+
+        for index, (kind, name, arg) in enumerate(self.steps):
+            needed = refs[index]
+            # one entry for the sum and one spare, so that a load does not
+            # wait for the last read of the word it replaces
+            for ref in sorted(needed - set(held)):
+                while len(held) + len(live) + 2 > self.capacity:
+                    spare = [r for r in held if r not in needed]
+                    if not spare:
+                        raise KernelError(f"{self.kernel.name}: operands of {name} do not fit")
+                    victim = max(spare, key=lambda r: next_use(r, index))
+                    del held[victim]
+                count += 1
+                held[ref] = f"_{count}"
+                macro, row, word = ref
+                self.kernel.load(held[ref], macro, SELF, row, word)
+            if kind == "sum":
+                terms = [tuple(held.get(x, x) if isinstance(x, tuple) else x for x in term[:2])
+                         + tuple(term[2:]) for term in arg]
+                self.kernel.dot(name, terms)
+                live.add(name)
+            elif kind == "store":
+                macro, mode, row = name
+                self.kernel.store(macro, mode, row, arg)
+            else:
+                self.kernel.keep([held.get(x, x) if isinstance(x, tuple) else x for x in arg])
+            for value in self._names((kind, name, arg)):
+                if last_use[value] == index:
+                    live.discard(value)
+            for ref in needed:
+                if next_use(ref, index) == len(self.steps):
+                    del held[ref]
+        return count
+
+
+PAIR_ENTRIES = (range(0, 6), range(6, 12), range(12, 18), range(18, 24))
+
+
+def pair_words(entries=PAIR_ENTRIES, reuse=False):
     """Broadcast pass over link j: every tile i forms dtau/dq[i][j] and dtau/dqd[i][j].
 
     The broadcast words reach the lanes three slots after their SRAM read, so
-    the lane operations run three slots behind the reads.
+    the lane operations run three slots behind the reads. entries gives where
+    the derivative pass left alpha, 2 alpha, beta and S. With reuse, a word
+    of the row read just before it is taken from the read-data register.
     """
+    alpha_at, doubled_at, beta_at, axis_at = [list(e) for e in entries]
     sources = ([(FP1, ROW_PSI_DD + i // 4, i % 4) for i in range(6)]
                + [(FP1, ROW_PSI_D + i // 4, i % 4) for i in range(6)]
                + [(FP1, ROW_AXIS + i // 4, i % 4) for i in range(6)]
@@ -600,21 +704,23 @@ def pair_words():
 
     for b, (macro, row, column) in enumerate(sources):
         w = word(b)
-        w.update({"sop": mc.SRAM_READ, "smacro": macro, "smode": SELF, "saddr": row,
-                  "msrc": mc.SRC_SRAM, "mword": column, "mdst": mc.DST_BROADCAST})
+        w.update({"smacro": macro, "msrc": mc.SRC_SRAM, "mword": column,
+                  "mdst": mc.DST_BROADCAST})
+        if not reuse or b == 0 or sources[b - 1][:2] != (macro, row):
+            w.update({"sop": mc.SRAM_READ, "smode": SELF, "saddr": row})
         use = b + mc.MOVE_TO_BROADCAST_USE
         i = b % 6
         if b < 6:
-            lane(use, mc.ROLE_SUBTREE, "a_", i, i == 0, False)
+            lane(use, mc.ROLE_SUBTREE, "a_", alpha_at[i], i == 0, False)
         elif b < 12:
-            lane(use, mc.ROLE_SUBTREE, "a_", 12 + i, False, i == 5)
-            lane(use, mc.ROLE_SUBTREE, "b_", 6 + i, i == 0, False)
+            lane(use, mc.ROLE_SUBTREE, "a_", beta_at[i], False, i == 5)
+            lane(use, mc.ROLE_SUBTREE, "b_", doubled_at[i], i == 0, False)
         elif b < 18:
-            lane(use, mc.ROLE_SUBTREE, "b_", 12 + i, False, i == 5)
+            lane(use, mc.ROLE_SUBTREE, "b_", beta_at[i], False, i == 5)
         elif b < 24:
-            lane(use, mc.ROLE_ANCESTORS, "a_", 18 + i, i == 0, i == 5)
+            lane(use, mc.ROLE_ANCESTORS, "a_", axis_at[i], i == 0, i == 5)
         else:
-            lane(use, mc.ROLE_ANCESTORS, "b_", 18 + i, i == 0, i == 5)
+            lane(use, mc.ROLE_ANCESTORS, "b_", axis_at[i], i == 0, i == 5)
     zero = len(sources)
     word(zero).update({"msrc": mc.SRC_CONST, "mword": mc.CONST_ZERO, "mdst": mc.DST_BROADCAST})
     use = zero + mc.MOVE_TO_BROADCAST_USE
@@ -640,6 +746,51 @@ def pair_words():
     return words
 
 
+def derivative_cached_kernel():
+    """G, H, alpha, 2 alpha, beta and S of one link, with operands held between sums."""
+    k = Kernel("derivative")
+    ops = OperandCache(k)
+    inertia = composite_inertia()
+    rate = composite_rate()
+    axis = sram_vector(FP1, ROW_AXIS, 6)
+    force = sram_vector(FP0, ROW_FORCE, 6)
+    momentum = sram_vector(FP1, ROW_MOMENTUM, 6)
+    psid = sram_vector(FP1, ROW_PSI_D, 6)
+    psidd = sram_vector(FP1, ROW_PSI_DD, 6)
+
+    # G and H, stored as soon as a row is complete
+    g, h = [], []
+    for i in range(6):
+        part = ops.sum(f"g1_{i}", apply_terms(inertia, psidd, i) + force_cross_terms(axis, force, i))
+        g.append(ops.sum(f"G{i}", [(part, ONE)] + apply_terms(rate, psid, i)
+                         + force_cross_terms(psid, momentum, i)))
+        if i == 3:
+            ops.store(FP0, SELF, ROW_G, g[0:4])
+        part = ops.sum(f"h1_{i}", apply_terms(inertia, psid, i, 2))
+        h.append(ops.sum(f"H{i}", [(part, ONE)] + apply_terms(rate, axis, i)
+                         + force_cross_terms(axis, momentum, i)))
+        if i % 2 == 1:
+            ops.store(LT, SELF, ROW_H + i // 2, h[i - 1:i + 1])
+    ops.store(FP0, SELF, ROW_G + 1, g[4:6])
+
+    # beta, alpha and 2 alpha stay in entries for the pairs pass
+    beta = []
+    for i in range(6):
+        negated = [(t[0], t[1], not (len(t) > 2 and t[2])) for t in force_cross_terms(axis, momentum, i)]
+        beta.append(ops.sum(f"B{i}", apply_terms(rate, axis, i) + negated))
+    alpha = [ops.sum(f"A{i}", apply_terms(inertia, axis, i)) for i in range(6)]
+    doubled = [ops.sum(f"AA{i}", [(alpha[i], ONE), (alpha[i], ONE)]) for i in range(6)]
+    ops.keep(alpha + doubled + beta + axis)
+    ops.emit()
+    return k
+
+
+def derivative_layout(kernel):
+    """Entries of alpha, 2 alpha, beta and S that the derivative kernel leaves."""
+    kept = kernel.kept_entries()
+    return tuple(tuple(kept[6 * part:6 * part + 6]) for part in range(4))
+
+
 def fill_kernel():
     """Column j of dtau/dq into entries 0 to 11 and of dtau/dqd into 12 to 23."""
     k = Kernel("fill")
@@ -652,24 +803,337 @@ def fill_kernel():
     return k
 
 
-def build_program():
-    """Return the ROM words and the pass table (start, order) of one knot point."""
-    passes_source = [
-        (base_kernel(), mc.ORDER_ONCE),
-        (forward_kernel(), mc.ORDER_FORWARD),
-        (inertia_kernel(), mc.ORDER_FORWARD),
-        (backward_kernel(), mc.ORDER_BACKWARD),
-        (minv_backward_kernel(), mc.ORDER_BACKWARD),
-        (minv_forward_kernel(), mc.ORDER_FORWARD),
-        (derivative_kernel(), mc.ORDER_FORWARD),
-        (pair_words(), mc.ORDER_FORWARD),
-        (fill_kernel(), mc.ORDER_FORWARD),
+# Column mapping of the Minv recursions. Tile j keeps column j of Minv in
+# entries 12 to 23 (row a in entry 12 + a, addressed as ENTRY_LINK for the
+# link's own row), the carry c_j or the axis S_j in entries 0 to 5, and one
+# scratch word in entry 6.
+COLUMN_CARRY = 0
+COLUMN_SCRATCH = 6
+ROW_MINV_W = 5        # inverse-inertia rows 5 to 7 of a link: W = U / D
+
+# Slots by which a link of a column pass must follow the link before it,
+# from its first read of an entry that link writes to that write's landing
+COLUMN_HOPS = {}
+
+
+class Placed:
+    """Words of a kernel placed by hand at fixed slots."""
+
+    def __init__(self, name):
+        self.name = name
+        self.slots = {}
+        self.end = 0
+
+    def put(self, slot, **fields):
+        w = self.slots.setdefault(slot, {})
+        for field, value in fields.items():
+            if field in w and w[field] != value:
+                raise KernelError(f"{self.name}: slot {slot} has {field}={w[field]}, not {value}")
+            w[field] = value
+
+    def drain(self, slot):
+        self.end = max(self.end, slot)
+
+    def broadcast_sram(self, slot, macro, row, word, read, mode=SELF):
+        fields = {"msrc": mc.SRC_SRAM, "mword": word, "mdst": mc.DST_BROADCAST, "smacro": macro}
+        if read:
+            fields.update({"sop": mc.SRAM_READ, "smode": mode, "saddr": row})
+        self.put(slot, **fields)
+
+    def broadcast_const(self, slot, code):
+        self.put(slot, msrc=mc.SRC_CONST, mword=code, mdst=mc.DST_BROADCAST)
+
+    def broadcast_column(self, slot, tile, mask):
+        self.put(slot, msrc=mc.SRC_COLUMN, mcol=tile, mmask=mask, mdst=mc.DST_BROADCAST)
+
+    def load(self, slot, entry, macro, row, word, read):
+        fields = {"msrc": mc.SRC_SRAM, "mword": word, "mdst": mc.DST_SELF, "maddr": entry,
+                  "smacro": macro}
+        if read:
+            fields.update({"sop": mc.SRAM_READ, "smode": SELF, "saddr": row})
+        self.put(slot, **fields)
+        self.drain(slot + mc.MOVE_TO_ENTRY + 2)
+
+    def product(self, slot, role, lane, first, last, operand=None, entry=None, negate=False,
+                write=None):
+        """One product: the broadcast word (operand None) or an entry, times an entry or 1.0."""
+        fields = {"lrole": role, lane + "en": 1, lane + "acc": int(not first),
+                  lane + "neg": int(negate), lane + "last": int(last)}
+        if operand is None:
+            fields[lane + "src"] = 1
+        else:
+            fields[lane + "rd0"] = operand
+        if entry is None:
+            fields[lane + "one"] = 1
+        else:
+            fields[lane + "rd1"] = entry
+        if write is not None:
+            fields.update({lane + "wr": 1, lane + "wr_addr": write})
+            self.drain(slot + mc.LANE_TO_DEPENDENT + 2)
+        self.put(slot, **fields)
+
+    def sram_write(self, slot, macro, row, data, mode=SELF):
+        self.put(slot, sop=mc.SRAM_WRITE, smacro=macro, smode=mode, saddr=row, mword=data)
+        self.drain(slot + 2)
+
+    def words(self):
+        last = max(max(self.slots), self.end)
+        words = []
+        slot = 0
+        while slot <= last:
+            w = dict(self.slots.get(slot, {}))
+            gap = 0
+            while gap < mc.MAX_WAIT and slot + gap + 1 <= last and (slot + gap + 1) not in self.slots:
+                gap += 1
+            w["wait"] = gap
+            words.append(w)
+            slot += gap + 1
+        words[-1]["end"] = 1
+        for w in words:
+            w.setdefault("lrole", mc.ROLE_NONE)
+            w.setdefault("orole", mc.ROLE_NONE)
+        return words
+
+
+ARTICULATED_U = 6
+ARTICULATED_DOT = 12
+ARTICULATED_D = 13
+ARTICULATED_DINV = 14
+ARTICULATED_W = 15
+
+
+def articulated_start_kernel():
+    """S and U = IC S of one link into its own tile for the articulated sweep.
+
+    The articulated inertia of link k is IC_k less W_d U_d^T for every d
+    below k, so U_k starts as IC_k S_k and each link below subtracts its term.
+    """
+    order = list(range(0, 6)) + list(range(12, 24)) + list(range(6, 12))
+    k = Kernel("articulated_start", entries=order)
+    axis = []
+    for i in range(6):
+        k.load(f"S{i}", FP1, SELF, ROW_AXIS + i // 4, i % 4, entry=COLUMN_CARRY + i)
+        axis.append(f"S{i}")
+    words = load_vector(k, "ic", FP0, SELF, ROW_INERTIA, 10)
+    xx, yy, zz, xy, xz, yz = words[4:10]
+    inertia = (words[0], words[1:4], [[xx, xy, xz], [xy, yy, yz], [xz, yz, zz]])
+    u = []
+    for i in range(6):
+        k.dot(f"U{i}", apply_terms(inertia, axis, i), entry=ARTICULATED_U + i)
+        u.append(f"U{i}")
+    k.keep(axis + u)
+    return k
+
+
+def articulated_words():
+    """Articulated sweep of one link k: D, 1/D and W = U / D in its tile, and
+    U_a -= W_k (U_k . S_a) in the tile of every ancestor a.
+
+    U, 1/D and W also go to the link's rows for the Minv passes.
+    """
+    k = Placed("articulated")
+    use = mc.MOVE_TO_BROADCAST_USE
+    axis = list(range(COLUMN_CARRY, COLUMN_CARRY + 6))
+    u = list(range(ARTICULATED_U, ARTICULATED_U + 6))
+    w = list(range(ARTICULATED_W, ARTICULATED_W + 6))
+
+    def from_tile(slot, entry, **fields):
+        k.put(slot, orole=mc.ROLE_SELF, osel=1, oaddr=entry, msrc=mc.SRC_TILE, **fields)
+
+    # D = S . U and its reciprocal
+    for i in range(6):
+        k.product(i, mc.ROLE_SELF, "a_", i == 0, i == 5, operand=axis[i], entry=u[i],
+                  write=ARTICULATED_D if i == 5 else None)
+    ready = 5 + mc.LANE_TO_DEPENDENT
+    from_tile(ready, ARTICULATED_D, mdst=mc.DST_RECIP)
+    take = ready + mc.RECIP_LATENCY
+    k.put(take, msrc=mc.SRC_RECIP, mdst=mc.DST_SELF, maddr=ARTICULATED_DINV)
+    inverse = take + mc.MOVE_TO_ENTRY
+    k.drain(inverse + 2)
+
+    # s = U_k . S_a in the ancestors' tiles while the reciprocal runs
+    for i in range(6):
+        from_tile(ready + 1 + i, u[i], mdst=mc.DST_BROADCAST)
+        k.product(ready + 1 + i + use, mc.ROLE_ANCESTORS, "a_", i == 0, i == 5, entry=axis[i],
+                  write=ARTICULATED_DOT if i == 5 else None)
+
+    # U into fp0 row 12 and the first words of row 13
+    start = ready + 7
+    for i in range(4):
+        from_tile(start + i, u[i], mdst=mc.DST_STAGE, maddr=i)
+    k.sram_write(start + 3 + mc.MOVE_TO_STAGE, FP0, ROW_MINV_U, mc.WRITE_STAGE)
+    for i in range(4, 6):
+        from_tile(start + 3 + mc.MOVE_TO_STAGE + i - 3, u[i], mdst=mc.DST_STAGE, maddr=i - 4)
+
+    # W = U / D
+    for i in range(6):
+        k.product(inverse + i // 2, mc.ROLE_SELF, "ab"[i % 2] + "_", True, True,
+                  operand=u[i], entry=ARTICULATED_DINV, write=w[i])
+    from_tile(inverse, ARTICULATED_DINV, mdst=mc.DST_STAGE, maddr=2)
+    k.sram_write(inverse + mc.MOVE_TO_STAGE, FP0, ROW_MINV_U + 1, mc.WRITE_STAGE)
+
+    # U_a -= W_k s in the ancestors' tiles, lanes A and B by turns
+    first = inverse + 2 + mc.LANE_TO_DEPENDENT - 2
+    for i in range(6):
+        lane = "ab"[i % 2] + "_"
+        from_tile(first + i, w[i], mdst=mc.DST_BROADCAST)
+        k.product(first + i + use - 1, mc.ROLE_ANCESTORS, lane, True, False, operand=u[i])
+        k.product(first + i + use, mc.ROLE_ANCESTORS, lane, False, True, entry=ARTICULATED_DOT,
+                  negate=True, write=u[i])
+    COLUMN_HOPS["articulated"] = first + 5 + use + mc.LANE_TO_DEPENDENT
+
+    # W into the inverse-inertia rows, two words a row
+    slot = first + 6
+    for pair in range(3):
+        for i in range(2):
+            from_tile(slot + i, w[2 * pair + i], mdst=mc.DST_STAGE, maddr=i)
+        k.sram_write(slot + 1 + mc.MOVE_TO_STAGE, II, ROW_MINV_W + pair, mc.WRITE_STAGE)
+        slot += 2 + mc.MOVE_TO_STAGE
+    return k.words()
+
+
+def minv_clear_words():
+    """Zero the carries and the Minv column in every tile."""
+    k = Placed("minv_clear")
+    k.broadcast_const(0, mc.CONST_ZERO)
+    entries = list(range(COLUMN_CARRY, COLUMN_CARRY + 6)) + \
+        list(range(mc.COLUMN_BASE, mc.COLUMN_BASE + 12))
+    for index, entry in enumerate(entries):
+        slot = mc.MOVE_TO_BROADCAST_USE + index // 2
+        k.product(slot, mc.ROLE_ALL, "ab"[index % 2] + "_", True, True, write=entry)
+    return k.words()
+
+
+def minv_column_words():
+    """Backward sweep of Minv for one link k, one column per tile.
+
+    Every tile j below k forms Minv_bw[k][j] = -(1/D_k) S_k . c_j into its
+    entry 12 + k, and then c_j += U_k Minv_bw[k][j]. Link k's own tile gets
+    1/D_k instead, because its carry is still zero.
+    """
+    k = Placed("minv_columns")
+    use = mc.MOVE_TO_BROADCAST_USE
+    carry = list(range(COLUMN_CARRY, COLUMN_CARRY + 6))
+    subtree = mc.ROLE_SUBTREE
+
+    # t = S_k . c_j
+    for i in range(6):
+        k.broadcast_sram(i, FP1, ROW_AXIS + i // 4, i % 4, read=i % 4 == 0)
+        k.product(i + use, subtree, "a_", i == 0, i == 5, entry=carry[i],
+                  write=COLUMN_SCRATCH if i == 5 else None)
+    ready = 5 + use + mc.LANE_TO_DEPENDENT
+
+    # Minv_bw[k][j] = -t / D_k, and 1/D_k on the diagonal
+    k.broadcast_sram(ready - use, FP0, ROW_MINV_U + 1, 2, read=True)
+    k.product(ready, subtree, "a_", True, True, entry=COLUMN_SCRATCH, negate=True,
+              write=mc.ENTRY_LINK)
+    k.product(ready + 1, mc.ROLE_SELF, "a_", True, True, write=mc.ENTRY_LINK)
+    row_ready = ready + 1 + mc.LANE_TO_DEPENDENT
+
+    # c_j += U_k Minv_bw[k][j], lanes A and B by turns
+    for i in range(6):
+        slot = row_ready - use + i
+        k.broadcast_sram(slot, FP0, ROW_MINV_U + i // 4, i % 4, read=i % 4 == 0)
+        lane = "ab"[i % 2] + "_"
+        k.product(slot + use - 1, subtree, lane, True, False, operand=carry[i])
+        k.product(slot + use, subtree, lane, False, True, entry=mc.ENTRY_LINK, write=carry[i])
+    COLUMN_HOPS["minv_columns"] = slot + use + mc.LANE_TO_DEPENDENT - use
+    return k.words()
+
+
+def minv_row_words():
+    """Forward sweep of Minv for one link k, one column per tile.
+
+    Minv[k][j] = Minv_bw[k][j] - sum over ancestors a of w_a Minv[a][j], with
+    w_a = W_k . S_a formed by ancestor a's tile. Row k then goes from the
+    lanes' write-back registers to the inverse-inertia rows of link k.
+    """
+    k = Placed("minv_rows")
+    use = mc.MOVE_TO_BROADCAST_USE
+    axis = list(range(COLUMN_CARRY, COLUMN_CARRY + 6))
+
+    # w_a = W_k . S_a in the ancestors' tiles
+    for i in range(6):
+        k.broadcast_sram(i, II, ROW_MINV_W + i // 2, i % 2, read=i % 2 == 0)
+        k.product(i + use, mc.ROLE_ANCESTORS, "a_", i == 0, i == 5, entry=axis[i],
+                  write=COLUMN_SCRATCH if i == 5 else None)
+    ready = 5 + use + mc.LANE_TO_DEPENDENT
+
+    # S_k stays in the link's own tile for its descendants
+    for i in range(6):
+        k.load(6 + i, axis[i], FP1, ROW_AXIS + i // 4, i % 4, read=i % 4 == 0)
+
+    # every tile: row k of its column
+    k.put(ready, orole=mc.ROLE_ALL, osel=1, oaddr=COLUMN_SCRATCH)
+    k.product(ready + use - 1, mc.ROLE_ALL, "a_", True, False, operand=mc.ENTRY_LINK)
+    for a in range(12):
+        k.broadcast_column(ready + a, a, mc.MASK_ANCESTOR)
+        k.product(ready + a + use, mc.ROLE_ALL, "a_", False, a == 11,
+                  entry=mc.COLUMN_BASE + a, negate=True,
+                  write=mc.ENTRY_LINK if a == 11 else None)
+    done = ready + 11 + use + mc.LANE_TO_DEPENDENT
+
+    # a child reads this row at the first ancestor product, ready + use
+    COLUMN_HOPS["minv_rows"] = done - (ready + use)
+
+    # row k into rows 8 to 13, two columns a row
+    k.put(done, orole=mc.ROLE_ALL, osel=2, gather=1)
+    for pair in range(6):
+        third = pair // 2 + 1
+        data = third + (mc.WRITE_UPPER if pair % 2 else 0)
+        k.sram_write(done + mc.MOVE_TO_STAGE + pair, II, ROW_MINV + pair, data)
+    return k.words()
+
+
+MAPPINGS = ("link", "column")
+
+
+def program_passes(mapping="link"):
+    """The passes of one knot point as (name, ROM words, order).
+
+    mapping "link" is the program of the RTL's ROM. "column" maps the Minv
+    sweeps by column across the tiles, holds the derivative pass's operands
+    between sums and lets a load take its word from a row that the macro's
+    read-data register still holds.
+    """
+    if mapping == "column":
+        minv = [("articulated_start", articulated_start_kernel(), mc.ORDER_FORWARD),
+                ("articulated", articulated_words(), mc.ORDER_BACKWARD),
+                ("minv_clear", minv_clear_words(), mc.ORDER_ONCE),
+                ("minv_columns", minv_column_words(), mc.ORDER_BACKWARD),
+                ("minv_rows", minv_row_words(), mc.ORDER_FORWARD)]
+        derivative = derivative_cached_kernel()
+        pairs = pair_words(derivative_layout(derivative), reuse=True)
+    else:
+        minv = [("minv_backward", minv_backward_kernel(), mc.ORDER_BACKWARD),
+                ("minv_forward", minv_forward_kernel(), mc.ORDER_FORWARD)]
+        derivative = derivative_kernel()
+        pairs = pair_words()
+    source = [
+        ("base", base_kernel(), mc.ORDER_ONCE),
+        ("forward", forward_kernel(), mc.ORDER_FORWARD),
+        ("inertia", inertia_kernel(mapping == "link"), mc.ORDER_FORWARD),
+        ("backward", backward_kernel(), mc.ORDER_BACKWARD),
+    ] + minv + [
+        ("derivative", derivative, mc.ORDER_FORWARD),
+        ("pairs", pairs, mc.ORDER_FORWARD),
+        ("fill", fill_kernel(), mc.ORDER_FORWARD),
     ]
+    passes = []
+    for name, body, order in source:
+        if isinstance(body, Kernel):
+            body.reuse = mapping == "column"
+            body = body.assemble()
+        passes.append((name, [mc.unpack(mc.pack(w)) for w in body], order))
+    return passes
+
+
+def build_program(mapping="link"):
+    """Return the ROM words and the pass table (start, order) of one knot point."""
     words = []
     passes = []
-    for source, order in passes_source:
+    for _, body, order in program_passes(mapping):
         passes.append((len(words), order))
-        body = source if isinstance(source, list) else source.assemble()
-        words.extend(mc.unpack(mc.pack(w)) for w in body)
+        words.extend(body)
     return words, passes
 

@@ -13,6 +13,12 @@ import microcode as mc
 TILES = 12
 ENTRIES = 24
 BASE = 15
+ENTRY_FIELDS = ("rd0", "rd1", "wr_addr")
+
+
+def link_entry(entry, link):
+    """The sequencer's substitution of the link's own column entry."""
+    return mc.COLUMN_BASE + link if entry == mc.ENTRY_LINK else entry
 
 
 class Lane:
@@ -289,6 +295,8 @@ class Machine:
                     for prefix in ("a_", "b_"):
                         for f, _ in mc.LANE_FIELDS:
                             new_ops[t][prefix + f] = word[prefix + f]
+                        for f in ENTRY_FIELDS:
+                            new_ops[t][prefix + f] = link_entry(word[prefix + f], link)
             result_move = None
             if out_a_pipe[4] is not None or out_b is not None:
                 lane = 0 if out_a_pipe[4] is not None else 1
@@ -299,7 +307,7 @@ class Machine:
                 word, link = slot
                 for t in role_tiles(word["orole"], link):
                     new_ops[t]["out_sel"] = word["osel"]
-                    new_ops[t]["out_addr"] = word["oaddr"]
+                    new_ops[t]["out_addr"] = link_entry(word["oaddr"], link)
 
             if product_move is not None:
                 row, column = product_move
@@ -315,7 +323,7 @@ class Machine:
                     dst_tiles = {link}
                 elif word["mdst"] == mc.DST_PARENT:
                     dst_tiles = role_tiles(mc.ROLE_PARENT, link)
-                maddr = word["maddr"]
+                maddr = link_entry(word["maddr"], link)
                 if word["smode"] == mc.ADDR_SELF:
                     address = 16 * link + (word["saddr"] & 15)
                 elif word["smode"] == mc.ADDR_PARENT:
@@ -325,7 +333,7 @@ class Machine:
                 if word["sop"] == mc.SRAM_READ:
                     new_sram = ("read", word["smacro"], address, 0)
                 elif word["sop"] == mc.SRAM_WRITE:
-                    new_sram = ("write", word["smacro"], address, word["mword"] & 3)
+                    new_sram = ("write", word["smacro"], address, word["mword"])
                 mask = word["mmask"]
                 column = word["mcol"]
                 subtree = column < TILES and (column == link or link in ancestry[column])
@@ -337,9 +345,13 @@ class Machine:
                                mc.MASK_HAS_PARENT: parent != BASE}[mask]
                 if word["sop"] == mc.SRAM_WRITE and not passes_mask:
                     new_sram = None
-                new_move = {"src": word["msrc"] if passes_mask else mc.SRC_NONE,
+                source_tile = parent if word["orole"] == mc.ROLE_PARENT else link
+                source = word["msrc"]
+                if source == mc.SRC_COLUMN:
+                    source, source_tile = mc.SRC_TILE, column
+                new_move = {"src": source if passes_mask else mc.SRC_NONE,
                             "word": word["mword"],
-                            "tile": parent if word["orole"] == mc.ROLE_PARENT else link,
+                            "tile": source_tile,
                             "dst": word["mdst"], "macro": word["smacro"],
                             "stage_word": word["maddr"] & 3, "gather": word["gather"],
                             "dst_tiles": dst_tiles}
@@ -430,7 +442,13 @@ class Machine:
                 if kind == "read":
                     new_read_pending = macro
                 else:
-                    chunk = stage if wsel == 0 else gather[4 * (wsel - 1): 4 * wsel]
+                    if wsel == mc.WRITE_STAGE:
+                        chunk = stage
+                    elif wsel > mc.WRITE_UPPER:
+                        third = wsel - mc.WRITE_UPPER - 1
+                        chunk = gather[4 * third + 2: 4 * third + 4] + [0, 0]
+                    else:
+                        chunk = gather[4 * (wsel - 1): 4 * wsel]
                     data = chunk[0] | chunk[1] << 32 | chunk[2] << 64 | chunk[3] << 96
                     if macro in (mc.MACRO_LT, mc.MACRO_II):
                         data &= (1 << 64) - 1

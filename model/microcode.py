@@ -15,6 +15,7 @@ SRC_TILE = 1
 SRC_SRAM = 2
 SRC_RECIP = 3
 SRC_CONST = 4
+SRC_COLUMN = 5        # output register of tile mcol
 
 # Move destinations
 DST_NONE = 0
@@ -31,6 +32,16 @@ CONST_ONE = 1
 CONST_GX = 2
 CONST_GY = 3
 CONST_GZ = 4
+
+# Entry code that the sequencer replaces by COLUMN_BASE + link, so that one
+# kernel can address the link's own word of a column held in every tile
+ENTRY_LINK = 31
+COLUMN_BASE = 12
+
+# SRAM write data: 0 stage register, 1-3 a third of the gathered row, 5-7
+# words 2 and 3 of that third, for the 64-bit macros
+WRITE_STAGE = 0
+WRITE_UPPER = 4
 
 # SRAM requests
 SRAM_NONE = 0
