@@ -11,7 +11,8 @@ streams, the register port and eight SRAM macros.
 
 This document is the plan with its floorplan and clocking. What is seen at the
 ports and registers is in the Godwit-FDD interface description, which the
-testbenches are written from.
+testbenches are written from. What the chip needs in order to place the
+block is in the Godwit-FDD integration notes.
 
 Function
 --------
@@ -358,11 +359,12 @@ the Engine schedule document, for a 12-joint chain and a branched
 12-joint tree.
 
 The interval is 19,317 cycles at 12 joints for the chain and the tree alike,
-measured by the top testbench's workload run, against the required 160. The
-spine binds: 10,680 words a knot point must enter the tiles at one word a
-cycle, because with 24 entries every kernel reloads its operands from SRAM.
-Even with unlimited spine and lane resources, the chain's dependent hops give
-about 2,800 cycles. The miss is listed in the pending list with its figure.
+measured by the top testbench's workload run, against the required 160.
+Issue slots bind: the sequencer issues one word a cycle for one link, and
+19,241 of the 19,317 cycles are issue slots. The spine's one move a cycle
+comes next (14,392 moves a knot point), then the fp1 macro (4,704 port
+cycles). Even with unlimited issue, spine and lanes, the chain's dependent
+path is 4,193 cycles. The miss is listed in the pending list with its figure.
 
 Sizes
 -----

@@ -8,6 +8,7 @@ acceleration. In the column mapping the Minv sweeps keep their carries and
 Minv columns in the tiles' entries instead.
 """
 
+import assembler
 import microcode as mc
 from assembler import Kernel, KernelError, ONE
 
@@ -1088,8 +1089,9 @@ def minv_row_words():
 MAPPINGS = ("link", "column")
 
 
-def program_passes(mapping="link"):
-    """The passes of one knot point as (name, ROM words, order).
+def pass_sources(mapping="link"):
+    """The passes of one knot point as (name, source, order), where the source
+    is a Kernel still to be placed or words already placed.
 
     mapping "link" is the program of the RTL's ROM. "column" maps the Minv
     sweeps by column across the tiles, holds the derivative pass's operands
@@ -1119,13 +1121,24 @@ def program_passes(mapping="link"):
         ("pairs", pairs, mc.ORDER_FORWARD),
         ("fill", fill_kernel(), mc.ORDER_FORWARD),
     ]
-    passes = []
-    for name, body, order in source:
+    for _, body, _ in source:
         if isinstance(body, Kernel):
             body.reuse = mapping == "column"
+    return source
+
+
+def program_passes(mapping="link"):
+    """The passes of one knot point as (name, ROM words, order)."""
+    passes = []
+    for name, body, order in pass_sources(mapping):
+        if isinstance(body, Kernel):
             body = body.assemble()
         passes.append((name, [mc.unpack(mc.pack(w)) for w in body], order))
     return passes
+
+
+def pass_names(mapping="link"):
+    return [name for name, _, _ in pass_sources(mapping)]
 
 
 def build_program(mapping="link"):
@@ -1137,3 +1150,25 @@ def build_program(mapping="link"):
         words.extend(body)
     return words, passes
 
+
+def build_staggered_program(contexts, mapping="link"):
+    """ROM words, pass table and the stagger of every pass for a sequencer
+    with several issue contexts. The kernels are the same, placed with the
+    SRAM macros booked modulo the stagger. A column pass also keeps its links
+    at least its entry hop apart."""
+    words = []
+    passes = []
+    staggers = []
+    for name, source, order in pass_sources(mapping):
+        passes.append((len(words), order))
+        if order == mc.ORDER_ONCE:
+            body = source.assemble() if isinstance(source, Kernel) else source
+            stagger = assembler.run_length(body)
+        elif isinstance(source, list):
+            body = source
+            stagger = assembler.stagger_of(body, order, contexts, COLUMN_HOPS.get(name, 1))
+        else:
+            body, stagger = assembler.assemble_staggered(source, order, contexts)
+        staggers.append(stagger)
+        words.extend(mc.unpack(mc.pack(w)) for w in body)
+    return words, passes, staggers
