@@ -489,6 +489,280 @@ In the floorplan, about 15,000 more placed cells (about 2,400 um2 at the mean
 cell area of run top_06) raise the top's utilization from 53.9% to about 55.4%
 in the frozen outline, mostly in the band.
 
+Column-mapped Minv sweeps (model)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Minv recursions can be mapped by column, as the product and the pairs
+pass already are. A tile then keeps its own column's running values in its
+entries, and the sequencer puts the terms of the link being processed on the
+broadcast bus, so one broadcast word drives up to twelve updates. This
+program is in ``model/kernels.py`` as the mapping ``column``. The RTL's ROM
+and sequencer still run the mapping ``link``, so every figure in this
+subsection comes from the model.
+
+The articulated inertia of link k equals its composite inertia IC_k less
+W_d U_d^T for every link d below k, where W_d = U_d/D_d. So
+U_k = IC_k S_k - sum over d of W_d (U_d . S_k), and the 21-word articulated
+inertia is never formed. A forward pass leaves S_k and U_k = IC_k S_k in link
+k's tile. The articulated pass then goes backward. For link d its tile forms
+D_d, 1/D_d and W_d, the bus carries U_d and then W_d, and the tile of every
+ancestor a forms U_d . S_a and subtracts W_d times it from its own U_a.
+
+The Minv carries stay in the tiles as well. After a once-only pass that
+clears the entries,
+the column pass goes backward. For link k every tile j in the subtree of k
+forms t = S_k . c_j from the broadcast S_k, writes -t/D_k into its entry
+12 + k, and then adds U_k times that word to its carry c_j. Link k's own tile
+writes 1/D_k instead, because its carry is still zero. The rows pass goes
+forward. For link k the tiles of k's ancestors form w_a = W_k . S_a, the
+twelve w_a go one after another from their output registers to the bus (zero
+where a is not an ancestor), and every tile j forms
+Minv[k][j] = Minv_bw[k][j] - sum of w_a Minv[a][j] from its own column. A
+gather then takes row k from the lanes' write-back registers into the
+inverse-inertia rows that the product reads.
+
+===========  ==========================================================
+entries      use in tile j
+===========  ==========================================================
+0-5          S_j (articulated and rows passes), carry c_j (column pass)
+6-11         U_j (articulated pass)
+12-20        dot product, D, 1/D and W (articulated pass)
+6            scratch (column and rows passes)
+12-23        column j of Minv, row a in entry 12 + a (column and rows passes)
+===========  ==========================================================
+
+The same program keeps the derivative pass's operands in entries from one
+sum to the next, evicting the word needed furthest ahead, and lets a load
+take its word from a row that the macro's read-data register still holds.
+The wrapper loads that register only on a read, so this needs no hardware.
+The pairs pass takes the entries of alpha, 2 alpha, beta and S from the
+derivative kernel's allocation. The inertia pass no longer writes the
+articulated rows (fp1 rows 10 to 15 of a link then hold only the dtau
+columns), link k's
+inverse-inertia rows 5 to 7 hold W_k, two words a row, and the carry rows at
+fp0 0xC0 to 0xD7 are not used.
+
+The kernels need three codes that the sequencer does not decode today:
+
+==========================  =====  =============================================
+field                       code   meaning
+==========================  =====  =============================================
+msrc                        5      output register of tile mcol, zero when the
+                                   word's column mask fails
+entry fields of a word      31     entry 12 + link (lane rd0, rd1 and wr_addr,
+                                   oaddr and maddr)
+mword of an SRAM write      5-7    words 2 and 3 of gathered third 1 to 3, for
+                                   the 64-bit macros
+==========================  =====  =============================================
+
+==================  =========  ==========
+pass                order      slots/link
+==================  =========  ==========
+inertia             forward    173
+articulated_start   forward    36
+articulated         backward   65
+minv_clear          once       21
+minv_columns        backward   34
+minv_rows           forward    45
+derivative          forward    220
+==================  =========  ==========
+
+The other passes keep their slots. The ROM shrinks from 1,484 words to 837.
+A generic yosys synthesis of the generated ROM (``synth``, then ``abc`` to
+simple gates) gives 6,234 cells against 10,228 for today's.
+
+The check passes on every test robot. Its tolerance is derived as under
+Accuracy below, but from a float form of the column program's own Minv
+(``minv_column_sweep`` in ``model/dynamics.py``), with the half-step error
+added where its kernels round: U_k, every dot product U_d . S_a and update of
+U_a, D, 1/D, W, every carry and backward word, every w_a and each row. On
+the four robots the float form matches inv(M) to 2e-12. The largest error is
+0.44 of its tolerance (7 joints, knot 0) against 0.35 for the link mapping.
+
+Model figures, in cycles a knot point on today's sequencer
+(``python3 model/check_model.py --mapping column``):
+
+==========  ======  ===========  ============  ==============
+case        joints  RTL, link    model, link   model, column
+==========  ======  ===========  ============  ==============
+chain12     12      19,317       19,319        11,231
+tree12      12      19,317       19,319        11,231
+joints7     7       11,286       11,288        6,580
+joints1     1       1,678        1,680         1,028
+==========  ======  ===========  ============  ==============
+
+Each resource per knot point at 12 joints, which is also a lower bound on
+the interval in cycles (``python3 model/schedule_report.py --mapping
+column``, and without the option for the link mapping):
+
+=========================================  ========  ========  ========  ========
+resource                                   link      link      column    column
+                                           chain12   tree12    chain12   tree12
+=========================================  ========  ========  ========  ========
+issue slots, one word a cycle              19,097    19,097    11,006    11,006
+lane products / 24 lanes                   900       849       830       712
+busiest tile's lane products / 2 lanes     933       867       850       811
+busiest tile's operation slots             1,729     1,663     1,410     1,399
+spine moves, one a cycle                   14,392    14,392    6,677     6,677
+spine words into tiles                     10,680    10,680    4,032     4,032
+broadcast words                            516       516       1,033     1,033
+lt port cycles (loader included)           540       540       372       372
+ii port cycles (product included)          3,271     3,271     847       847
+fp0 port cycles                            3,710     3,634     1,214     1,214
+fp1 port cycles                            4,696     4,696     1,042     1,042
+dependent chain (estimate)                 5,789     3,444     3,341     2,262
+=========================================  ========  ========  ========  ========
+
+Port cycles count the accesses made, so a masked write that the sequencer
+drops is left out. The dependent chain runs the passes one after another.
+In a pass whose links depend on each other, a link may start a hop after
+the link before it, where the hop is the largest distance in the scheduled
+kernel from the first read of a row to the slot after the last write of that
+row (for the column passes, of an entry). Links of a pass that drives the
+broadcast bus take turns on it. On the link-mapped chain this gives 5,789
+cycles, where the table under Lower bounds gives 4,193, because that one
+lets a link start one row distance after the link it depends on and leaves
+the broadcast bus out.
+
+On today's sequencer the column mapping is bound by its 11,006 issue slots.
+With a sequencer that issues to several tiles in one cycle the spine's one
+move a cycle binds next, at 6,677. With that relieved too, the dependent
+chain binds, at 3,341 cycles for the chain and 2,262 for the branched tree.
+Behind it come the busiest tile's own kernels (1,410 operation slots), fp0
+(1,214 port cycles), fp1 (1,042) and the broadcast bus (1,033).
+
+On the chain the Minv sweeps now take 1,246 cycles of the 3,341, against
+3,544 of 5,789 with the link mapping. Their hops are 53 slots (articulated),
+26 (columns) and 16 (rows). The RNEA forward and backward sweeps, still
+mapped by link with hops of 44 and 33 slots, are now the longest part at
+1,100 cycles, followed by the pairs pass at 372 on the broadcast bus.
+
+The hardware change is confined to the top. The sequencer needs the three
+decodes above (an estimate of about 100 gates) and a third bit of its SRAM
+write select, and the spine's 64-bit write data gets three more inputs. No
+tile change is needed. The substitution of code 31 adds a compare and a
+multiplexer to every entry field on the way from the instruction register to
+the tile operation registers, and the top closes setup with only 2.1 ps to
+spare, so the substitution should be made on the fetch side, into the
+instruction register. Reuse of
+the read-data register assumes that no other read of the same macro comes
+between the read and its last use. Once the product's Minv reads overlap the
+next knot point's sweeps, the product would have to keep to the ii macro's
+free slots.
+
+Column mapping on the staggered sequencer (model)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two designs compose. The column program runs on the three-context
+sequencer with staggers from the same assembler, and every output word of
+the four robots and of the eight random trees equals the one-context column
+program's (``python3 model/check_model.py --contexts 3 --mapping column``).
+The five vector cases give the same rows, SATURATED and RECIP_RANGE as well,
+and the same SRAM words apart from words 1 to 3 of each link's torque row, as
+in the link mapping. All figures in this subsection come from the model.
+
+The combination needs one new path in the top. Source code 5 takes the
+output register of tile mcol, which can be any tile, while a context's own
+source select reaches only its four tiles. The top therefore keeps one
+select over all twelve output registers, in front of the broadcast register
+only, and the model stops with an error if a context sends a column word
+anywhere else. Because the rows pass sets the output registers of every
+tile, the output fields of the operation registers need the same 3:1 context
+select as the lane fields (the pairs pass already needs it for its gathers).
+Each context substitutes entry code 31 with its own link, and the write data
+of the SRAM requests gets the three gathered-pair inputs.
+
+The rest are rules for the assembler, and they cost no hardware:
+
+* The read-data register of a macro is shared by all contexts. A load that
+  takes its word from it holds the register from the row's read to that
+  load, and the booking modulo the stagger keeps every other link's read of
+  that macro out of the window.
+* A link that drives lanes or output registers in other tiles holds that
+  lane, or the output registers, of every tile from its first use to the
+  last read of the result. Its own tile's products count too.
+* A broadcast word holds the bus until its last use.
+* A column pass starts its links at least its entry hop apart.
+
+Cycles a knot point (``check_model.py`` with ``--contexts`` and
+``--mapping``; the RTL figures are run top_22's workload, two cycles fewer
+than the model's count):
+
+==========  ======  ======  ======  ==========  ======  ==========
+case        joints  RTL     link    link,       column  column,
+                                    3 contexts          3 contexts
+==========  ======  ======  ======  ==========  ======  ==========
+chain12     12      19,317  19,319  10,006      11,231  6,335
+tree12      12      19,317  19,319  10,006      11,231  6,335
+joints7     7       11,286  11,288  6,305       6,580   3,969
+joints1     1       1,678   1,680   1,893       1,028   1,159
+==========  ======  ======  ======  ==========  ======  ==========
+
+Bounds and staggers of the combination
+(``python3 model/schedule_report.py --bounds --contexts 3 --mapping column``):
+
+=====================================  ==========  ===========  =============  ==============
+resource                               chain work  chain bound  branched work  branched bound
+=====================================  ==========  ===========  =============  ==============
+lane products, busiest tile (2 lanes)  1,700       850          1,623          812
+issue slots (3 a cycle)                12,722      4,241        12,722         4,241
+spine moves (3 a cycle)                6,677       2,226        6,677          2,226
+spine words into one tile (1 a cycle)  336         336          336            336
+broadcast words (1 a cycle)            1,033       1,033        1,033          1,033
+lt port cycles (1 a cycle)             240         240          240            240
+ii port cycles (1 a cycle)             852         852          852            852
+fp0 port cycles (1 a cycle)            1,231       1,231        1,231          1,231
+fp1 port cycles (1 a cycle)            1,008       1,008        1,008          1,008
+dependent chain, one knot point        3,328       3,328        2,012          2,012
+dependent chain, two knot buffers      3,328       1,664        2,012          1,006
+=====================================  ==========  ===========  =============  ==============
+
+=================  ===  ==============  ============  ==============  =======  =======================
+pass               run  busiest port    row distance  run / contexts  stagger  meets at stagger - 1 on
+=================  ===  ==============  ============  ==============  =======  =======================
+forward            136  14 (fp0)        44            46              49       fp0 port
+inertia            198  23 (fp0)        1             66              66       -
+backward           134  29 (fp0)        46            45              47       fp0 port, fp1 port
+articulated_start  36   3 (fp0)         1             12              12       -
+articulated        65   12 (broadcast)  53            22              53       -
+minv_columns       34   13 (broadcast)  26            12              26       -
+minv_rows          45   18 (broadcast)  16            15              30       lane A, all tiles
+derivative         309  35 (fp1)        1             103             103      -
+pairs              52   31 (broadcast)  1             18              44       fp1 port
+fill               33   6 (fp1)         1             11              24       fp1 read data
+=================  ===  ==============  ============  ==============  =======  =======================
+
+For the column passes the row distance is the entry hop. The last column
+names the resources on which two links of the placed words would meet one
+cycle earlier.
+
+A pass takes eleven staggers and one run, so the 6,335 cycles sit well
+above every bound, as in the link mapping. The three contexts bind first.
+The derivative and inertia runs (309 and 198 cycles) are so long that their
+staggers are a third of a run, and with the articulated start these passes
+take 2,534 cycles. The SRAM ports come next, fp0 in the forward and backward
+passes and fp1 in the pairs pass (1,862 cycles), then the entry hops of the
+articulated and column passes (968 cycles). With ``--contexts 4`` the check
+passes at 6,041 cycles, because the booking stretches the derivative run to
+349 cycles and its ports hold the stagger at 92. With ``--contexts 2`` it
+gives 7,233. The 160-cycle target stays out of reach, since even the
+dependent chain is 3,328 cycles. The entry hops and lane holds are safe
+rather than tight (in a scratch run without the entry hops the outputs still
+matched, at 6,236 cycles), while the read-data rule is needed: without it
+the staggers shrink and 288 output words of each 12-joint tree come out
+wrong, with no conflict that the hardware would see.
+
+Cost in the top. The folded ROM of the combination has 528 rows of 276 bits
+and gave 6,423 cells in the yosys synthesis that gives 10,562 for the folded
+link ROM and 10,198 for today's ROM. The other counted items of the
+staggered design stay, and the new ones add about 1,200 gates: the column
+select (about 400), the output-field select (about 300), three entry
+substitutions (about 300) and the gathered-pair write data (about 200). That
+is about 7,200 cells over today's top, or about 36,600 at synthesis and
+54,700 placed at today's ratio, against the ceiling of 60,000. The column
+select is as deep as today's source select over twelve tiles. None of it
+exists in RTL.
+
 Accuracy
 --------
 
@@ -547,6 +821,9 @@ Open
   sweeps do not overlap the product. The staggered multi-issue design
   reaches 10,006 cycles in the model but is not in the RTL, and its cost is
   estimated at the top's cell ceiling.
+* The column mapping on the staggered sequencer reaches 6,335 cycles in the
+  model. It needs one select over all twelve output registers in front of
+  the broadcast register, is not in the RTL, and its cost is estimated.
 * The kernel ROM is 1,484 words of 96 bits in logic. A generic yosys
   synthesis gives 25,400 gates for the top without tiles and macros, 13,200 of
   them in the sequencer and about 10,200 in the ROM, against the 16,000 cells

@@ -19,9 +19,11 @@ class KernelError(Exception):
 
 
 class Kernel:
-    def __init__(self, name):
+    def __init__(self, name, entries=None, reuse=False):
         self.name = name
         self.ops = []
+        self.entries = list(range(ENTRIES)) if entries is None else list(entries)
+        self.reuse = reuse
 
     # --- program -------------------------------------------------------------
 
@@ -57,6 +59,11 @@ class Kernel:
         """Leave values in their entries when the kernel ends."""
         self.ops.append(("keep", None, list(names)))
 
+    def kept_entries(self):
+        """Entries of the kept values, in the order that keep() named them."""
+        self._allocate()
+        return [self.kept[name] for name in self.kept]
+
     # --- allocation ----------------------------------------------------------
 
     def _uses(self, op):
@@ -76,7 +83,7 @@ class Kernel:
         for index, op in enumerate(self.ops):
             for value in self._uses(op):
                 last_use[value] = index
-        free = list(range(ENTRIES))
+        free = list(self.entries)
         where = {}
         placed = []
         for index, op in enumerate(self.ops):
@@ -108,13 +115,15 @@ class Kernel:
                 where[name] = target
             if kind != "keep":
                 placed.append((kind, target, arg, mapping))
+            else:
+                self.kept = dict(mapping)
         return placed
 
     # --- scheduling ----------------------------------------------------------
 
     def assemble(self, modulo=None):
         placed = self._allocate()
-        table = Schedule(modulo)
+        table = Schedule(modulo, self.reuse)
         for kind, target, arg, mapping in placed:
             if kind == "dot":
                 terms = [(mapping[x], None if y == ONE else mapping[y], neg) for x, y, neg in arg]
@@ -133,9 +142,12 @@ class Kernel:
 
 
 class Schedule:
-    def __init__(self, modulo=None):
+    def __init__(self, modulo=None, reuse=False):
         self.modulo = modulo
         self.modulo_busy = set()
+        self.reuse = reuse
+        self.reads = {}
+        self.holds = {}
         self.slots = {}
         self.ready = [0] * ENTRIES
         self.landing = [0] * ENTRIES
@@ -244,6 +256,10 @@ class Schedule:
     def place_load(self, target, macro, mode, row, word, mask=None):
         key = (macro, mode, row)
         earliest = self.row_written.get(key, -1) + 1
+        if self.reuse:
+            slot = self._place_reused_load(target, key, word, earliest, mask)
+            self.row_read[key] = max(self.row_read.get(key, -1), slot)
+            return
 
         def fill(w):
             w.update({"sop": mc.SRAM_READ, "smacro": macro, "smode": mode, "saddr": row,
@@ -251,6 +267,70 @@ class Schedule:
 
         slot = self._place_move_in(target, earliest, ("sop", "mword"), fill, mask, macro)
         self.row_read[key] = max(self.row_read.get(key, -1), slot)
+
+    # read-data register reuse
+    def _held_row(self, macro, slot):
+        """The latest read of the macro at or before slot, as (slot, key)."""
+        earlier = [read for read in self.reads.get(macro, []) if read[0] <= slot]
+        return max(earlier) if earlier else None
+
+    def _in_hold(self, macro, slot):
+        if self.modulo is None:
+            return any(start < slot <= end for start, end in self.holds.get(macro, []))
+        return slot % self.modulo in self._hold_residues(macro)
+
+    def _hold_residues(self, macro):
+        return {t % self.modulo for start, end in self.holds.get(macro, [])
+                for t in range(start + 1, end + 1)}
+
+    # With a stagger the other links read the same macro one or more
+    # staggers later, and any such read in between reloads the register
+    def _hold_clear(self, macro, start, end):
+        if self.modulo is None:
+            return True
+        residues = {slot % self.modulo for slot, _ in self.reads.get(macro, [])}
+        return all(t % self.modulo not in residues for t in range(start + 1, end + 1))
+
+    def _place_reused_load(self, target, key, word, earliest, mask):
+        """A load takes its word from the macro's read-data register when that
+        register still holds the row, and reads the row otherwise."""
+        macro, mode, row = key
+        if self.modulo is not None:
+            taken = {r for m, r in self.modulo_busy if m == macro} | self._hold_residues(macro)
+            if len(taken) >= self.modulo:
+                raise KernelError(f"macro {macro} has no free slot modulo {self.modulo}")
+        slot = max(earliest, 0)
+        while True:
+            land_first = slot + mc.MOVE_TO_IN_WRITE
+            clear = land_first >= self._write_bounds(target, 0) and \
+                not self.busy(slot, "msrc", "mmask", "mword", "smacro")
+            if mask is not None:
+                clear = clear and not self.busy(slot, "sop", "gather")
+            if clear:
+                held = self._held_row(macro, slot)
+                w = self.word(slot)
+                if held is not None and held[1] == key and held[0] >= earliest and \
+                        self._hold_clear(macro, held[0], slot):
+                    w.update({"smacro": macro, "msrc": mc.SRC_SRAM, "mword": word})
+                    self.holds.setdefault(macro, []).append((held[0], slot))
+                elif not self.busy(slot, "sop") and not self._in_hold(macro, slot) and \
+                        self.port_free(macro, slot):
+                    w.update({"sop": mc.SRAM_READ, "smacro": macro, "smode": mode, "saddr": row,
+                              "msrc": mc.SRC_SRAM, "mword": word})
+                    self.reads.setdefault(macro, []).append((slot, key))
+                    self.take_port(macro, slot)
+                else:
+                    if not w:
+                        del self.slots[slot]
+                    slot += 1
+                    continue
+                if mask is not None:
+                    w["mmask"], w["mcol"] = mask
+                w["mdst"] = mc.DST_SELF
+                w["maddr"] = target
+                self._written(target, land_first, slot + mc.MOVE_TO_ENTRY)
+                return slot
+            slot += 1
 
     def place_const(self, target, code, mask=None):
         def fill(w):
@@ -374,17 +454,34 @@ def sram_accesses(words):
     return out
 
 
+WIDE_ROLES = (mc.ROLE_ALL, mc.ROLE_SUBTREE, mc.ROLE_ANCESTORS, mc.ROLE_OTHER)
+GATHERED = (1, 2, 3, 5, 6, 7)
+
+
 def reservations(words):
     """Slots at which one link holds each shared resource."""
     held = {}
     recip_start = None
-    lanes = {}
+    read_at = {}
+    broadcasts = []
+    lanes = {"a_": [], "b_": []}
+    wide_lanes = set()
+    outputs = []
+    wide_outputs = False
     for slot, w in enumerate(expand(words)):
         if w is None:
             continue
         if w.get("sop"):
             held.setdefault(("macro", w["smacro"]), set()).add(slot)
+        if w.get("msrc") == mc.SRC_SRAM:
+            macro = w["smacro"]
+            if w.get("sop") == mc.SRAM_READ:
+                read_at[macro] = slot
+            if macro not in read_at:
+                raise KernelError(f"slot {slot} takes a word of macro {macro} before reading it")
+            held.setdefault(("read data", macro), set()).update(range(read_at[macro], slot + 1))
         if w.get("mdst") == mc.DST_BROADCAST:
+            broadcasts.append(slot)
             held.setdefault("broadcast", set()).add(slot)
         if w.get("mdst") == mc.DST_RECIP:
             recip_start = slot
@@ -392,20 +489,34 @@ def reservations(words):
             held.setdefault("recip", set()).update(range(recip_start, slot + 1))
         if w.get("gather"):
             held.setdefault("gather", set()).update(range(slot, slot + 6))
-        if w.get("sop") == mc.SRAM_WRITE and w.get("mword", 0) in (1, 2, 3):
+        if w.get("sop") == mc.SRAM_WRITE and w.get("mword", 0) in GATHERED:
             held.setdefault("gather", set()).add(slot)
-        if w.get("lrole", mc.ROLE_NONE) not in (mc.ROLE_NONE, mc.ROLE_SELF):
-            for lane in ("a_", "b_"):
-                if w.get(lane + "en"):
-                    lanes.setdefault(lane, []).append(slot)
-        if w.get("orole") == mc.ROLE_ALL:
-            lanes.setdefault(w["osel"], []).append(slot)
+
+        # a broadcast word holds the bus until its last use
+        for lane in ("a_", "b_"):
+            if not w.get(lane + "en"):
+                continue
+            lanes[lane].append(slot)
+            if w.get("lrole") in WIDE_ROLES:
+                wide_lanes.add(lane)
+            if w.get(lane + "src"):
+                sent = max(b for b in broadcasts if b <= slot - mc.MOVE_TO_BROADCAST_USE)
+                held["broadcast"].update(range(sent, slot - mc.MOVE_TO_BROADCAST_USE + 1))
+        if w.get("osel") and w.get("orole", mc.ROLE_NONE) != mc.ROLE_NONE:
+            outputs.append(slot)
+            wide_outputs |= w["orole"] in WIDE_ROLES
+            if w["osel"] in (2, 3):
+                lanes["ab"[w["osel"] - 2] + "_"].append(slot)
+        if w.get("msrc") in (mc.SRC_TILE, mc.SRC_COLUMN) or w.get("gather"):
+            outputs.append(slot + 1)
 
     # Lanes driven in other links' tiles hold every tile's lane from the
-    # first product to the gather of its write-back register
-    for lane, osel in (("a_", 2), ("b_", 3)):
-        if lane in lanes:
-            held[lane + "all"] = set(range(min(lanes[lane]), max(lanes[osel]) + 1))
+    # first product to the last read of its write-back register, and output
+    # registers set in other tiles hold every output register likewise
+    for lane in wide_lanes:
+        held[lane + "all"] = set(range(min(lanes[lane]), max(lanes[lane]) + 1))
+    if wide_outputs:
+        held["outputs"] = set(range(min(outputs), max(outputs) + 1))
     return held
 
 
@@ -452,11 +563,12 @@ def collides(held, stagger, length):
     return False
 
 
-def stagger_of(words, order, contexts):
-    """Smallest stagger that is safe for these words as they are placed."""
+def stagger_of(words, order, contexts, hop=1):
+    """Smallest stagger that is safe for these words as they are placed, and
+    at least hop."""
     length = run_length(words)
     held = reservations(words)
-    stagger = max(hop_latency(words, order), -(-length // contexts))
+    stagger = max(hop, hop_latency(words, order), -(-length // contexts))
     while collides(held, stagger, length):
         stagger += 1
     return stagger
@@ -472,7 +584,13 @@ def assemble_staggered(kernel, order, contexts):
         counts[macro] = counts.get(macro, 0) + 1
     stagger = max([1] + list(counts.values()))
     while True:
-        words = kernel.assemble(modulo=stagger)
+        if stagger > 4 * run_length(plain):
+            raise KernelError(f"{kernel.name}: no stagger up to {stagger} is safe")
+        try:
+            words = kernel.assemble(modulo=stagger)
+        except KernelError:
+            stagger += 1
+            continue
         length = run_length(words)
         need = max(hop_latency(words, order), -(-length // contexts))
         if need <= stagger and not collides(reservations(words), stagger, length):

@@ -14,6 +14,12 @@ import microcode as mc
 TILES = 12
 ENTRIES = 24
 BASE = 15
+ENTRY_FIELDS = ("rd0", "rd1", "wr_addr")
+
+
+def link_entry(entry, link):
+    """The sequencer's substitution of the link's own column entry."""
+    return mc.COLUMN_BASE + link if entry == mc.ENTRY_LINK else entry
 
 
 class Lane:
@@ -128,8 +134,10 @@ class Machine:
     in the signed-off top. With more, the links of a pass start one stagger
     apart, link k in context k mod contexts, and every context has its own
     move path, stage register and SRAM request register, wired to its own
-    tiles. The assembler picks the staggers so that contexts never meet on a
-    shared resource, and the model raises Conflict if they do."""
+    tiles. A column word (source code 5) goes through one select over every
+    tile's output register, and only to the broadcast register. The
+    assembler picks the staggers so that contexts never meet on a shared
+    resource, and the model raises Conflict if they do."""
 
     def __init__(self, words, passes, joints, parents, base_accel, contexts=1, staggers=None):
         self.words = words
@@ -355,6 +363,8 @@ class Machine:
                                 claim(lanes_taken, (t, prefix), f"lane {prefix} of tile {t}")
                                 for name in lane_fields[prefix]:
                                     new_ops[t][name] = word[name]
+                                for field in ENTRY_FIELDS:
+                                    new_ops[t][prefix + field] = link_entry(word[prefix + field], link)
             result_move = None
             if out_a_pipe[4] is not None or out_b is not None:
                 lane = 0 if out_a_pipe[4] is not None else 1
@@ -366,7 +376,7 @@ class Machine:
                     for t in role_tiles(word["orole"], link):
                         claim(outs_taken, t, f"the output register of tile {t}")
                         new_ops[t]["out_sel"] = word["osel"]
-                        new_ops[t]["out_addr"] = word["oaddr"]
+                        new_ops[t]["out_addr"] = link_entry(word["oaddr"], link)
 
             if product_move is not None:
                 row, column = product_move
@@ -382,7 +392,7 @@ class Machine:
                         dst_tiles[c] = {link}
                     elif word["mdst"] == mc.DST_PARENT:
                         dst_tiles[c] = role_tiles(mc.ROLE_PARENT, link)
-                    maddr[c] = word["maddr"]
+                    maddr[c] = link_entry(word["maddr"], link)
                     if word["smode"] == mc.ADDR_SELF:
                         address = 16 * link + (word["saddr"] & 15)
                     elif word["smode"] == mc.ADDR_PARENT:
@@ -392,7 +402,7 @@ class Machine:
                     if word["sop"] == mc.SRAM_READ:
                         new_sram[c] = ("read", word["smacro"], address, 0)
                     elif word["sop"] == mc.SRAM_WRITE:
-                        new_sram[c] = ("write", word["smacro"], address, word["mword"] & 3)
+                        new_sram[c] = ("write", word["smacro"], address, word["mword"])
                     mask = word["mmask"]
                     column = word["mcol"]
                     subtree = column < TILES and (column == link or link in ancestry[column])
@@ -404,9 +414,17 @@ class Machine:
                                    mc.MASK_HAS_PARENT: parent != BASE}[mask]
                     if word["sop"] == mc.SRAM_WRITE and not passes_mask:
                         new_sram[c] = None
-                    new_move[c] = {"src": word["msrc"] if passes_mask else mc.SRC_NONE,
+                    source_tile = parent if word["orole"] == mc.ROLE_PARENT else link
+                    source = word["msrc"]
+                    if source == mc.SRC_COLUMN:
+                        source, source_tile = mc.SRC_TILE, column
+                        if contexts > 1 and word["mdst"] != mc.DST_BROADCAST:
+                            raise Conflict(f"edge {edge}: context {c} reads tile {column} "
+                                           "other than to the broadcast register")
+                    new_move[c] = {"src": source if passes_mask else mc.SRC_NONE,
                                    "word": word["mword"],
-                                   "tile": parent if word["orole"] == mc.ROLE_PARENT else link,
+                                   "tile": source_tile,
+                                   "column": word["msrc"] == mc.SRC_COLUMN,
                                    "dst": word["mdst"], "macro": word["smacro"],
                                    "stage_word": word["maddr"] & 3, "gather": word["gather"],
                                    "dst_tiles": dst_tiles[c]}
@@ -457,7 +475,8 @@ class Machine:
                     value = recip_result
                 elif src == mc.SRC_CONST:
                     value = const
-                if contexts > 1 and src == mc.SRC_TILE and mv["tile"] % contexts != c:
+                if contexts > 1 and src == mc.SRC_TILE and mv["tile"] % contexts != c \
+                        and not mv.get("column"):
                     raise Conflict(f"edge {edge}: context {c} reads tile {mv['tile']}")
                 dst = mv["dst"]
                 if dst in (mc.DST_SELF, mc.DST_PARENT):
@@ -520,7 +539,13 @@ class Machine:
                 if kind == "read":
                     new_read_pending.add(macro)
                 else:
-                    chunk = stage[c] if wsel == 0 else gather[4 * (wsel - 1): 4 * wsel]
+                    if wsel == mc.WRITE_STAGE:
+                        chunk = stage[c]
+                    elif wsel > mc.WRITE_UPPER:
+                        third = wsel - mc.WRITE_UPPER - 1
+                        chunk = gather[4 * third + 2: 4 * third + 4] + [0, 0]
+                    else:
+                        chunk = gather[4 * (wsel - 1): 4 * wsel]
                     data = chunk[0] | chunk[1] << 32 | chunk[2] << 64 | chunk[3] << 96
                     if macro in (mc.MACRO_LT, mc.MACRO_II):
                         data &= (1 << 64) - 1
