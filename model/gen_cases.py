@@ -82,8 +82,8 @@ def knot_records(parents, seed, knots, rate, full_range):
     return robot, out
 
 
-def run_case(parents, seed, knots, rate, full_range):
-    words, passes = kernels.build_program()
+def run_case(parents, seed, knots, rate, full_range, mapping):
+    words, passes = kernels.build_program(mapping)
     robot, knot_words = knot_records(parents, seed, knots, rate, full_range)
     engine = machine.Machine(words, passes, robot.joints, records.parent_table(robot),
                              records.base_accel_words(robot))
@@ -108,11 +108,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     root = pathlib.Path(__file__).resolve().parent.parent
     parser.add_argument("--out", default=str(root / "tests" / "cases"))
+    parser.add_argument("--mapping", choices=kernels.MAPPINGS, default="column",
+                        help="kernel program: Minv by column (the RTL's ROM) or by link")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     for name, parents, seed, knots, rate, full_range in CASES:
-        robot, in_beats, out_beats, status = run_case(parents, seed, knots, rate, full_range)
+        robot, in_beats, out_beats, status = run_case(parents, seed, knots, rate, full_range,
+                                                      args.mapping)
         joints = robot.joints
         table = parents + [BASE] * (12 - joints)
         accel = records.base_accel_words(robot)

@@ -74,8 +74,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     root = pathlib.Path(__file__).resolve().parent.parent
     parser.add_argument("--out", default=str(root / "rtl" / "fdd_kernel_rom.sv"))
-    parser.add_argument("--mapping", choices=kernels.MAPPINGS, default="link",
-                        help="kernel program; the RTL's sequencer runs only link")
+    parser.add_argument("--mapping", choices=kernels.MAPPINGS, default="column",
+                        help="kernel program: Minv by column (the RTL's ROM) or by link")
     args = parser.parse_args()
     words, passes = kernels.build_program(args.mapping)
     if len(passes) > PASS_SLOTS:

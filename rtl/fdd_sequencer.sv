@@ -49,7 +49,7 @@ module fdd_sequencer (
   output logic          sram_we,
   output logic [1:0]    sram_macro,
   output logic [7:0]    sram_addr,
-  output logic [1:0]    sram_wsel
+  output logic [2:0]    sram_wsel
 );
 
   localparam logic [3:0] BASE_LINK = 4'd15;
@@ -65,7 +65,9 @@ module fdd_sequencer (
   localparam logic [1:0] ORDER_ONCE = 2'd2;
 
   localparam logic [2:0] SRC_NONE = 3'd0;
+  localparam logic [2:0] SRC_TILE = 3'd1;
   localparam logic [2:0] SRC_SRAM = 3'd2;
+  localparam logic [2:0] SRC_COLUMN = 3'd5;
 
   localparam logic [2:0] DST_NONE = 3'd0;
   localparam logic [2:0] DST_SELF = 3'd1;
@@ -78,6 +80,9 @@ module fdd_sequencer (
 
   localparam logic [1:0] ADDR_SELF = 2'd1;
   localparam logic [1:0] ADDR_PARENT = 2'd2;
+
+  localparam logic [4:0] ENTRY_LINK = 5'd31;
+  localparam logic [4:0] COLUMN_BASE = 5'd12;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -221,6 +226,19 @@ module fdd_sequencer (
 
   logic        ir_valid;
   logic        fetch;
+  logic [3:0]  link;
+  logic [4:0]  link_entry;
+
+  // Entry code 31 names entry 12 + link, the link's word of a column held in
+  // every tile. The lane and output fields are replaced at fetch, where the
+  // link is already the issuing one, because the issue decode into the tile
+  // operation registers has no time to spare.
+  assign link_entry = COLUMN_BASE + 5'(link);
+
+  function automatic logic [4:0] entry_field(input logic [4:0] code,
+                                             input logic [4:0] own_entry);
+    entry_field = (code == ENTRY_LINK) ? own_entry : code;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (fetch) begin
@@ -229,27 +247,27 @@ module fdd_sequencer (
       rom_lrole <= fetch_lrole;
       rom_a_en <= fetch_a_en;
       rom_a_src <= fetch_a_src;
-      rom_a_rd0 <= fetch_a_rd0;
+      rom_a_rd0 <= entry_field(fetch_a_rd0, link_entry);
       rom_a_one <= fetch_a_one;
-      rom_a_rd1 <= fetch_a_rd1;
+      rom_a_rd1 <= entry_field(fetch_a_rd1, link_entry);
       rom_a_acc <= fetch_a_acc;
       rom_a_neg <= fetch_a_neg;
       rom_a_last <= fetch_a_last;
       rom_a_wr <= fetch_a_wr;
-      rom_a_wr_addr <= fetch_a_wr_addr;
+      rom_a_wr_addr <= entry_field(fetch_a_wr_addr, link_entry);
       rom_b_en <= fetch_b_en;
       rom_b_src <= fetch_b_src;
-      rom_b_rd0 <= fetch_b_rd0;
+      rom_b_rd0 <= entry_field(fetch_b_rd0, link_entry);
       rom_b_one <= fetch_b_one;
-      rom_b_rd1 <= fetch_b_rd1;
+      rom_b_rd1 <= entry_field(fetch_b_rd1, link_entry);
       rom_b_acc <= fetch_b_acc;
       rom_b_neg <= fetch_b_neg;
       rom_b_last <= fetch_b_last;
       rom_b_wr <= fetch_b_wr;
-      rom_b_wr_addr <= fetch_b_wr_addr;
+      rom_b_wr_addr <= entry_field(fetch_b_wr_addr, link_entry);
       rom_orole <= fetch_orole;
       rom_osel <= fetch_osel;
-      rom_oaddr <= fetch_oaddr;
+      rom_oaddr <= entry_field(fetch_oaddr, link_entry);
       rom_msrc <= fetch_msrc;
       rom_mword <= fetch_mword;
       rom_mdst <= fetch_mdst;
@@ -265,7 +283,6 @@ module fdd_sequencer (
   end
 
   // Link walk
-  logic [3:0]  link;
   logic [3:0]  parent;
   logic [3:0]  last_link;
   logic [2:0]  hold;
@@ -586,8 +603,10 @@ module fdd_sequencer (
     end
   end
 
+  // The entry code of maddr is replaced on its way into this pipeline,
+  // which keeps the raw bits for the stage word as the move uses them
   always_ff @(posedge clk) begin
-    in_addr_pipe <= {in_addr_pipe[2:0], rom_maddr};
+    in_addr_pipe <= {in_addr_pipe[2:0], entry_field(rom_maddr, link_entry)};
   end
 
   // Tile operation registers
@@ -623,6 +642,23 @@ module fdd_sequencer (
 
   // Spine moves and SRAM requests
   logic [7:0] rom_address;
+  logic       column_source;
+  logic [2:0] move_source;
+  logic [3:0] move_tile;
+
+  // A column move (msrc 5) is a tile move from the output register of tile mcol
+  assign column_source = rom_msrc == SRC_COLUMN;
+  assign move_source = column_source ? SRC_TILE : rom_msrc;
+
+  always_comb begin
+    if (column_source) begin
+      move_tile = rom_mcol;
+    end else if ({1'b0, rom_orole} == ROLE_PARENT) begin
+      move_tile = parent;
+    end else begin
+      move_tile = link;
+    end
+  end
 
   always_comb begin
     case (rom_smode)
@@ -646,7 +682,7 @@ module fdd_sequencer (
       sram_ce <= product_column_real;
       sram_we <= 1'b0;
     end else if (rom_issue) begin
-      mv_src <= rom_msrc;
+      mv_src <= move_source;
       mv_dst <= rom_mdst;
       mv_dst_tiles <= dst_tiles;
       sram_ce <= rom_sop == SRAM_READ || (rom_sop == SRAM_WRITE && mask_pass);
@@ -668,14 +704,14 @@ module fdd_sequencer (
       sram_macro <= MACRO_II;
       // Minv[row][column] is word column mod 2 of row 16 row + 8 + column / 2
       sram_addr <= {row, 1'b1, column[3:1]};
-      sram_wsel <= 2'd0;
+      sram_wsel <= 3'd0;
     end else begin
       mv_word <= rom_mword;
-      mv_tile <= ({1'b0, rom_orole} == ROLE_PARENT) ? parent : link;
+      mv_tile <= move_tile;
       mv_stage_word <= rom_maddr[1:0];
       sram_macro <= rom_smacro;
       sram_addr <= rom_address;
-      sram_wsel <= rom_mword[1:0];
+      sram_wsel <= rom_mword;
     end
     mv_result <= rst_n && (product_out_a || product_out_b);
     mv_gather <= rst_n && rom_issue && rom_gather;

@@ -32,7 +32,7 @@ module fdd_spine (
   input  logic              sram_we,
   input  logic [1:0]        sram_macro,
   input  logic [7:0]        sram_addr,
-  input  logic [1:0]        sram_wsel,
+  input  logic [2:0]        sram_wsel,
 
   input  logic [11:0][31:0] tile_out_data,
   output logic [11:0]       tile_in_valid,
@@ -88,21 +88,26 @@ module fdd_spine (
   localparam logic [1:0] MACRO_FP1 = 2'd3;
 
   // SRAM requests to the macros of the current knot buffer. Write data comes
-  // from the stage register or from a third of the gathered row.
+  // from the stage register or from a third of the gathered row. With
+  // sram_wsel[2] set, words 2 and 3 of that third move down to the low half,
+  // where the 64-bit macros take them, and the high half is zero.
   logic [127:0] stage;
+  logic [127:0] write_third;
   logic [127:0] write_row;
   logic [1:0]   buf_select;
 
   assign buf_select = knot_buf ? 2'b10 : 2'b01;
 
   always_comb begin
-    case (sram_wsel)
-      2'd1:    write_row = res_data[127:0];
-      2'd2:    write_row = res_data[255:128];
-      2'd3:    write_row = res_data[383:256];
-      default: write_row = stage;
+    case (sram_wsel[1:0])
+      2'd1:    write_third = res_data[127:0];
+      2'd2:    write_third = res_data[255:128];
+      2'd3:    write_third = res_data[383:256];
+      default: write_third = stage;
     endcase
   end
+
+  assign write_row = sram_wsel[2] ? {64'd0, write_third[127:64]} : write_third;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin

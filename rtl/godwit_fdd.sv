@@ -202,7 +202,7 @@ module godwit_fdd (
   logic              sram_we;
   logic [1:0]        sram_macro;
   logic [7:0]        sram_addr;
-  logic [1:0]        sram_wsel;
+  logic [2:0]        sram_wsel;
 
   fdd_sequencer u_sequencer (
     .clk               (core_clk),
