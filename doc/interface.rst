@@ -64,54 +64,162 @@ csr_rdata keeps the data of the last completed read until the next read is
 acknowledged, and a cfg reset sets it to zero.
 An access takes about six cfg_clk cycles.
 
+The core performs each access in one core_clk cycle, after the request has
+crossed and before csr_ack rises. A write takes effect in that cycle, so a
+read issued after a write's acknowledge sees the write. A read takes all 32
+bits of its register from that cycle.
+
 Registers
 ---------
 
-Addresses are register numbers, not byte addresses. Unlisted addresses read
-as zero, ignore writes and set ADDRESS_ERROR.
+The registers sit in the core_clk domain. Each address holds one 32-bit
+register, and addresses are register numbers, not byte addresses. All 12
+address bits are decoded. After a core reset the map describes a 12-joint
+serial chain under gravity, so the unit can be enabled at once for that
+robot. A cfg reset leaves every register as it is.
 
-=======  ================  ====  ============  =================================================
-address  name              type  reset         fields
-=======  ================  ====  ============  =================================================
-0x000    ID                RO    0x47464401    identifies the unit and its version
-0x001    CONTROL           RW    0x00000000    bit 0 ENABLE: take knot records into the
-                                               sequencer; bit 1 CLEAR: write 1 to clear the
-                                               sticky bits of STATUS and of the tiles, reads 0
-0x002    STATUS            RO    0x00000000    bit 0 RUNNING, bit 1 RECORD_ERROR, bit 2
-                                               SATURATED, bit 3 WRITE_CLASH, bit 4 RECIP_RANGE,
-                                               bit 5 TREE_ERROR, bit 6 CONFIG_LOCKED, bit 7
-                                               ADDRESS_ERROR; bits 1 to 7 are sticky
-0x003    JOINTS            RW    12            bits 3:0, number of joints N, 1 to 12
-0x004    KNOT_COUNT        RO    0             knot points whose last result beat has left
-0x005    RECORD_COUNT      RO    0             good knot records taken
-0x008    BASE_ACCEL_X      RW    0x00000000    base linear acceleration, Q16.16
-0x009    BASE_ACCEL_Y      RW    0x00000000    base linear acceleration, Q16.16
-0x00A    BASE_ACCEL_Z      RW    0x0009CF5C    base linear acceleration, Q16.16 (9.81)
-0x010+k  PARENT_k          RW    k-1 (0: 15)   bits 3:0, parent link of link k (k = 0 to 11);
-                                               15 is the base
-=======  ================  ====  ============  =================================================
+=======  ============  ==========  ==========  ================================================
+address  name          access      reset       contents
+=======  ============  ==========  ==========  ================================================
+0x000    ID            RO          0x47464401  unit and version ("GFD", version 1)
+0x001    CONTROL       RW          0x00000000  ENABLE and CLEAR
+0x002    STATUS        RO          0x00000000  RUNNING and the sticky flags
+0x003    JOINTS        RW, locked  0x0000000C  number of joints N
+0x004    KNOT_COUNT    RO          0x00000000  knot points whose last result beat has left
+0x005    RECORD_COUNT  RO          0x00000000  good knot records taken
+0x008    BASE_ACCEL_X  RW, locked  0x00000000  base linear acceleration, Q16.16
+0x009    BASE_ACCEL_Y  RW, locked  0x00000000  base linear acceleration, Q16.16
+0x00A    BASE_ACCEL_Z  RW, locked  0x0009CF5C  base linear acceleration, Q16.16 (9.81)
+0x010    PARENT_0      RW, locked  0x0000000F  parent link of link 0 (15, the base)
+0x010+k  PARENT_k      RW, locked  k-1         parent link of link k, for k = 1 to 11
+=======  ============  ==========  ==========  ================================================
 
-The reset values describe a 12-joint serial chain under gravity.
+The access types are these:
 
-STATUS bits:
+==========  ========================================================================
+access      meaning
+==========  ========================================================================
+RO          read only; a write is ignored and has no side effect
+RW          read and write
+RW, locked  read and write while CONTROL.ENABLE is 0; a write while ENABLE is 1 is
+            ignored and sets CONFIG_LOCKED
+sticky      read only; set by an event, cleared by CONTROL.CLEAR or a core reset
+pulse       a write of 1 acts once, in the cycle of the write; reads 0
+==========  ========================================================================
 
-=============  ====================================================================
-bit            set when
-=============  ====================================================================
-RUNNING        the sequencer is working on a knot point (not sticky)
-RECORD_ERROR   a knot record ended early or late
-SATURATED      a tile lane saturated its accumulator or write-back
-WRITE_CLASH    two write ports of a tile named one entry in one cycle
-RECIP_RANGE    the reciprocal unit met D <= 2 (see Arithmetic)
-TREE_ERROR     ENABLE was written to 1 with an illegal parent table or joint count
-CONFIG_LOCKED  JOINTS, PARENT_k or BASE_ACCEL_* was written while ENABLE was 1
-ADDRESS_ERROR  an access named an unlisted address
-=============  ====================================================================
+The unlisted addresses are 0x006, 0x007, 0x00B to 0x00F and 0x01C to 0xFFF.
+A read of one returns zero, a write to one is ignored, and either sets
+ADDRESS_ERROR. Reserved bits of a listed register read as zero, and writes
+to them are ignored. Apart from ADDRESS_ERROR, a read has no side effect. A
+write has only the effects given below.
+
+CONTROL (0x001):
+
+=====  ======  ======  =====  ===========================================================
+bits   field   access  reset  description
+=====  ======  ======  =====  ===========================================================
+0      ENABLE  RW      0      1: the unit takes knot records and starts knot points; a
+                              write of 1 with an illegal parent table leaves it at 0 and
+                              sets TREE_ERROR
+1      CLEAR   pulse   0      1: clears STATUS bits 7 to 1 and the tiles' own sticky flags
+31:2   -       -       0      reserved
+=====  ======  ======  =====  ===========================================================
+
+Every write to CONTROL writes ENABLE. A write of 0x2 therefore clears the
+flags and also sets ENABLE to 0, and a host that clears the flags while the
+unit runs writes 0x3. With ENABLE at 0 the unit accepts no new record, but
+it completes a record that it is receiving, and it finishes the knot point
+in progress.
+
+STATUS (0x002):
+
+=====  =============  ======  =====================================================================
+bit    field          access  set when
+=====  =============  ======  =====================================================================
+0      RUNNING        RO      a knot point is in the sequencer (not sticky), from the cycle after
+                              it takes a full knot buffer until the results of its last product
+                              row have left the tiles
+1      RECORD_ERROR   sticky  a knot record ended early or late, or a held record was dropped
+                              because JOINTS had changed (specification, Input record)
+2      SATURATED      sticky  a tile lane saturated its accumulator or its write-back
+3      WRITE_CLASH    sticky  two write ports of a tile named one entry in one cycle
+4      RECIP_RANGE    sticky  the reciprocal unit met D <= 2 (specification, Arithmetic)
+5      TREE_ERROR     sticky  ENABLE was written to 1 with an illegal parent table
+6      CONFIG_LOCKED  sticky  a locked register was written while ENABLE was 1
+7      ADDRESS_ERROR  sticky  an access named an unlisted address
+31:8   -              -       reserved
+=====  =============  ======  =====================================================================
+
+A write to STATUS is ignored. When RUNNING falls, up to two result rows can
+still wait at the output stream, so it is KNOT_COUNT that tells the host
+that a knot point's results have left.
+
+The other registers have one field each:
+
+==============  =====  =====================================================================
+register        bits   description
+==============  =====  =====================================================================
+JOINTS          3:0    N. Every value 0 to 15 is stored and reads back. Only a write of
+                       ENABLE checks it. The loader frames a record with the value at the
+                       record's first beat, and the sequencer takes it at each knot start.
+KNOT_COUNT      31:0   Counts up one cycle after the last result beat of a knot point
+                       has been taken (solver_out_last with valid and ready). It wraps from
+                       0xFFFFFFFF to 0, and only a core reset clears it.
+RECORD_COUNT    31:0   Counts up when a good record has been written into its knot buffer
+                       and the buffer is handed to the sequencer. Short and long records
+                       are not counted, and a held record that is later dropped has been
+                       counted. It wraps, and only a core reset clears it.
+BASE_ACCEL_X,   31:0   Q16.16, taken by the sequencer at each knot start.
+_Y, _Z
+PARENT_k        3:0    Parent link of link k, 15 for the base, taken by the sequencer at
+                       each knot start.
+==============  =====  =====================================================================
+
+Reserved bits of JOINTS and PARENT_k are 31:4.
 
 A parent table is legal when 1 <= N <= 12, PARENT_0 is 15, and for every
 link k from 1 to N-1, PARENT_k is 15 or less than k. Entries at N and above
-are not checked. Writing ENABLE to 1 with an illegal table leaves ENABLE at 0
-and sets TREE_ERROR.
+are not checked.
+
+Register accesses and the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register accesses are allowed at any time while the unit runs. The outcome
+where an access meets the engine on one register or resource is given
+here. The host cannot tell in which core_clk cycle its access is performed,
+only that it is between csr_req rising and csr_ack rising.
+
+================================================  ==========================================================
+case                                              outcome
+================================================  ==========================================================
+CONTROL.CLEAR and a sticky event in one core_clk  the bit is set, because an event wins over a clear.
+cycle                                             Every event after csr_ack of the CLEAR write has risen
+                                                  reads as 1 later. A bit that was already set when
+                                                  csr_req rose is cleared, and an event during the
+                                                  access may go either way.
+JOINTS, PARENT_k or BASE_ACCEL_* written while    ignored, CONFIG_LOCKED set, whether or not a knot point
+ENABLE is 1                                       runs
+the same, written after ENABLE was cleared        taken at once. The knot point in progress keeps the
+while a knot point still runs                     values it took at its start, and its results are those
+                                                  of that configuration. The new values apply from the
+                                                  next knot start.
+JOINTS changed while a record is held             RECORD_ERROR set, the held record is dropped when
+                                                  its knot point would start, and no result is sent
+                                                  for it (specification, Input record)
+KNOT_COUNT or RECORD_COUNT read in the cycle in   the value before or after the increment, never a mix of
+which it counts                                   the two
+STATUS read while RUNNING changes or a bit is     every bit from the same core_clk cycle; RUNNING reads
+set                                               either value
+ENABLE cleared in mid knot point                  the knot point completes and all its rows are sent. A
+                                                  record being received is completed and held, and no new
+                                                  knot point starts.
+ENABLE written to 1 with a record held            the next knot point starts on it, unless JOINTS has
+                                                  changed (row above)
+ENABLE written to 1 with an illegal parent        ENABLE stays 0, TREE_ERROR set
+table
+ENABLE and CLEAR in one write                     both act in the cycle of the write; a TREE_ERROR that the
+                                                  write itself causes stays set
+================================================  ==========================================================
 
 Tile ports (fdd_tile)
 ---------------------
@@ -141,6 +249,9 @@ scan_out              out  2      scan chain outputs
 Where requests meet
 -------------------
 
+Register accesses that meet the engine are given above, in section Register
+accesses and the engine.
+
 ===============================================  =========================================================
 case                                             outcome
 ===============================================  =========================================================
@@ -149,10 +260,6 @@ in one cycle                                     WRITE_CLASH is set
 read and write of one entry in one cycle         the read returns the new data
 write-back to the output register and a spine    only one source per cycle exists, because op_out_sel
 read in one cycle                                picks one
-register-port access while the unit runs         allowed; reads return current values, writes to
-                                                 CONTROL take effect at once, writes to JOINTS,
-                                                 PARENT_k and BASE_ACCEL_* are ignored and set
-                                                 CONFIG_LOCKED while ENABLE is 1
 register-port access during a core reset         not acknowledged until the core reset has ended;
                                                  it is then performed on the reset register values
 register-port access during a cfg reset          csr_ack stays low and the request is not seen
@@ -165,8 +272,6 @@ core reset alone                                 all core_clk state returns to r
 cfg reset alone                                  the handshake returns to idle; a core access already
                                                  started completes in the core domain, its
                                                  acknowledge is dropped; core state is untouched
-parent-table write while running                 ignored, CONFIG_LOCKED set
-illegal parent table                             ENABLE stays 0, TREE_ERROR set
 output back-pressure in any cycle                results wait in the two row slots; product rows stop
                                                  at a row boundary
 knot record ends early or late                   RECORD_ERROR set, the record is dropped (specification,
@@ -174,9 +279,4 @@ knot record ends early or late                   RECORD_ERROR set, the record is
 loader slower than the sweeps                    the sequencer waits for a full buffer; the product of
                                                  the previous knot point still completes
 loader faster than the sweeps                    solver_in_ready stays low while both buffers are full
-ENABLE cleared while running                     the knot point in progress completes; no new knot
-                                                 point starts
-JOINTS changed while a record is held            RECORD_ERROR set, the held record is dropped when
-                                                 its knot point would start, and no result is sent
-                                                 for it (specification, Input record)
 ===============================================  =========================================================

@@ -493,6 +493,7 @@ module godwit_fdd_tb;
       "fullrange": begin
         run_case("fullrange");
         test_range_phase();
+        test_clear_in_product();
       end
       "backpressure": begin
         int total;
@@ -552,6 +553,40 @@ module godwit_fdd_tb;
     status_expect(SATURATED, case_config[17][0]);
     status_expect(RECIP_RANGE, case_config[18][0]);
     csr_expect(KNOT_COUNT, 32'(case_knots + 1));
+  endtask
+
+  // CONTROL.CLEAR written while the raw record's product rows saturate. At
+  // most two rows that are not yet out when the write is acknowledged can
+  // have started before it, so every later row saturates after the CLEAR,
+  // and SATURATED must read 1 once the knot point is out.
+  task automatic test_clear_in_product();
+    int beats_per_knot = 6 * case_joints;
+    logic [31:0] status;
+    for (int trial = 0; trial < 4; trial++) begin
+      int first_beat;
+      int rows_out;
+      bit later_clamp = 1'b0;
+      csr_write(CONTROL, ENABLE | CLEAR);
+      first_beat = beats_out;
+      queue_knots(0, 1);
+      wait (beats_out > first_beat + 6 * trial);
+      csr_write(CONTROL, ENABLE | CLEAR);
+      rows_out = (beats_out - first_beat) / 6;
+      wait_results(KNOT_TIMEOUT);
+      for (int beat = 6 * (rows_out + 2); beat < beats_per_knot; beat++) begin
+        for (int word = 0; word < 4; word++) begin
+          later_clamp |= case_out[beat][32 * word +: 32] inside {32'h7FFFFFFF, 32'h80000000};
+        end
+      end
+      if (!later_clamp) begin
+        fail($sformatf("CLEAR in row %0d of the product: no later row of the case saturates", rows_out));
+      end
+      csr_read(STATUS, status);
+      if (!status[SATURATED]) begin
+        fail($sformatf("SATURATED reads 0 after rows %0d to %0d saturated, which started after a CLEAR",
+                       rows_out + 2, case_joints - 1));
+      end
+    end
   endtask
 
   // short and long records are dropped and flagged
@@ -661,8 +696,22 @@ module godwit_fdd_tb;
     // point may already count as started, so one or two may finish.
     span = int'(last_beat_cycle[knots_out - 1] - last_beat_cycle[knots_out - 2]);
     queue_knots(0, 2);
-    wait (beats_out > 6 * case_knots * case_joints + 3);
+    idle_by = core_cycle + 2 * span;
+    do begin
+      csr_read(STATUS, status);
+    end while (!status[RUNNING] && core_cycle < idle_by);
     csr_write(CONTROL, 32'h0);
+
+    // With ENABLE at 0 the tree may be rewritten at once, and the knot point
+    // in progress keeps the one it started with, so its rows still match.
+    csr_write(JOINTS, 32'd7);
+    csr_write(PARENT_0 + 12'd11, 32'd15);
+    csr_write(BASE_ACCEL_Z, 32'h0);
+    csr_read(STATUS, status);
+    if (!status[RUNNING] || status[CONFIG_LOCKED]) begin
+      fail($sformatf("STATUS reads %h after the tree was rewritten with ENABLE at 0, expected RUNNING and no CONFIG_LOCKED",
+                     status));
+    end
     idle_by = core_cycle + 3 * span;
     do begin
       csr_read(STATUS, status);
@@ -673,6 +722,9 @@ module godwit_fdd_tb;
     core_cycles(200);
     status_expect(RUNNING, 1'b0);
     csr_expect(KNOT_COUNT, 32'(knots_out));
+    csr_expect(JOINTS, 32'd7);
+    csr_expect(PARENT_0 + 12'd11, 32'd15);
+    csr_expect(BASE_ACCEL_Z, 32'h0);
     if (out_expected.size() != 0 && out_expected.size() != 6 * case_joints) begin
       fail($sformatf("after ENABLE was cleared, %0d result beats are missing", out_expected.size()));
     end
@@ -853,19 +905,49 @@ module godwit_fdd_tb;
     end
   endtask
 
-  // register map at reset
-  task automatic expect_reset_values();
-    csr_expect(ID, ID_VALUE);
-    csr_expect(CONTROL, 32'h0);
-    csr_expect(STATUS, 32'h0);
-    csr_expect(JOINTS, 32'd12);
-    csr_expect(KNOT_COUNT, 32'h0);
-    csr_expect(RECORD_COUNT, 32'h0);
-    csr_expect(BASE_ACCEL_X, 32'h0);
-    csr_expect(BASE_ACCEL_Y, 32'h0);
-    csr_expect(BASE_ACCEL_Z, GRAVITY);
+  // Register map of the interface description. The writable mask holds the
+  // bits that store what is written, and locked registers take writes only
+  // while ENABLE is 0.
+  typedef struct {
+    logic [11:0] address;
+    string       name;
+    logic [31:0] reset;
+    logic [31:0] writable;
+    bit          locked;
+  } register_entry;
+
+  localparam int REGISTER_COUNT = 21;
+
+  register_entry register_map [REGISTER_COUNT];
+
+  initial begin
+    register_map[0] = '{ID, "ID", ID_VALUE, 32'h0, 1'b0};
+    register_map[1] = '{CONTROL, "CONTROL", 32'h0, 32'h1, 1'b0};
+    register_map[2] = '{STATUS, "STATUS", 32'h0, 32'h0, 1'b0};
+    register_map[3] = '{JOINTS, "JOINTS", 32'd12, 32'hF, 1'b1};
+    register_map[4] = '{KNOT_COUNT, "KNOT_COUNT", 32'h0, 32'h0, 1'b0};
+    register_map[5] = '{RECORD_COUNT, "RECORD_COUNT", 32'h0, 32'h0, 1'b0};
+    register_map[6] = '{BASE_ACCEL_X, "BASE_ACCEL_X", 32'h0, 32'hFFFFFFFF, 1'b1};
+    register_map[7] = '{BASE_ACCEL_Y, "BASE_ACCEL_Y", 32'h0, 32'hFFFFFFFF, 1'b1};
+    register_map[8] = '{BASE_ACCEL_Z, "BASE_ACCEL_Z", GRAVITY, 32'hFFFFFFFF, 1'b1};
     for (int link = 0; link < 12; link++) begin
-      csr_expect(PARENT_0 + 12'(link), link == 0 ? 32'd15 : 32'(link - 1));
+      register_map[9 + link] = '{PARENT_0 + 12'(link), $sformatf("PARENT_%0d", link),
+                                 link == 0 ? 32'd15 : 32'(link - 1), 32'hF, 1'b1};
+    end
+  end
+
+  function automatic int register_index(input logic [11:0] address);
+    foreach (register_map[index]) begin
+      if (register_map[index].address == address) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_reset_values();
+    foreach (register_map[index]) begin
+      csr_expect(register_map[index].address, register_map[index].reset);
     end
   endtask
 
@@ -890,13 +972,97 @@ module godwit_fdd_tb;
     status_expect(TREE_ERROR, 1'b0);
   endtask
 
+  // One register of the map: reset value, then a write of each pattern. RW
+  // bits read back, RO bits and reserved bits keep their values, and no
+  // write to a listed address sets a STATUS bit. The reset value is
+  // written back at the end.
+  task automatic walk_register(input int index);
+    register_entry entry = register_map[index];
+    logic [31:0] patterns [] = '{32'hFFFFFFFF, 32'h00000000, 32'hA5A5A5A5, 32'h5A5A5A5A};
+    logic [31:0] expected;
+    logic [31:0] data;
+
+    csr_read(entry.address, data);
+    if (data !== entry.reset) begin
+      fail($sformatf("%s reads %h after reset, the map gives %h", entry.name, data, entry.reset));
+    end
+    foreach (patterns[pattern]) begin
+      expected = (patterns[pattern] & entry.writable) | (entry.reset & ~entry.writable);
+      csr_write(entry.address, patterns[pattern]);
+      csr_read(entry.address, data);
+      if (data !== expected) begin
+        fail($sformatf("%s reads %h after a write of %h, expected %h", entry.name, data, patterns[pattern], expected));
+      end
+      csr_read(STATUS, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("STATUS reads %h after a write of %h to %s", data, patterns[pattern], entry.name));
+        csr_write(CONTROL, CLEAR);
+      end
+    end
+    csr_write(entry.address, entry.reset);
+    csr_expect(entry.address, entry.reset);
+  endtask
+
+  // Every address is read once while each writable register holds a value
+  // of its own, so that an alias of a listed register reads nonzero.
+  task automatic sweep_addresses();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] value [REGISTER_COUNT];
+    bit address_error = 1'b0;
+    int mismatches = 0;
+
+    foreach (register_map[index]) begin
+      value[index] = register_map[index].reset;
+      if (register_map[index].locked) begin
+        value[index] = (32'h9E3779B9 * 32'(index + 1)) & register_map[index].writable;
+        csr_write(register_map[index].address, value[index]);
+      end
+    end
+
+    for (int address = 0; address < 4096; address++) begin
+      int index = register_index(12'(address));
+      expected = 32'h0;
+      if (index >= 0) begin
+        expected = value[index];
+        if (register_map[index].address == STATUS) begin
+          expected = 32'(address_error) << ADDRESS_ERROR;
+        end
+      end
+      csr_read(12'(address), data);
+      address_error |= index < 0;
+      if (data !== expected) begin
+        mismatches++;
+        fail($sformatf("address %h reads %h, expected %h", address, data, expected));
+      end
+    end
+    status_expect(ADDRESS_ERROR, 1'b1);
+    csr_write(CONTROL, CLEAR);
+    $display("address sweep: 4096 addresses read, %0d mismatches", mismatches);
+
+    foreach (register_map[index]) begin
+      csr_write(register_map[index].address, register_map[index].reset);
+    end
+  endtask
+
   // register port, unit idle
   task automatic test_registers_idle();
-    logic [11:0] unlisted [] = '{12'h006, 12'h007, 12'h00B, 12'h00F, 12'h01C, 12'h01F, 12'h020,
-                                 12'h040, 12'h080, 12'h100, 12'h200, 12'h400, 12'h801, 12'hFFF};
-    logic [31:0] patterns [] = '{32'hA5A5A5A5, 32'h5A5A5A5A, 32'hFFFFFFFF, 32'h00000000};
+    logic [11:0] unlisted [] = '{12'h006, 12'h007, 12'h00B, 12'h00C, 12'h00D, 12'h00E, 12'h00F,
+                                 12'h01C, 12'h01D, 12'h01E, 12'h01F, 12'h020, 12'h030, 12'h040,
+                                 12'h080, 12'h100, 12'h110, 12'h200, 12'h400, 12'h800, 12'h801,
+                                 12'h811, 12'hF10, 12'hFFF};
+    logic [31:0] data;
 
+    // reset values and access of every register
+    foreach (register_map[index]) begin
+      walk_register(index);
+    end
     expect_reset_values();
+
+    // CLEAR is a pulse: it reads 0 and every CONTROL write also writes ENABLE
+    csr_write(CONTROL, ENABLE);
+    csr_write(CONTROL, CLEAR);
+    csr_expect(CONTROL, 32'h0);
 
     // unlisted addresses read zero, ignore writes, set ADDRESS_ERROR
     foreach (unlisted[index]) begin
@@ -905,46 +1071,25 @@ module godwit_fdd_tb;
       csr_write(CONTROL, CLEAR);
       status_expect(ADDRESS_ERROR, 1'b0);
       csr_write(unlisted[index], 32'hFFFFFFFF);
-      status_expect(ADDRESS_ERROR, 1'b1);
+      csr_read(STATUS, data);
+      if (data !== 32'h1 << ADDRESS_ERROR) begin
+        fail($sformatf("STATUS reads %h after a write to unlisted address %h", data, unlisted[index]));
+      end
       csr_write(CONTROL, CLEAR);
     end
-    csr_expect(CONTROL, 32'h0);
-    csr_expect(JOINTS, 32'd12);
-    csr_expect(STATUS, 32'h0);
-
-    // read-write registers and their field widths
-    foreach (patterns[index]) begin
-      csr_write(BASE_ACCEL_X, patterns[index]);
-      csr_write(BASE_ACCEL_Y, ~patterns[index]);
-      csr_write(BASE_ACCEL_Z, patterns[index] ^ 32'h0F0F0F0F);
-      csr_expect(BASE_ACCEL_X, patterns[index]);
-      csr_expect(BASE_ACCEL_Y, ~patterns[index]);
-      csr_expect(BASE_ACCEL_Z, patterns[index] ^ 32'h0F0F0F0F);
-      csr_write(JOINTS, patterns[index] ^ 32'h3);
-      csr_expect(JOINTS, (patterns[index] ^ 32'h3) & 32'hF);
-      for (int link = 0; link < 12; link++) begin
-        csr_write(PARENT_0 + 12'(link), patterns[index] ^ 32'(link));
-      end
-      for (int link = 0; link < 12; link++) begin
-        csr_expect(PARENT_0 + 12'(link), (patterns[index] ^ 32'(link)) & 32'hF);
-      end
-    end
-
-    // read-only registers ignore writes
-    csr_write(ID, 32'h0);
-    csr_write(STATUS, 32'hFFFFFFFF);
-    csr_write(KNOT_COUNT, 32'hFFFFFFFF);
-    csr_write(RECORD_COUNT, 32'hFFFFFFFF);
-    csr_expect(ID, ID_VALUE);
-    csr_expect(STATUS, 32'h0);
-    csr_expect(KNOT_COUNT, 32'h0);
-    csr_expect(RECORD_COUNT, 32'h0);
+    expect_reset_values();
+    sweep_addresses();
+    expect_reset_values();
 
     // parent-table legality
     write_chain();
     expect_legality("12-joint chain", 1'b1);
     csr_write(JOINTS, 32'd0);
     expect_legality("no joints", 1'b0);
+    csr_write(CONTROL, ENABLE | CLEAR);
+    csr_expect(CONTROL, 32'h0);
+    status_expect(TREE_ERROR, 1'b1);
+    csr_write(CONTROL, CLEAR);
     csr_write(JOINTS, 32'd13);
     expect_legality("13 joints", 1'b0);
     csr_write(JOINTS, 32'd15);
@@ -972,26 +1117,21 @@ module godwit_fdd_tb;
     write_chain();
 
     // configuration is locked while enabled
-    csr_write(BASE_ACCEL_X, 32'h00010000);
     csr_write(CONTROL, ENABLE);
     status_expect(CONFIG_LOCKED, 1'b0);
+    foreach (register_map[index]) begin
+      if (register_map[index].locked) begin
+        csr_write(register_map[index].address, ~register_map[index].reset);
+        csr_expect(register_map[index].address, register_map[index].reset);
+        status_expect(CONFIG_LOCKED, 1'b1);
+        csr_write(CONTROL, ENABLE | CLEAR);
+        csr_expect(CONTROL, ENABLE);
+        status_expect(CONFIG_LOCKED, 1'b0);
+      end
+    end
+
+    // the flag outlives ENABLE, and writes are taken again
     csr_write(JOINTS, 32'd3);
-    csr_expect(JOINTS, 32'd12);
-    status_expect(CONFIG_LOCKED, 1'b1);
-    csr_write(CONTROL, ENABLE | CLEAR);
-    csr_expect(CONTROL, ENABLE);
-    status_expect(CONFIG_LOCKED, 1'b0);
-    csr_write(PARENT_0 + 12'd5, 32'd2);
-    csr_expect(PARENT_0 + 12'd5, 32'd4);
-    status_expect(CONFIG_LOCKED, 1'b1);
-    csr_write(CONTROL, ENABLE | CLEAR);
-    csr_write(BASE_ACCEL_X, 32'h12345678);
-    csr_write(BASE_ACCEL_Y, 32'h12345678);
-    csr_write(BASE_ACCEL_Z, 32'h12345678);
-    csr_expect(BASE_ACCEL_X, 32'h00010000);
-    csr_expect(BASE_ACCEL_Y, ~32'h0);
-    csr_expect(BASE_ACCEL_Z, 32'h0F0F0F0F);
-    status_expect(CONFIG_LOCKED, 1'b1);
     csr_write(CONTROL, 32'h0);
     status_expect(CONFIG_LOCKED, 1'b1);
     csr_write(JOINTS, 32'd7);
