@@ -120,3 +120,188 @@ more faults, entered the same way.
        slot before it starts a product row and issues other lane operations
        only between rows.
      - top bench backpressure run (stalls of 45 to 65 cycles during output)
+
+Knot-interval attempts
+----------------------
+
+The two changes to the engine that the Engine schedule document describes
+under Knot interval (staggered multi-issue and column-mapped Minv sweeps)
+were each read by a reviewer who had no part in them, from the requirements,
+the specification and the schedule document only. Findings M1 to M9 are on
+the staggered multi-issue sequencer, C1 to C12 on the column mapping. The
+multi-issue sequencer exists in the model only, so its fixes are changes to
+the plan that its RTL must carry; "model" in the last column names the
+model run that covers a finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Pairs pass, link 0 in context 0: the gather needs every tile's output
+       register loaded from its write-back register, but op_out_sel is not a
+       lane field, so tiles served by contexts 1 and 2 (idle at that edge)
+       keep old contents, and dtau columns are written wrong.
+     - high
+     - op_out_sel goes through the same three-way context select as the lane
+       fields, steered by the context whose output role covers the tile.
+     - model check with three contexts (every output word equals the
+       one-context model's); the RTL, when built, by the top bench
+   * - M2
+     - The issue path (instruction register, decode, tile operation
+       registers) had +12.3 ps at placement; the lane select, the rotation of
+       the three ROM words and the role masks add about three gate levels,
+       tens of ps at SS.
+     - medium
+     - Rotate the words before the ROM row register, compute each context's
+       role masks when its link starts, so the select is one lookup; judge
+       the design on a placement run before adopting it.
+     - none yet: not built
+   * - M3
+     - 29,364 + 10,094 = 39,458 cells at synthesis, about 59,000 placed
+       against the 60,000 ceiling; the op_out_sel, broadcast and reciprocal
+       selects and the pass enables are not counted.
+     - medium
+     - Decide on a trial synthesis of the three-context sequencer and spine
+       through the flow, not on a count.
+     - none yet: not built
+   * - M4
+     - The folded ROM drops the end field, so nothing marks where the last
+       link's run of a pass ends (forward pass: row 24 of its third sweep);
+       ending at whole sweeps costs 291 cycles.
+     - low
+     - A 9-bit run length in each pass-table entry.
+     - model (pass table of the folded ROM)
+   * - M5
+     - The booking rule as worded reserves only later slots, so an access
+       placed earlier at slot 48 can meet one at slot 100 of the next link
+       on fp0 (stagger 52).
+     - low
+     - Book the whole residue class of a slot modulo the stagger.
+     - model conflict check (stops on two contexts at one macro)
+   * - M6
+     - The pairs stagger of 48 is not explained by its table row (busiest
+       port 31, row distance 1).
+     - low
+     - Add the lane-reservation span (a tile's lanes belong to one link from
+       first product to gather) to the table.
+     - schedule_report.py --bounds --contexts 3
+   * - M7
+     - The issue bound 7,266 counts the 144 product cycles, the broadcast
+       words and the reciprocal moves three a cycle.
+     - low
+     - Correct bound (21,797 - 144) / 3 + 144 = 7,362, and the spine bound
+       likewise.
+     - schedule_report.py --bounds
+   * - M8
+     - Three request paths (row, macro, operation and up to 128 bits of write
+       data) would cross the band beside the keep-out if the stage and
+       request registers sit with their contexts.
+     - low
+     - Place the three stage and request registers at the west end beside the
+       select, so only the 32-bit move buses cross the band.
+     - none yet: not built
+   * - M9
+     - mdst 2 and orole 2 (parent tile) have no path when parent and child
+       are in different contexts, which is every chain link.
+     - low
+     - State that no kernel moves words between tiles and drop the codes, or
+       give them a path.
+     - model conflict check (a context reaching a tile not its own stops it)
+   * - C1
+     - The busiest tile takes 1,410 operation slots a knot point on the chain,
+       8.8 times 160, whatever the sequencer or spine; at 160 cycles 384 lane
+       products are left for sweeps that need about 16,000.
+     - high
+     - None in this attempt: the floor is stated in the schedule document and
+       in the pending row of the knot interval. This formulation on 24 lanes
+       cannot meet 160 cycles.
+     - schedule_report.py (busiest tile's operation slots)
+   * - C2
+     - Branched tree, overlapped articulated steps: leaves 4 and 8 both
+       update ancestor 0 through entry 12, and U_8 . S_0 overwrites U_4 . S_0
+       before W_4 uses it.
+     - medium
+     - Steps that share an ancestor are dependent: serialize them, or put U_d
+       and W_d back to back after 1/D_d. Today's sequencer runs one kernel at
+       a time and is not affected.
+     - top bench tree12 (one kernel at a time); none yet for overlapped
+       issue
+   * - C3
+     - The overlap rule covers SRAM rows and entries only; in the rows pass
+       the next link's output-register load clobbers the row about 7 slots
+       before its gather.
+     - medium
+     - Extend the rule to output, write-back and accumulator registers and to
+       reused temporaries; about 66 cycles more on the chain.
+     - none yet: applies to overlapped issue only
+   * - C4
+     - Read-data reuse breaks as soon as kernels overlap, since other links'
+       reads of the same macro come between.
+     - medium
+     - Reuse only with one kernel at a time; give multi-issue port counts
+       without it.
+     - model check --mapping column (one kernel at a time)
+   * - C5
+     - Reuse needs the wrapper's read-data register to hold through writes and
+       idle cycles; a read, a write of the same row and a reuse would take
+       stale data.
+     - medium
+     - The specification states that the register loads only after a read
+       and holds otherwise, and the assembler also refuses a write to the row
+       before the last use.
+     - top bench vectors of the column program (see the Engine schedule
+       document)
+   * - C6
+     - The dependent-chain estimate counts 36 reads of one macro as 36
+       cycles and the bus-bound tree passes without lead-in or tail.
+     - low
+     - Called an estimate, with per-pass port limits added (chain about
+       3,420, tree about 2,730).
+     - schedule_report.py --mapping column
+   * - C7
+     - The remark that the product's ii reads meet the next knot point's
+       sweeps names the wrong macro instance.
+     - low
+     - Sentence replaced by the entry, lane and bus conflicts.
+     - document only
+   * - C8
+     - Entry code 31 cannot name entry 31 at 32 entries, and below 24 entries
+       entry 12 + k reads zero for the higher links.
+     - low
+     - The mapping needs 24 entries or more and reserves code 31; the ROM
+       generator refuses anything else.
+     - ROM generator check
+   * - C9
+     - The fetch-side substitution for code 31 is not shown to meet timing.
+     - low
+     - Registered select and 12 + k on the fetch side; the top's placement
+       timing judges it.
+     - top placement and sign-off timing of the build that carries it
+   * - C10
+     - Stale or inconsistent figures: the chain's longest part, the 2,800
+       cycles in the specification, two link-mapping tables that count masked
+       writes differently, bounds rounded down.
+     - low
+     - Text corrected, tables labelled, bounds rounded up.
+     - document only
+   * - C11
+     - The model's interval is two cycles longer than the RTL's in every
+       case.
+     - low
+     - The model counts from a knot point's start to the end of its product,
+       the bench from one solver_out_last to the next; the documents say so.
+     - model and top bench figures side by side in the run records
+   * - C12
+     - Accuracy is judged against a tolerance from each program's own
+       roundings; the top's cell total and the new decodes are not stated;
+       no bench case covers the new codes.
+     - low
+     - Errors also given against the link mapping's tolerances; cell total
+       from the build; the column program's vectors exercise the new codes.
+     - top bench on the column program's vectors
