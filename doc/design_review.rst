@@ -131,7 +131,8 @@ the specification and the schedule document only. Findings M1 to M9 are on
 the staggered multi-issue sequencer, C1 to C12 on the column mapping. The
 multi-issue sequencer exists in the model only, so its fixes are changes to
 the plan that its RTL must carry; "model" in the last column names the
-model run that covers a finding.
+model run that covers a finding. The column mapping is in the RTL since
+commit a665f7f.
 
 .. list-table::
    :header-rows: 1
@@ -175,29 +176,36 @@ model run that covers a finding.
        link's run of a pass ends (forward pass: row 24 of its third sweep);
        ending at whole sweeps costs 291 cycles.
      - low
-     - A 9-bit run length in each pass-table entry.
-     - model (pass table of the folded ROM)
+     - A 9-bit run length in each pass-table entry (Engine schedule,
+       Staggered multi-issue).
+     - model: each pass ends at (links - 1) x stagger + run, as the field
+       gives; the field itself is not built
    * - M5
      - The booking rule as worded reserves only later slots, so an access
        placed earlier at slot 48 can meet one at slot 100 of the next link
        on fp0 (stagger 52).
      - low
-     - Book the whole residue class of a slot modulo the stagger.
+     - Book the whole residue class of a slot modulo the stagger. The
+       assembler books by residue, and the schedule document now says so.
      - model conflict check (stops on two contexts at one macro)
    * - M6
      - The pairs stagger of 48 is not explained by its table row (busiest
        port 31, row distance 1).
      - low
-     - Add the lane-reservation span (a tile's lanes belong to one link from
-       first product to gather) to the table.
-     - schedule_report.py --bounds --contexts 3
+     - The stagger table gets the resources met at one cycle less, and the
+       text explains the pairs stagger: fp1 is busy from the first read at
+       slot 0 to the last gathered write at slot 47, while the lane holds
+       (slots 3 to 38 and 9 to 42) alone would allow 36.
+     - schedule_report.py --bounds --contexts 3 (column "meets at
+       stagger - 1 on")
    * - M7
      - The issue bound 7,266 counts the 144 product cycles, the broadcast
        words and the reciprocal moves three a cycle.
      - low
      - Correct bound (21,797 - 144) / 3 + 144 = 7,362, and the spine bound
-       likewise.
-     - schedule_report.py --bounds
+       likewise (4,894). With the column mapping they are 4,337 and 2,322.
+     - schedule_report.py --bounds --contexts 3, with and without
+       --mapping column
    * - M8
      - Three request paths (row, macro, operation and up to 128 bits of write
        data) would cross the band beside the keep-out if the stage and
@@ -210,18 +218,22 @@ model run that covers a finding.
      - mdst 2 and orole 2 (parent tile) have no path when parent and child
        are in different contexts, which is every chain link.
      - low
-     - State that no kernel moves words between tiles and drop the codes, or
-       give them a path.
+     - The schedule document states that no ROM word of either program
+       uses the parent codes (mdst 2, orole 2, lrole 2), and the staggered
+       sequencer drops them.
      - model conflict check (a context reaching a tile not its own stops it)
    * - C1
      - The busiest tile takes 1,410 operation slots a knot point on the chain,
        8.8 times 160, whatever the sequencer or spine; at 160 cycles 384 lane
        products are left for sweeps that need about 16,000.
      - high
-     - None in this attempt: the floor is stated in the schedule document and
-       in the pending row of the knot interval. This formulation on 24 lanes
-       cannot meet 160 cycles.
-     - schedule_report.py (busiest tile's operation slots)
+     - None in this attempt: the floor is stated in the schedule document
+       (Column-mapped Minv sweeps, Open) and in the specification. This
+       formulation on 24 lanes cannot meet 160 cycles. The pending row of
+       the knot interval still gives 19,317 cycles and needs the new figure
+       and the floor.
+     - schedule_report.py --mapping column (busiest tile's operation
+       slots: 1,410 chain, 1,399 tree)
    * - C2
      - Branched tree, overlapped articulated steps: leaves 4 and 8 both
        update ancestor 0 through entry 12, and U_8 . S_0 overwrites U_4 . S_0
@@ -252,17 +264,20 @@ model run that covers a finding.
        idle cycles; a read, a write of the same row and a reuse would take
        stale data.
      - medium
-     - The specification states that the register loads only after a read
-       and holds otherwise, and the assembler also refuses a write to the row
-       before the last use.
-     - top bench vectors of the column program (see the Engine schedule
-       document)
+     - The specification states that the register loads only in the cycle
+       after a read and holds through writes and idle cycles, as both
+       wrappers do. The assembler refuses a reuse when a write to that row,
+       or another read of the macro, comes between the read and the last
+       use, on every pass of both programs.
+     - assembler check (check_read_data, seen to refuse a scratch program
+       with each fault); top bench on the column program's vectors
    * - C6
      - The dependent-chain estimate counts 36 reads of one macro as 36
        cycles and the bus-bound tree passes without lead-in or tail.
      - low
-     - Called an estimate, with per-pass port limits added (chain about
-       3,420, tree about 2,730).
+     - Called an estimate, with per-pass limits of the broadcast bus and of
+       each port added, each with its lead-in and tail: chain 3,866, tree
+       2,946 (9,238 and 7,575 for the link mapping).
      - schedule_report.py --mapping column
    * - C7
      - The remark that the product's ii reads meet the next knot point's
@@ -276,7 +291,8 @@ model run that covers a finding.
      - low
      - The mapping needs 24 entries or more and reserves code 31; the ROM
        generator refuses anything else.
-     - ROM generator check
+     - gen_kernel_rom.py --entries: refuses 20 and 23 entries, and 32, where
+       the assembler would place a value in entry 31
    * - C9
      - The fetch-side substitution for code 31 is not shown to meet timing.
      - low
@@ -289,14 +305,15 @@ model run that covers a finding.
        writes differently, bounds rounded down.
      - low
      - Text corrected, tables labelled, bounds rounded up.
-     - document only
+     - document; schedule_report.py rounds its divided counts up
    * - C11
      - The model's interval is two cycles longer than the RTL's in every
        case.
      - low
      - The model counts from a knot point's start to the end of its product,
        the bench from one solver_out_last to the next; the documents say so.
-     - model and top bench figures side by side in the run records
+     - model and top bench figures side by side in the schedule document
+       and run record knot_05
    * - C12
      - Accuracy is judged against a tolerance from each program's own
        roundings; the top's cell total and the new decodes are not stated;

@@ -5,10 +5,12 @@ The engine computes a knot point as a fixed list of kernel passes followed by
 the dense product. A kernel is a straight-line program for one link's tile.
 The sequencer runs each pass over the links in tree order, one link after the
 other, and the spine carries every word between the tiles, the SRAMs, the
-reciprocal unit and the broadcast bus, one word a cycle. Tiles hold only
-scratch values, because 24 entries are not enough to keep a link's state
-between kernels. Everything that outlives a kernel is stored in the link's
-own SRAM rows, and a child reads its parent's words from the parent's rows.
+reciprocal unit and the broadcast bus, one word a cycle. 24 entries are not
+enough to keep a link's state between kernels, so what outlives a kernel is
+stored in the link's own SRAM rows, and a child reads its parent's words from
+the parent's rows. The Minv sweeps are the exception: they run by column
+across the tiles and keep their columns in the entries (Column-mapped Minv
+sweeps, under Knot interval).
 The sequencer takes JOINTS, PARENT_k and BASE_ACCEL_* at the start of each
 knot point, so a knot point in progress keeps its tree when ENABLE is cleared
 and those registers are written before it ends.
@@ -17,9 +19,12 @@ The kernels are written in ``model/kernels.py`` and assembled by
 ``model/assembler.py``, which gives every named value an entry and places each
 operation at the earliest issue slot that its operands and the common
 resources allow. ``model/gen_kernel_rom.py`` writes the result into
-``rtl/fdd_kernel_rom.sv``. The register-level model in ``model/machine.py``
-runs the same ROM words, edge by edge, and is the bit-exact reference for the
-RTL and for the test vectors.
+``rtl/fdd_kernel_rom.sv``. ``model/kernels.py`` holds two programs: the
+column mapping, which the ROM holds, and the link mapping, with which the
+engine was first built and which ``--mapping link`` selects in every model
+script. The register-level model in ``model/machine.py`` runs the same ROM
+words, edge by edge, and is the bit-exact reference for the RTL and for the
+test vectors.
 
 Formulation
 -----------
@@ -94,10 +99,13 @@ pairs           forward   broadcast of link j, dtau column j gathered to SRAM   
 fill            forward   column j of dtau/dq and dtau/dqd into entries 0-23      33
 ==============  ========  ======================================================  ==========
 
-A slot count includes the kernel's drain and the two cycles in which the
-sequencer refills its instruction register and steps to the next link, so a
-kernel never overlaps the next link's. The product then runs as the
-specification's Product mapping says.
+The table is the link mapping's. The column mapping replaces minv_backward
+and minv_forward by five passes and shortens inertia and derivative (its
+table is under Column-mapped Minv sweeps). A slot count includes the
+kernel's drain and the two cycles in which the sequencer refills its
+instruction register and steps to the next link, so a kernel never overlaps
+the next link's. The product then runs as the specification's Product
+mapping says.
 
 The pairs pass uses the broadcast bus. For link j it reads Psi-ddot_j,
 Psi-dot_j, S_j, G_j, H_j and a zero from SRAM onto the bus, 31 words, and
@@ -134,15 +142,21 @@ fp1       8                     torque (not used by the outputs)
 fp1       10-15                 articulated inertia (21 words), later dtau columns
 ========  ====================  ===========================================================
 
-Articulated inertias sit in fp1 rather than in the inverse-inertia macro,
-because 21 words do not fit in the eight 64-bit rows that a link has there
-below its Minv row.
+In the link mapping the articulated inertias sit in fp1 rather than in the
+inverse-inertia macro, because 21 words do not fit in the eight 64-bit rows
+that a link has there below its Minv row. The column mapping, which the ROM
+holds, never forms them. It differs from the table in three places: fp1
+rows 10 to 15 of a link hold only the dtau columns, ii rows 5 to 7 hold
+W = U/D (two words a row), and the carry rows at fp0 0xC0 to 0xD7 are not
+used.
 
 Microinstruction
 ----------------
 
-One ROM word is one issue slot. The ROM holds 1,484 words of 96 bits, and a
-pass table of up to 16 entries gives each pass its start address and order.
+One ROM word is one issue slot. The ROM holds the column mapping's 837
+words of 96 bits (the link mapping had 1,484), and a pass table of up to 16
+entries gives each pass its start address and order. The column mapping has
+12 passes.
 
 =========  =====  ===========================================================================
 field      bits   meaning
@@ -156,9 +170,12 @@ orole      2      tiles that load their output register: 0 none, 1 own, 2 parent
 osel       2      op_out_sel of those tiles
 oaddr      5      op_out_addr
 msrc       3      move source: 0 none, 1 output register of the orole tile, 2 SRAM read
-                  data, 3 reciprocal, 4 constant
+                  data, 3 reciprocal, 4 constant, 5 output register of tile mcol
+                  (zero when the word's column mask fails)
 mword      3      SRAM word of a move (0-3), constant code (0 zero, 1 one, 2-4 base
-                  acceleration x, y, z), or gathered third of an SRAM write (1-3)
+                  acceleration x, y, z), or write data of an SRAM write: 0 stage
+                  register, 1-3 gathered third, 5-7 words 2 and 3 of gathered third
+                  1-3 moved to the low half (for the 64-bit macros)
 mdst       3      move destination: 1 own tile entry, 2 parent tile entry, 3 broadcast,
                   4 reciprocal, 5 stage register word
 maddr      5      destination entry, or stage word
@@ -171,6 +188,14 @@ mmask      3      column mask: 1 subtree, 2 strict subtree, 3 strict ancestor, 4
                   5 the link has a parent (mcol unused)
 mcol       4      column of the mask
 =========  =====  ===========================================================================
+
+Entry code 31 in any entry field (lane rd0, rd1 and wr_addr, oaddr and
+maddr of a move into a tile) stands for entry 12 + link, the link's own word
+of a column that every tile holds. The sequencer replaces the code as it
+loads the instruction register, so the issue decode sees a plain entry. The
+assembler therefore never places a value in entry 31, and
+``model/gen_kernel_rom.py`` refuses to build the column mapping for fewer
+than 24 entries.
 
 A masked move delivers zero and a masked SRAM write is dropped when column
 mcol does not stand in the mask's relation to the link. The Minv kernels use
@@ -203,7 +228,15 @@ before issue, so the ROM and the issue decode each have a cycle of their own.
 Knot interval
 -------------
 
-Per knot point at 12 joints (``python3 model/schedule_report.py``):
+The RTL runs the column mapping. The tables of this section up to the
+staggered design are the link mapping's, which the top of run top_22 ran,
+and show what bound it. SRAM port cycles in them count every request word,
+so a masked write that the sequencer drops counts too. The link-mapping
+columns of the table under Column-mapped Minv sweeps leave those out, which
+is why their fp0, fp1 and ii figures are lower.
+
+Per knot point at 12 joints, link mapping
+(``python3 model/schedule_report.py``):
 
 ==========================================  ===========  ===========
 resource                                    chain        branched
@@ -245,8 +278,8 @@ Lower bounds
 ~~~~~~~~~~~~
 
 Each resource bounds the interval from below by the work it must do for one
-knot point over what it can do in a cycle. For the signed-off top
-(``python3 model/schedule_report.py --bounds``):
+knot point over what it can do in a cycle, rounded up. For the link mapping
+on the top of run top_22 (``python3 model/schedule_report.py --bounds``):
 
 =====================================  ==========  ===========  =============  ==============
 resource                               chain work  chain bound  branched work  branched bound
@@ -287,8 +320,9 @@ Because the two macros of a pair serve alternate knot points, the same
 overlap would at best halve the port bounds as well, and it would leave the
 other rows as they are.
 
-Issue slots bind. 19,241 of the 19,317 cycles that the RTL takes are issue
-slots, because one context issues one word a cycle for one link. The next
+Issue slots bound the link mapping. 19,241 of the 19,317 cycles that the
+RTL took with it are issue slots, because one context issues one word a
+cycle for one link. The next
 bounds are the spine's single source select (14,392 moves) and the fp1 macro
 (4,704 port cycles). The lanes (934 cycles) and the broadcast bus (516) are
 far from binding. Against the 160-cycle target the issue bound is 120 times
@@ -296,16 +330,22 @@ over. Even the chain's dependent path alone, 4,193 cycles or 2,097 with two
 knot points in flight, is 13 times over, so the target is missed by the
 formulation and storage as much as by the issue order.
 
-Measured with the RTL (Verilator, ``solver_out_last`` to ``solver_out_last``):
+Measured with the RTL (top testbench in Verilator, from one
+``solver_out_last`` to the next), with the link mapping in run top_22 and
+with the column mapping at commit a665f7f:
 
-==========  ======  ==============
-case        joints  cycles a knot
-==========  ======  ==============
-chain12     12      19,317
-tree12      12      19,317
-joints7     7       11,286
-joints1     1       1,678
-==========  ======  ==============
+==========  ======  ============  ==============
+case        joints  link mapping  column mapping
+==========  ======  ============  ==============
+chain12     12      19,317        11,229
+tree12      12      19,317        11,229
+joints7     7       11,286        6,578
+joints1     1       1,678         1,026
+==========  ======  ============  ==============
+
+The model counts a knot point from its start to the end of its product,
+which is two cycles more than the bench's count in every case (11,231 for
+chain12). Tables of model figures below carry that offset.
 
 The next knot point's sweeps do not overlap the product. The fill pass puts
 the columns into all 24 entries, so no entry is free for them, and the
@@ -321,16 +361,19 @@ and broadcast ports, and changes only the sequencer, the spine and the SRAM
 request path. It exists in the model (``machine.Machine`` with
 ``contexts=3``), not in the RTL.
 
-The sequencer gets three issue contexts. Link k always runs in context
-k mod 3, so each context serves four fixed tiles (context 0 serves tiles 0,
-3, 6 and 9). Within a pass the links start a fixed stagger apart in pass
-order, and a context never stalls. The kernel ROM is folded to match: row r
-of a pass holds three words, those at cycles r, r + stagger and
-r + 2 x stagger of a link's run, so one row read a cycle serves the three
-links in flight, and each context takes its own link's word through a
-rotation. The pass table gives each pass its first row, stagger and order.
-A pass ends with its last link's run, and the next pass starts there, as
-today. A run keeps today's instruction-register fill and end cycles as idle
+The sequencer gets three issue contexts. Link k always runs in context k mod
+3, so each context serves four fixed tiles (context 0 serves tiles 0, 3, 6 and
+9). Within a pass the links start a fixed stagger apart in pass order, and a
+context never stalls. The kernel ROM is folded to match: row r of a pass holds
+three words, those at cycles r, r + stagger and r + 2 x stagger of a link's
+run, so one row read a cycle serves the three links in flight, and each
+context takes its own link's word through a rotation. The pass table gives
+each pass its first row, stagger, order and run length. The folded ROM has no
+end field, so nothing in its words marks where a link's run ends, and the run
+length (9 bits, for runs of up to 469 cycles) says so instead. A pass ends
+with its last link's run, at (links - 1) x stagger + run cycles after its
+start, and the next pass starts there, as today. The model ends every pass
+this way. A run keeps today's instruction-register fill and end cycles as idle
 cycles, so the kernels' slot distances stay as they are.
 
 Each context has its own decode (link, parent, roles, masks and SRAM
@@ -349,9 +392,12 @@ There is no arbitration. The assembler chooses each pass's stagger so that
 two links of a pass never meet, and the hardware only counts it out:
 
 * Every macro gets at most one request a cycle. The assembler books each
-  kernel's SRAM accesses modulo the stagger (an access at slot s also holds
-  slot s + m x stagger, m = 1 to 11, for the later links) and places the
-  kernel with that booking.
+  kernel's SRAM accesses modulo the stagger: an access at slot s holds every
+  slot s + m x stagger, for m positive and negative, because the links
+  before and after it both meet it there. It then places the kernel with
+  that booking. (Booking only the later slots would let an access placed
+  earlier at slot 48 meet one at slot 100 of the next link on fp0, with a
+  stagger of 52.)
 * The broadcast register, the reciprocal unit (from the divisor move to the
   result move), the gather register (from the gather to its last SRAM write)
   and, in the pairs pass, every tile's lane (from its first product to the
@@ -365,6 +411,13 @@ two links of a pass never meet, and the hardware only counts it out:
 * Three contexts cover one link's run: 3 x stagger is at least the kernel's
   slots plus 2, so a ROM row never needs more than three words.
 
+No kernel of either program moves a word into its parent's tile or drives
+its parent's lanes or output register: the parent codes (mdst 2, orole 2
+and lrole 2) occur in no ROM word. With three contexts a parent and its
+child sit in different contexts on every link of the chain, and a context
+reaches only its own four tiles, so the staggered sequencer drops those
+codes rather than give them a path.
+
 The staggers hold for any tree of up to 12 joints whose parents are numbered
 below their children, so the sequencer needs no rule that depends on the
 tree. The model raises an error if two contexts meet on a macro, on a tile's
@@ -373,18 +426,27 @@ on the reciprocal unit, if a context reaches a tile that is not its own, or
 if a run needs more than three words in a ROM row. What sets each stagger
 (``python3 model/schedule_report.py --bounds --contexts 3``):
 
-=============  ===  ==============  ============  ==============  =======
-pass           run  busiest port    row distance  run / contexts  stagger
-=============  ===  ==============  ============  ==============  =======
-forward        128  31 (fp0)        45            43              52
-inertia        228  49 (fp0)        1             76              76
-backward       129  37 (fp0)        36            43              49
-minv_backward  469  98 (fp0)        128           157             160
-minv_forward   389  162 (ii)        162           130             163
-derivative     372  147 (fp1)       1             124             149
-pairs          52   31 (broadcast)  1             18              48
-fill           33   24 (fp1)        1             11              24
-=============  ===  ==============  ============  ==============  =======
+=============  ===  ==============  ============  ==============  =======  =======================
+pass           run  busiest port    row distance  run / contexts  stagger  meets at stagger - 1 on
+=============  ===  ==============  ============  ==============  =======  =======================
+forward        128  31 (fp0)        45            43              52       fp0 port
+inertia        228  49 (fp0)        1             76              76       -
+backward       129  37 (fp0)        36            43              49       fp0 port, fp1 port
+minv_backward  469  98 (fp0)        128           157             160      fp1 port, fp0 port
+minv_forward   389  162 (ii)        162           130             163      ii port
+derivative     372  147 (fp1)       1             124             149      fp1 port, fp0 port
+pairs          52   31 (broadcast)  1             18              48       fp1 port
+fill           33   24 (fp1)        1             11              24       fp1 port
+=============  ===  ==============  ============  ==============  =======  =======================
+
+The last column names the resources on which two links of the placed words
+would meet one cycle earlier. The count of accesses does not always set the
+stagger, as the pairs pass shows. Its busiest resource is the broadcast bus
+(31 words), but a link reads fp1 from slot 0 and writes its gathered column
+there up to slot 47, so the next link's first read can come no sooner than
+48 slots later. The lanes are held for less: a link owns lane A of every
+tile from its first product at slot 3 to the gather at slot 38, and lane B
+from slot 9 to slot 42, which alone would allow a stagger of 36.
 
 Cycles a knot point, from one solver_out_last to the next in the RTL and
 from the knot point's start to the end of its product in the model
@@ -413,24 +475,28 @@ the 12-joint cases in the model.
 
 Bounds of the staggered design, from the same command:
 
-=====================================  ==========  ===========  =============  ==============
-resource                               chain work  chain bound  branched work  branched bound
-=====================================  ==========  ===========  =============  ==============
-lane products, busiest tile (2 lanes)  1,867       934          1,735          868
-issue slots (3 a cycle)                21,797      7,266        21,797         7,266
-spine moves (3 a cycle)                14,392      4,798        14,392         4,798
-spine words into one tile (1 a cycle)  890         890          890            890
-broadcast words (1 a cycle)            516         516          516            516
-lt port cycles (1 a cycle)             396         396          396            396
-ii port cycles (1 a cycle)             3,276       3,276        3,276          3,276
-fp0 port cycles (1 a cycle)            3,847       3,847        3,847          3,847
-fp1 port cycles (1 a cycle)            4,704       4,704        4,704          4,704
-dependent chain, one knot point        5,704       5,704        3,345          3,345
-dependent chain, two knot buffers      5,704       2,852        3,345          1,673
-=====================================  ==========  ===========  =============  ==============
+=======================================  ==========  ===========  =============  ==============
+resource                                 chain work  chain bound  branched work  branched bound
+=======================================  ==========  ===========  =============  ==============
+lane products, busiest tile (2 lanes)    1,867       934          1,735          868
+issue slots (3 a cycle, product rows 1)  21,797      7,362        21,797         7,362
+spine moves (3 a cycle, product rows 1)  14,392      4,894        14,392         4,894
+spine words into one tile (1 a cycle)    890         890          890            890
+broadcast words (1 a cycle)              516         516          516            516
+lt port cycles (1 a cycle)               396         396          396            396
+ii port cycles (1 a cycle)               3,276       3,276        3,276          3,276
+fp0 port cycles (1 a cycle)              3,847       3,847        3,847          3,847
+fp1 port cycles (1 a cycle)              4,704       4,704        4,704          4,704
+dependent chain, one knot point          5,704       5,704        3,345          3,345
+dependent chain, two knot buffers        5,704       2,852        3,345          1,673
+=======================================  ==========  ===========  =============  ==============
 
-The issue bound falls to 7,266 cycles, and the spine's to 4,798. The booked
-kernels are longer, so the issue work grows to 21,797 context cycles. The
+The 144 product rows are issued by the sequencer alone, one a cycle, so the
+issue bound is (21,797 - 144) / 3 + 144 = 7,362 cycles, rounded up, and the
+spine's is (14,392 - 144) / 3 + 144 = 4,894. Only one context can use the
+broadcast bus or the reciprocal unit in a cycle, and the broadcast bus has
+its own row. The booked kernels are longer, so the issue work grows to
+21,797 context cycles. The
 interval of 10,006 cycles sits well above every bound, because a pass takes
 eleven staggers and one run, and each stagger is set by the one resource that
 its pass uses most. The ii macro sets it in the Minv forward pass (162
@@ -489,16 +555,16 @@ In the floorplan, about 15,000 more placed cells (about 2,400 um2 at the mean
 cell area of run top_06) raise the top's utilization from 53.9% to about 55.4%
 in the frozen outline, mostly in the band.
 
-Column-mapped Minv sweeps (model)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Column-mapped Minv sweeps
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The Minv recursions can be mapped by column, as the product and the pairs
 pass already are. A tile then keeps its own column's running values in its
 entries, and the sequencer puts the terms of the link being processed on the
 broadcast bus, so one broadcast word drives up to twelve updates. This
-program is in ``model/kernels.py`` as the mapping ``column``. The RTL's ROM
-and sequencer still run the mapping ``link``, so every figure in this
-subsection comes from the model.
+program is in ``model/kernels.py`` as the mapping ``column``, and the RTL's
+ROM and sequencer run it since commit a665f7f. Figures marked RTL come from
+the top testbench on that commit, and all others from the model.
 
 The articulated inertia of link k equals its composite inertia IC_k less
 W_d U_d^T for every link d below k, where W_d = U_d/D_d. So
@@ -531,18 +597,23 @@ entries      use in tile j
 12-23        column j of Minv, row a in entry 12 + a (column and rows passes)
 ===========  ==========================================================
 
-The same program keeps the derivative pass's operands in entries from one
-sum to the next, evicting the word needed furthest ahead, and lets a load
-take its word from a row that the macro's read-data register still holds.
-The wrapper loads that register only on a read, so this needs no hardware.
-The pairs pass takes the entries of alpha, 2 alpha, beta and S from the
-derivative kernel's allocation. The inertia pass no longer writes the
+The same program keeps the derivative pass's operands in entries from one sum
+to the next, evicting the word needed furthest ahead, and lets a load take its
+word from a row that the macro's read-data register still holds. This needs no
+hardware, because the wrapper loads that register only in the cycle after a
+read and holds it through writes and idle cycles (specification, Memories). It
+does need care in the program: a write to the row between the read and the
+last use would leave the old word in the register, and another read of the
+macro would replace the row. The assembler refuses both (``check_read_data``
+in ``model/assembler.py``, run on every pass of both programs as they are
+built). The pairs pass takes the entries of alpha, 2 alpha, beta and S from
+the derivative kernel's allocation. The inertia pass no longer writes the
 articulated rows (fp1 rows 10 to 15 of a link then hold only the dtau
-columns), link k's
-inverse-inertia rows 5 to 7 hold W_k, two words a row, and the carry rows at
-fp0 0xC0 to 0xD7 are not used.
+columns), link k's inverse-inertia rows 5 to 7 hold W_k, two words a row, and
+the carry rows at fp0 0xC0 to 0xD7 are not used.
 
-The kernels need three codes that the sequencer does not decode today:
+The kernels need three codes, which the sequencer decodes since the same
+commit:
 
 ==========================  =====  =============================================
 field                       code   meaning
@@ -554,6 +625,12 @@ entry fields of a word      31     entry 12 + link (lane rd0, rd1 and wr_addr,
 mword of an SRAM write      5-7    words 2 and 3 of gathered third 1 to 3, for
                                    the 64-bit macros
 ==========================  =====  =============================================
+
+The mapping needs 24 entries or more, because it holds column j of Minv in
+entries 12 to 23 of tile j, and code 31 is reserved: at 32 entries no value
+may be placed in entry 31. ``model/gen_kernel_rom.py --entries N`` refuses
+the column mapping below 24 entries, and the assembler refuses to place a
+value in entry 31 (both programs do so at 32 entries today).
 
 ==================  =========  ==========
 pass                order      slots/link
@@ -579,29 +656,33 @@ U_a, D, 1/D, W, every carry and backward word, every w_a and each row. On
 the four robots the float form matches inv(M) to 2e-12. The largest error is
 0.44 of its tolerance (7 joints, knot 0) against 0.35 for the link mapping.
 
-Model figures, in cycles a knot point on today's sequencer
-(``python3 model/check_model.py --mapping column``):
+Cycles a knot point on today's sequencer (RTL: the top testbench, from one
+``solver_out_last`` to the next; model: ``python3 model/check_model.py``
+with and without ``--mapping column``, from the knot point's start to the
+end of its product, which is two cycles more):
 
-==========  ======  ===========  ============  ==============
-case        joints  RTL, link    model, link   model, column
-==========  ======  ===========  ============  ==============
-chain12     12      19,317       19,319        11,231
-tree12      12      19,317       19,319        11,231
-joints7     7       11,286       11,288        6,580
-joints1     1       1,678        1,680         1,028
-==========  ======  ===========  ============  ==============
+==========  ======  ===========  ============  ============  ==============
+case        joints  RTL, link    model, link   RTL, column   model, column
+==========  ======  ===========  ============  ============  ==============
+chain12     12      19,317       19,319        11,229        11,231
+tree12      12      19,317       19,319        11,229        11,231
+joints7     7       11,286       11,288        6,578         6,580
+joints1     1       1,678        1,680         1,026         1,028
+==========  ======  ===========  ============  ============  ==============
 
-Each resource per knot point at 12 joints, which is also a lower bound on
-the interval in cycles (``python3 model/schedule_report.py --mapping
-column``, and without the option for the link mapping):
+Each resource per knot point at 12 joints, which bounds the interval from
+below, and the dependent-chain estimate (``python3 model/schedule_report.py
+--mapping column``, and without the option for the link mapping). Port
+cycles here count the accesses made, so a masked write that the sequencer
+drops is left out, and divided counts are rounded up:
 
 =========================================  ========  ========  ========  ========
 resource                                   link      link      column    column
                                            chain12   tree12    chain12   tree12
 =========================================  ========  ========  ========  ========
 issue slots, one word a cycle              19,097    19,097    11,006    11,006
-lane products / 24 lanes                   900       849       830       712
-busiest tile's lane products / 2 lanes     933       867       850       811
+lane products / 24 lanes                   901       850       831       712
+busiest tile's lane products / 2 lanes     934       868       850       812
 busiest tile's operation slots             1,729     1,663     1,410     1,399
 spine moves, one a cycle                   14,392    14,392    6,677     6,677
 spine words into tiles                     10,680    10,680    4,032     4,032
@@ -610,45 +691,70 @@ lt port cycles (loader included)           540       540       372       372
 ii port cycles (product included)          3,271     3,271     847       847
 fp0 port cycles                            3,710     3,634     1,214     1,214
 fp1 port cycles                            4,696     4,696     1,042     1,042
-dependent chain (estimate)                 5,789     3,444     3,341     2,262
+dependent chain (estimate)                 9,238     7,575     3,866     2,946
 =========================================  ========  ========  ========  ========
 
-Port cycles count the accesses made, so a masked write that the sequencer
-drops is left out. The dependent chain runs the passes one after another.
-In a pass whose links depend on each other, a link may start a hop after
-the link before it, where the hop is the largest distance in the scheduled
-kernel from the first read of a row to the slot after the last write of that
-row (for the column passes, of an entry). Links of a pass that drives the
-broadcast bus take turns on it. On the link-mapped chain this gives 5,789
-cycles, where the table under Lower bounds gives 4,193, because that one
-lets a link start one row distance after the link it depends on and leaves
-the broadcast bus out.
+The dependent chain is an estimate, not a bound. It runs the passes one
+after another, as the sequencer does. In a pass whose links depend on each
+other, a link may start a hop after the link before it, where the hop is the
+largest distance in the scheduled kernel from the first read of a row to the
+slot after the last write of that row (for the column passes, of an entry).
+The links of a pass also take turns on the broadcast bus and on each SRAM
+port, so a pass lasts at least the busiest one's uses over all its links,
+plus the lead-in to the first use in a kernel and the tail after the last.
+The derivative pass of the column mapping, for example, reads fp1 38 times
+a link, which makes 456 port cycles, and with its lead-in and tail it takes
+508 cycles, where its 220-slot kernel alone would suggest 220. On the
+link-mapped chain the estimate is 9,238 cycles, where the table under Lower
+bounds gives 4,193, because that one lets a link start one row distance
+after the link it depends on and leaves the bus and the ports out.
 
-On today's sequencer the column mapping is bound by its 11,006 issue slots.
-With a sequencer that issues to several tiles in one cycle the spine's one
-move a cycle binds next, at 6,677. With that relieved too, the dependent
-chain binds, at 3,341 cycles for the chain and 2,262 for the branched tree.
-Behind it come the busiest tile's own kernels (1,410 operation slots), fp0
-(1,214 port cycles), fp1 (1,042) and the broadcast bus (1,033).
+On today's sequencer the column mapping is bound by its 11,006 issue slots,
+which with the 144 product rows and the sequencer's own steps between passes
+make up the 11,229 cycles. With a sequencer that issues to several tiles in
+one cycle the spine's one move a cycle binds next, at 6,677. With that
+relieved too, the estimate of the dependent chain binds, at 3,866 cycles for
+the chain and 2,946 for the branched tree.
 
-On the chain the Minv sweeps now take 1,246 cycles of the 3,341, against
-3,544 of 5,789 with the link mapping. Their hops are 53 slots (articulated),
-26 (columns) and 16 (rows). The RNEA forward and backward sweeps, still
-mapped by link with hops of 44 and 33 slots, are now the longest part at
-1,100 cycles, followed by the pairs pass at 372 on the broadcast bus.
+Below all of these lies a floor that no sequencer or spine removes. The
+busiest tile issues 1,410 operation slots a knot point on the chain (lane
+products, output-register loads and spine writes into its entries) and
+1,399 on the branched tree, 8.8 times 160. At 160 cycles the 24 lanes have
+3,840 slots, of which the product takes 3,456. That leaves 384 lane
+products for sweeps that need 16,482 on the chain and 13,632 on the tree in
+the column mapping. This formulation on 24 lanes therefore cannot meet 160
+cycles.
 
-The hardware change is confined to the top. The sequencer needs the three
-decodes above (an estimate of about 100 gates) and a third bit of its SRAM
-write select, and the spine's 64-bit write data gets three more inputs. No
-tile change is needed. The substitution of code 31 adds a compare and a
-multiplexer to every entry field on the way from the instruction register to
-the tile operation registers, and the top closes setup with only 2.1 ps to
-spare, so the substitution should be made on the fetch side, into the
-instruction register. Reuse of
-the read-data register assumes that no other read of the same macro comes
-between the read and its last use. Once the product's Minv reads overlap the
-next knot point's sweeps, the product would have to keep to the ii macro's
-free slots.
+By pass (``schedule_report.py --mapping column`` prints the breakdown), the
+Minv sweeps are the longest part of the chain's estimate at 1,288 cycles of
+the 3,866, against 4,804 of 9,238 with the link mapping. Their entry hops
+are 53 slots (articulated), 26 (columns) and 16 (rows). The RNEA forward and
+backward sweeps, still mapped by link with hops of 44 and 33 slots, come
+next at 1,100 cycles, then the derivative pass at 508 and the pairs pass at
+393 on the broadcast bus.
+
+The hardware change is confined to the top, and no tile change is needed.
+The sequencer decodes msrc 5 as a tile move from tile mcol's output
+register, its SRAM write select has a third bit, and the spine's 64-bit
+write data gets the three gathered-pair inputs. The substitution of code 31
+would add a compare and a multiplexer to every entry field between the
+instruction register and the tile operation registers, where the top closed
+setup with only 2.1 ps to spare (run top_22), so the sequencer makes it on
+the fetch side, as it loads the instruction register. The fetch path (pc,
+ROM, instruction register) was itself the worst core_clk path at the
+clock-tree stage of an earlier build (-4.04 ps), and it has not been timed
+with the new ROM and decodes.
+
+The product could not simply overlap the next knot point's sweeps. The SRAM
+ports are not the obstacle, because the next knot point uses the other
+buffer's macros (u_ii1 against u_ii0 for the Minv rows). The entries, the
+lanes and the broadcast bus are: the fill pass puts the dtau columns into
+all 24 entries and the column passes keep Minv in entries 12 to 23, the
+product uses both lanes of every tile in every row, and it takes the
+broadcast bus for one Minv word a cycle, while the column sweeps put 889
+words a knot point on it. Reusing the read-data register also rests on one
+kernel running at a time, because another link's read of the macro would
+come between.
 
 Column mapping on the staggered sequencer (model)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -684,38 +790,38 @@ The rest are rules for the assembler, and they cost no hardware:
 * A broadcast word holds the bus until its last use.
 * A column pass starts its links at least its entry hop apart.
 
-Cycles a knot point (``check_model.py`` with ``--contexts`` and
-``--mapping``; the RTL figures are run top_22's workload, two cycles fewer
-than the model's count):
+Cycles a knot point (model: ``check_model.py`` with ``--contexts`` and
+``--mapping``; RTL: the top testbench with each mapping on one context, two
+cycles fewer than the model's count, as under Column-mapped Minv sweeps):
 
-==========  ======  ======  ======  ==========  ======  ==========
-case        joints  RTL     link    link,       column  column,
-                                    3 contexts          3 contexts
-==========  ======  ======  ======  ==========  ======  ==========
-chain12     12      19,317  19,319  10,006      11,231  6,335
-tree12      12      19,317  19,319  10,006      11,231  6,335
-joints7     7       11,286  11,288  6,305       6,580   3,969
-joints1     1       1,678   1,680   1,893       1,028   1,159
-==========  ======  ======  ======  ==========  ======  ==========
+==========  ======  ======  ======  ==========  ======  ======  ==========
+case        joints  RTL,    link    link,       RTL,    column  column,
+                    link            3 contexts  column          3 contexts
+==========  ======  ======  ======  ==========  ======  ======  ==========
+chain12     12      19,317  19,319  10,006      11,229  11,231  6,335
+tree12      12      19,317  19,319  10,006      11,229  11,231  6,335
+joints7     7       11,286  11,288  6,305       6,578   6,580   3,969
+joints1     1       1,678   1,680   1,893       1,026   1,028   1,159
+==========  ======  ======  ======  ==========  ======  ======  ==========
 
 Bounds and staggers of the combination
 (``python3 model/schedule_report.py --bounds --contexts 3 --mapping column``):
 
-=====================================  ==========  ===========  =============  ==============
-resource                               chain work  chain bound  branched work  branched bound
-=====================================  ==========  ===========  =============  ==============
-lane products, busiest tile (2 lanes)  1,700       850          1,623          812
-issue slots (3 a cycle)                12,722      4,241        12,722         4,241
-spine moves (3 a cycle)                6,677       2,226        6,677          2,226
-spine words into one tile (1 a cycle)  336         336          336            336
-broadcast words (1 a cycle)            1,033       1,033        1,033          1,033
-lt port cycles (1 a cycle)             240         240          240            240
-ii port cycles (1 a cycle)             852         852          852            852
-fp0 port cycles (1 a cycle)            1,231       1,231        1,231          1,231
-fp1 port cycles (1 a cycle)            1,008       1,008        1,008          1,008
-dependent chain, one knot point        3,328       3,328        2,012          2,012
-dependent chain, two knot buffers      3,328       1,664        2,012          1,006
-=====================================  ==========  ===========  =============  ==============
+=======================================  ==========  ===========  =============  ==============
+resource                                 chain work  chain bound  branched work  branched bound
+=======================================  ==========  ===========  =============  ==============
+lane products, busiest tile (2 lanes)    1,700       850          1,623          812
+issue slots (3 a cycle, product rows 1)  12,722      4,337        12,722         4,337
+spine moves (3 a cycle, product rows 1)  6,677       2,322        6,677          2,322
+spine words into one tile (1 a cycle)    336         336          336            336
+broadcast words (1 a cycle)              1,033       1,033        1,033          1,033
+lt port cycles (1 a cycle)               240         240          240            240
+ii port cycles (1 a cycle)               852         852          852            852
+fp0 port cycles (1 a cycle)              1,231       1,231        1,231          1,231
+fp1 port cycles (1 a cycle)              1,008       1,008        1,008          1,008
+dependent chain, one knot point          3,328       3,328        2,012          2,012
+dependent chain, two knot buffers        3,328       1,664        2,012          1,006
+=======================================  ==========  ===========  =============  ==============
 
 =================  ===  ==============  ============  ==============  =======  =======================
 pass               run  busiest port    row distance  run / contexts  stagger  meets at stagger - 1 on
@@ -760,8 +866,9 @@ select (about 400), the output-field select (about 300), three entry
 substitutions (about 300) and the gathered-pair write data (about 200). That
 is about 7,200 cells over today's top, or about 36,600 at synthesis and
 54,700 placed at today's ratio, against the ceiling of 60,000. The column
-select is as deep as today's source select over twelve tiles. None of it
-exists in RTL.
+select is as deep as today's source select over twelve tiles. The RTL has
+the gathered-pair write data, and the entry substitution and column source
+of one context. The rest is not built.
 
 Accuracy
 --------
@@ -769,7 +876,9 @@ Accuracy
 ``python3 model/check_model.py`` runs the bit-exact model on the test robots
 (12-joint chain, branched 12-joint tree, 1 and 7 joints, link lengths 0.1 to
 0.5 m, masses 0.5 to 5 kg, rates up to 1 rad/s) and compares both Jacobians
-with central differences of float forward dynamics.
+with central differences of float forward dynamics. The table below is the
+link mapping's. The column mapping's figures are under Column-mapped Minv
+sweeps, and ``--mapping column`` gives them.
 
 The tolerance comes from the Q16.16 step (2^-16). Every write-back rounds to
 the nearest step, so it adds an error of at most half a step. We spread that
@@ -807,30 +916,34 @@ RTL and model
 
 The RTL and the model agree bit for bit. With the vectors of the test cases
 (``tests/cases/README.rst``) every output beat of the RTL matches the model on
-all five cases, and on the branched tree every row of both force-partial
-macros and of the inverse-inertia macro matches too. The full-range case
-saturates accumulators and meets D <= 2, and STATUS shows SATURATED and
-RECIP_RANGE as the model predicts.
+all five cases, with the link program in run top_22 and with the column
+program at commit a665f7f. With the link program every row of both
+force-partial macros and of the inverse-inertia macro of the branched tree
+matched too; that comparison has not been repeated for the column program.
+The full-range case saturates accumulators and meets D <= 2, and STATUS
+shows SATURATED and RECIP_RANGE as the model predicts.
 
 Open
 ----
 
-* The knot interval is 19,317 cycles at 12 joints against the 160-cycle
-  target, bound by issue slots (19,241 a knot point at one a cycle).
+* The knot interval is 11,229 cycles at 12 joints against the 160-cycle
+  target (19,317 with the link mapping), bound by issue slots (11,150 a knot
+  point at one a cycle, the product rows included).
+* This formulation cannot meet 160 cycles on 24 lanes whatever the
+  sequencer and spine: the busiest tile needs 1,410 operation slots a knot
+  point on the chain and 1,399 on the branched tree, and at 160 cycles the
+  lanes have 384 products left for sweeps that need 16,482 on the chain.
 * Links at the same depth do not run together, and the next knot point's
   sweeps do not overlap the product. The staggered multi-issue design
-  reaches 10,006 cycles in the model but is not in the RTL, and its cost is
-  estimated at the top's cell ceiling.
-* The column mapping on the staggered sequencer reaches 6,335 cycles in the
-  model. It needs one select over all twelve output registers in front of
-  the broadcast register, is not in the RTL, and its cost is estimated.
-* The kernel ROM is 1,484 words of 96 bits in logic. A generic yosys
-  synthesis gives 25,400 gates for the top without tiles and macros, 13,200 of
-  them in the sequencer and about 10,200 in the ROM, against the 16,000 cells
-  planned for the top (32,000 at most). The column loops of the Minv kernels
-  are unrolled twelve times. A sequencer loop over column pairs removes 330
-  words (1,152 words of 101 bits), but every iteration then drains, which adds
-  about 2,800 cycles a knot point, so the kernels stay unrolled.
+  reaches 10,006 cycles in the model with the link mapping and 6,335 with
+  the column mapping, but is not in the RTL, and its cost is estimated. The
+  combination needs one select over all twelve output registers in front of
+  the broadcast register.
+* The kernel ROM is 837 words of 96 bits in logic. A generic yosys synthesis
+  of the ROM alone gives 6,234 cells against 10,228 for the link mapping's
+  1,484 words (run record knot_03). The top has not been synthesized, placed
+  or timed with the new ROM and decodes, so its cell count and the fetch
+  path's slack are not known.
 
 References
 ----------

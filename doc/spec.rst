@@ -273,21 +273,29 @@ Memories
 instance               macro                    contents
 =====================  =======================  ==============================================
 u_lt0, u_lt1           fakeram_256x64           knot records of buffers 0 and 1 (12 rows a link)
-u_ii0, u_ii1           fakeram_256x64           Minv rows and subtree inertia rates of the
-                                                knot points that use buffers 0 and 1
-u_fp0 to u_fp3         fakeram_256x128          per-link sweep and derivative terms and the
-                                                articulated inertias; 0 and 1 for buffer 0,
-                                                2 and 3 for buffer 1
+u_ii0, u_ii1           fakeram_256x64           Minv rows, subtree inertia rates and W = U/D
+                                                of the knot points that use buffers 0 and 1
+u_fp0 to u_fp3         fakeram_256x128          per-link sweep and derivative terms, U and
+                                                1/D, and the dtau columns; 0 and 1 for
+                                                buffer 0, 2 and 3 for buffer 1
 =====================  =======================  ==============================================
 
-The articulated inertias (21 words a link) sit in the force-partial macros,
-because they do not fit below a link's Minv rows. The row-by-row map is in
-the Engine schedule document, section Memory map.
+The row-by-row map is in the Engine schedule document, section Memory map.
+The kernel program in the ROM maps the Minv sweeps by column, so it forms no
+articulated inertias and keeps the Minv carries in the tiles. fp1 rows 10
+to 15 of a link therefore hold only the dtau columns, fp0 rows 0xC0 to 0xD7
+are not used, and link k's ii rows 5 to 7 hold W_k.
 
 Each wrapper drives the macro from registers and registers rd_out in the
 cycle after the macro's edge, so read data is ready two edges after the
-request register. The macros are single-port: the knot-interval derivation
-counts each macro's read and write cycles per knot point.
+request register. The read-data register loads only in the cycle after a
+read and holds its value through writes and idle cycles. A kernel may
+therefore take several words of one row from it, some cycles after the
+read. The assembler allows such a reuse only when no write to that row and
+no other read of the macro comes between the read and the last use, and it
+refuses the program otherwise. The macros are single-port: the
+knot-interval derivation counts each macro's read and write cycles per knot
+point.
 
 Clocks, resets and modes
 ------------------------
@@ -358,13 +366,18 @@ slots, spine words, broadcast words, free entries and SRAM port cycles are in
 the Engine schedule document, for a 12-joint chain and a branched
 12-joint tree.
 
-The interval is 19,317 cycles at 12 joints for the chain and the tree alike,
-measured by the top testbench's workload run, against the required 160.
-Issue slots bind: the sequencer issues one word a cycle for one link, and
-19,241 of the 19,317 cycles are issue slots. The spine's one move a cycle
-comes next (14,392 moves a knot point), then the fp1 macro (4,704 port
-cycles). Even with unlimited issue, spine and lanes, the chain's dependent
-path is 4,193 cycles. The miss is listed in the pending list with its figure.
+The interval is 11,229 cycles at 12 joints for the chain and the tree alike,
+measured by the top testbench's workload run with the column-mapped kernel
+program, against the required 160 (19,317 with the earlier link-mapped
+program, run top_22). Issue slots bind: the sequencer issues one word a cycle
+for one link, and the program has 11,006 issue slots a knot point, 11,150
+with the product rows. The spine's one move a cycle comes next (6,677 moves
+a knot point). Even with unlimited issue, spine and lanes, the chain's
+dependent path is 3,054 cycles. Below all of these the busiest tile needs
+1,410 operation slots a knot point on the chain, ahead of the fp0 macro
+(1,219 port cycles), so this formulation on 24 lanes cannot meet 160 cycles
+whatever the sequencer. The miss is listed in the pending list with its
+figure.
 
 Sizes
 -----
@@ -382,8 +395,13 @@ ENTRIES  cells at synthesis
 =======  =======================
 
 24 entries come nearest the planned 26,000 cells and hold exactly the
-product's 24 column words, so ENTRIES is 24. The top's count, its outline and
-the tile's outline are derived in the Godwit-FDD floorplan and constraints document.
+product's 24 column words, so ENTRIES is 24. The kernel program needs 24
+entries or more, because it keeps column j of Minv in entries 12 to 23 of
+tile j. Entry code 31 is reserved for entry 12 + link, which the sequencer
+substitutes at fetch, so with 32 entries no value may be placed in entry 31.
+``model/gen_kernel_rom.py`` refuses to build the ROM for anything else. The
+top's count, its outline and the tile's outline are derived in the
+Godwit-FDD floorplan and constraints document.
 
 RTL freeze
 ----------
@@ -398,6 +416,15 @@ RTL changes since the freeze:
   synchronizers (see Clocks, resets and modes). Reason: sign-off's structure
   check on the routed top of run top_12 reported scan_mode as an input that
   no logic reads, and the synchronizer flops are outside the scan chains.
+* fdd_sequencer.sv, fdd_spine.sv, godwit_fdd.sv and the generated
+  fdd_kernel_rom.sv (commit a665f7f): the ROM holds the column-mapped kernel
+  program (837 words instead of 1,484), and the sequencer decodes its three
+  new codes: entry code 31 (entry 12 + link, replaced at fetch), move source
+  5 (the output register of tile mcol) and SRAM write data 5 to 7 (words 2
+  and 3 of a gathered third, for the 64-bit macros, with a third bit of the
+  write select). The tiles are unchanged. Reason: the knot-interval goal is
+  missed, at 19,317 cycles against 160 in run top_22, and the column program
+  takes it to 11,229 cycles. The top has not been built with this change.
 
 The outlines are frozen with the RTL. They follow from the utilization
 targets, as the Godwit-FDD floorplan and constraints document derives them.

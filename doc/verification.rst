@@ -28,18 +28,21 @@ cycle of every run:
 A run that finds no error ends with BENCH PASS. A watchdog at 2 ms ends a run
 that hangs with BENCH FAIL.
 
-The ten functional runs simulate 748 us of core time together (scan_reset
-adds 12 us) and take about 8.5 s when run one after another on this machine. Most of that is chain12 knot points at
-about 17 us each. Sign-off's bench check also builds the bench, and on a busy
-machine it took anywhere from 22 s to 33 s, so we compare the runs alone. Two
-waits used to add 193 us without checking anything. In the registers run,
-after ENABLE is cleared, the bench used to wait three knot intervals. It now
-polls STATUS until RUNNING falls, waits 200 cycles, and then checks that
-RUNNING is still low and that KNOT_COUNT equals the knot points seen. In the
-core_reset and reset_min runs, a core reset aimed at an offered input beat
-could wait 80,000 cycles after both records had already been taken. It now
-fires as soon as nothing is left to offer, so it falls in stream traffic
-rather than after it. The third fullrange knot point (see Mutants) adds 18 us.
+The figures of this paragraph and its table were measured with the link
+program in the ROM. The ten functional runs then simulated 748 us of core time
+together (scan_reset adds 12 us) and took about 8.5 s when run one after
+another on this machine. Most of that was chain12 knot points at about 17 us
+each (about 10 us with the column program). Sign-off's bench check also builds
+the bench, and on a busy machine it took anywhere from 22 s to 33 s, so we
+compare the runs alone. Two waits used to add 193 us without checking
+anything. In the registers run, after ENABLE is cleared, the bench used to
+wait three knot intervals. It now polls STATUS until RUNNING falls, waits 200
+cycles, and then checks that RUNNING is still low and that KNOT_COUNT equals
+the knot points seen. In the core_reset and reset_min runs, a core reset aimed
+at an offered input beat could wait 80,000 cycles after both records had
+already been taken. It now fires as soon as nothing is left to offer, so it
+falls in stream traffic rather than after it. The third fullrange knot point
+(see Mutants) adds 18 us.
 
 =================  ================  ===============
 run                before (us)       now (us)
@@ -100,9 +103,12 @@ control logic (20)         16           17           14
 =========================  ===========  ===========  ====
 
 Mutant 97. After a write, the wrapper also loads its read-data register, and
-the macro then returns the old word of the written row. The spine takes a
-force-partial word within two cycles of its read, and the kernels never write
-the same macro early enough to overwrite it first. We replayed the extra load
+the macro then returns the old word of the written row. With the link
+program the spine took a force-partial word within two cycles of its read,
+and the kernels never wrote the same macro early enough to overwrite it
+first. The column program takes words from the register up to many cycles
+after the read, with writes to other rows in between, so this argument no
+longer holds and the mutant may now be visible. We replayed the extra load
 after every write to the force-partial macros of buffer 1 in the model, for
 the five cases and three random trees. The words that moved over the spine
 were the same in every one. Sign-off proved the stronger mutant on u_fp2
@@ -122,7 +128,7 @@ prove it within its time limit.
 
 The record-drop change in fdd_stream_in and fdd_sequencer moved the draw (commit
 c1cc41a), and so did the four copies of the accumulate select in
-fdd_mac_lane. On the current RTL the benches catch 30 of 30 over all modules
+fdd_mac_lane. On that RTL the benches caught 30 of 30 over all modules
 and 17 of 20 in control logic, and sign-off proved 2 and 3 more equivalent.
 The three control survivors are listed below with the one open survivor of
 the c1cc41a draw. Mutants 100 and 107 are mutants 99 and 107 above, on moved
@@ -145,13 +151,15 @@ mutant  draw     change                                  result
 Mutant 112. With its enable stuck at 1, lane B of tile 7 also issues in every
 cycle in which it gets no operation. The lane fields it sees then have acc,
 last and wr at 0, both in the all-zero word of a tile that the sequencer does
-not select and in every ROM word with b_en at 0 (we checked all 1,484 words).
+not select and in every ROM word with b_en at 0 (we checked all 1,484 words
+of the link program and all 837 of the column program).
 Such an issue starts a sum from an addend of 0, so it cannot overflow, and it
 never finishes or writes. All it leaves behind is a new accumulator value,
 and only an issue with acc at 1 reads that. In the ROM, every issue with acc
 at 1 comes in the slot right after an issue of the same lane to the same role
 and link (the word before it has no wait), and a product row issues its
-columns back to back. An extra issue therefore never lands inside a sum, and
+columns back to back. Both hold for the 837 words of the column program as
+well. An extra issue therefore never lands inside a sum, and
 the mutant is equivalent. Sign-off could not prove it within its time limit.
 In the model, the five cases and two random trees give the same output words
 and flags with the mutant, after 3,000 to 75,000 extra issues a case. The
@@ -167,13 +175,37 @@ finish in the next cycle overwrites the result with zero. None of the cases
 met that phase. The fullrange run now sends the raw record again as a third
 knot point, after the real one, and holds back its last beat so that the first
 reciprocal of the raw record lands on that phase. All twelve divisors of the
-raw record are out of range (0x80000000). With the mutant in a scratch copy of
-fdd_recip, the run fails from the first beat of that knot point when the beat
-is held to phase 23, and passes at 21, 22 and 24. Sign-off's own mutant run on
-the c1cc41a RTL with this bench catches mutant 111 in the fullrange run, which
-takes that draw to 17 of 20 in control logic. Because the phase depends on the
+raw record are out of range (0x80000000). Because the phase depends on the
 kernel schedule and on the loader latency, it has to be measured again
-whenever either of them changes. The mutant is not in the current draw.
+whenever either of them changes. With the link program and the mutant in a
+scratch copy of fdd_recip, the run failed from the first beat of that knot
+point when the beat was held to phase 23, and passed at 21, 22 and 24.
+Sign-off's own mutant run on the c1cc41a RTL with this bench caught mutant
+111 in the fullrange run, which took that draw to 17 of 20 in control
+logic.
+
+The column program moved the phase. With the mutant in a scratch copy of
+fdd_recip and the column program's vectors, the fullrange run at phases 0
+to 31 fails only at phase 20, from output beat 144 on, so the bench now
+holds the beat to phase 20 (RANGE_PHASE). At 23 the run passes but no
+longer reaches the hazard. We repeated the sweep on commit 156fad4 with a
+scratch copy of the RTL and the bench outside the repository (the bench
+reading the phase from a plusarg), built in Verilator 5.046. With the
+mutant, output beats from 144 on differ at phase 20 and at no other phase.
+Without it, phases 20 and 23 give no output error. Every fullrange run of
+this RTL, with or without the mutant and at every phase, also reports three
+errors of the CLEAR test (SATURATED reads 0 after rows that saturated after
+a CLEAR). That is the fault of the RTL that the register-map checks found,
+and it is independent of the phase.
+
+Sign-off's mutant check on the column RTL (commit a665f7f, before the bench
+gained the register-map checks of commit e558c57), run as ``signoff run
+signoff/godwit_fdd.toml --only bench,coverage,mutants``, gave 30 of 30 over
+all modules and 18 of 20 in control logic, with line coverage at 99.5% and
+branch coverage at 99.35%. Those are that command's figures. The run has not
+been repeated on the bench with the register-map checks or with
+RANGE_PHASE at 20, and which two control mutants survived is not recorded
+here.
 
 Four-state check
 ----------------
@@ -250,5 +282,6 @@ RECORD_ERROR is set and that a following chain12 record matches the model.
 It then does the same from chain12 to joints7. On the previous RTL this run
 fails in both directions, on RECORD_ERROR and on the output beats.
 
-The knot interval is far from its target (see the schedule document), so the
-workload run measures 19,317 cycles a knot point, not 160.
+The knot interval is far from its target (Engine schedule, section Knot
+interval), so the workload run measures 11,229 cycles a knot point with the
+column program (19,317 with the link program), not 160.

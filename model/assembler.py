@@ -112,6 +112,11 @@ class Kernel:
                     raise KernelError(f"{self.name}: no free entry for {name} at op {index}")
                 else:
                     target = free.pop(0)
+                # Entry code 31 is replaced by the link's column entry at fetch,
+                # so no value may live in entry 31 itself
+                if target == mc.ENTRY_LINK:
+                    raise KernelError(f"{self.name}: {name} would take entry {mc.ENTRY_LINK}, "
+                                      "which the sequencer reads as the link's column entry")
                 where[name] = target
             if kind != "keep":
                 placed.append((kind, target, arg, mapping))
@@ -138,7 +143,9 @@ class Kernel:
                 table.place_store(macro, mode, row, sources, mask)
             elif kind == "recip":
                 table.place_recip(target, mapping[arg])
-        return table.words()
+        words = table.words()
+        check_read_data(self.name, words, table.reused)
+        return words
 
 
 class Schedule:
@@ -148,6 +155,7 @@ class Schedule:
         self.reuse = reuse
         self.reads = {}
         self.holds = {}
+        self.reused = {}
         self.slots = {}
         self.ready = [0] * ENTRIES
         self.landing = [0] * ENTRIES
@@ -313,6 +321,7 @@ class Schedule:
                         self._hold_clear(macro, held[0], slot):
                     w.update({"smacro": macro, "msrc": mc.SRC_SRAM, "mword": word})
                     self.holds.setdefault(macro, []).append((held[0], slot))
+                    self.reused[slot] = key
                 elif not self.busy(slot, "sop") and not self._in_hold(macro, slot) and \
                         self.port_free(macro, slot):
                     w.update({"sop": mc.SRAM_READ, "smacro": macro, "smode": mode, "saddr": row,
@@ -428,6 +437,51 @@ def expand(words):
         slots.append(w)
         slots.extend([None] * w.get("wait", 0))
     return slots
+
+
+def same_row(first, second):
+    """Whether two addresses (mode, row) in one link's kernel can name the same
+    row of a macro. Own and parent rows of one link never meet, because a
+    link is never its own parent."""
+    (mode_a, row_a), (mode_b, row_b) = first, second
+    if mode_a == mode_b:
+        return row_a == row_b
+    if mc.ADDR_ABSOLUTE in (mode_a, mode_b):
+        return (row_a - row_b) % 16 == 0
+    return row_a != row_b and (row_a - row_b) % 16 == 0
+
+
+def check_read_data(name, words, expected=None):
+    """Refuse a word that takes its data from a macro's read-data register
+    without a read of its own, unless the last read of that macro in the
+    kernel is of the row the word means and no write to that row came after
+    it. The wrapper loads the register only in the cycle after a read and
+    holds it through writes, so a write in between leaves the old word, and
+    another read replaces the row. expected maps a slot to the (macro, mode,
+    row) that its word means."""
+    held = {}
+    for slot, w in enumerate(expand(words)):
+        if w is None or w.get("smacro") is None:
+            continue
+        macro = w["smacro"]
+        address = (w.get("smode", 0), w.get("saddr", 0))
+        if w.get("sop") == mc.SRAM_WRITE and macro in held and same_row(held[macro][0], address):
+            held[macro] = (held[macro][0], slot)
+        if w.get("sop") == mc.SRAM_READ:
+            held[macro] = (address, None)
+            continue
+        if w.get("msrc") != mc.SRC_SRAM:
+            continue
+        if macro not in held:
+            raise KernelError(f"{name}: slot {slot} takes a word of macro {macro} "
+                              "before any read of it")
+        row, written = held[macro]
+        if written is not None:
+            raise KernelError(f"{name}: slot {slot} takes row {row} of macro {macro} from the "
+                              f"read-data register after a write to that row at slot {written}")
+        if expected and slot in expected and expected[slot] != (macro, *row):
+            raise KernelError(f"{name}: slot {slot} means row {expected[slot][1:]} of macro {macro}, "
+                              f"but a later read left row {row} in the read-data register")
 
 
 def run_length(words):

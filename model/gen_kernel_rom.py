@@ -7,6 +7,7 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import assembler  # noqa: E402
 import microcode as mc  # noqa: E402
 import kernels  # noqa: E402
 
@@ -76,8 +77,22 @@ def main():
     parser.add_argument("--out", default=str(root / "rtl" / "fdd_kernel_rom.sv"))
     parser.add_argument("--mapping", choices=kernels.MAPPINGS, default="column",
                         help="kernel program: Minv by column (the RTL's ROM) or by link")
+    parser.add_argument("--entries", type=int, default=assembler.ENTRIES,
+                        help="register-file entries of the tile (ENTRIES)")
     args = parser.parse_args()
-    words, passes = kernels.build_program(args.mapping)
+
+    # The column mapping keeps Minv column j in entries 12 to 23 of tile j,
+    # so it needs 24 entries. The assembler refuses to put a value in entry
+    # 31, which the sequencer reads as entry 12 + link.
+    if args.mapping == "column" and args.entries < 24:
+        raise SystemExit(f"the column mapping needs 24 entries or more, not {args.entries}")
+    if not 16 <= args.entries <= 32:
+        raise SystemExit(f"ENTRIES is 16 to 32, not {args.entries}")
+    assembler.ENTRIES = args.entries
+    try:
+        words, passes = kernels.build_program(args.mapping)
+    except kernels.KernelError as error:
+        raise SystemExit(f"{args.mapping} mapping at {args.entries} entries: {error}")
     if len(passes) > PASS_SLOTS:
         raise SystemExit(f"{len(passes)} passes, the table holds {PASS_SLOTS}")
     if len(words) > 2048:

@@ -689,6 +689,7 @@ def pair_words(entries=PAIR_ENTRIES, reuse=False):
                + [(FP0, ROW_G + i // 4, i % 4) for i in range(6)]
                + [(LT, ROW_H + i // 2, i % 2) for i in range(6)])
     slots = {}
+    reused = {}
 
     def word(slot):
         return slots.setdefault(slot, {})
@@ -709,6 +710,8 @@ def pair_words(entries=PAIR_ENTRIES, reuse=False):
                   "mdst": mc.DST_BROADCAST})
         if not reuse or b == 0 or sources[b - 1][:2] != (macro, row):
             w.update({"sop": mc.SRAM_READ, "smode": SELF, "saddr": row})
+        else:
+            reused[b] = (macro, SELF, row)
         use = b + mc.MOVE_TO_BROADCAST_USE
         i = b % 6
         if b < 6:
@@ -744,6 +747,7 @@ def pair_words(entries=PAIR_ENTRIES, reuse=False):
         w["wait"] = 0
         words.append(w)
     words[-1]["end"] = 1
+    assembler.check_read_data("pairs", words, reused)
     return words
 
 
@@ -823,6 +827,7 @@ class Placed:
     def __init__(self, name):
         self.name = name
         self.slots = {}
+        self.reused = {}
         self.end = 0
 
     def put(self, slot, **fields):
@@ -839,6 +844,8 @@ class Placed:
         fields = {"msrc": mc.SRC_SRAM, "mword": word, "mdst": mc.DST_BROADCAST, "smacro": macro}
         if read:
             fields.update({"sop": mc.SRAM_READ, "smode": mode, "saddr": row})
+        else:
+            self.reused[slot] = (macro, mode, row)
         self.put(slot, **fields)
 
     def broadcast_const(self, slot, code):
@@ -852,6 +859,8 @@ class Placed:
                   "smacro": macro}
         if read:
             fields.update({"sop": mc.SRAM_READ, "smode": SELF, "saddr": row})
+        else:
+            self.reused[slot] = (macro, SELF, row)
         self.put(slot, **fields)
         self.drain(slot + mc.MOVE_TO_ENTRY + 2)
 
@@ -893,6 +902,7 @@ class Placed:
         for w in words:
             w.setdefault("lrole", mc.ROLE_NONE)
             w.setdefault("orole", mc.ROLE_NONE)
+        assembler.check_read_data(self.name, words, self.reused)
         return words
 
 
@@ -1093,10 +1103,11 @@ def pass_sources(mapping="link"):
     """The passes of one knot point as (name, source, order), where the source
     is a Kernel still to be placed or words already placed.
 
-    mapping "link" is the program of the RTL's ROM. "column" maps the Minv
+    mapping "column" is the program of the RTL's ROM. It maps the Minv
     sweeps by column across the tiles, holds the derivative pass's operands
     between sums and lets a load take its word from a row that the macro's
-    read-data register still holds.
+    read-data register still holds. "link", the earlier program, keeps the
+    Minv sweeps in SRAM link by link.
     """
     if mapping == "column":
         minv = [("articulated_start", articulated_start_kernel(), mc.ORDER_FORWARD),
@@ -1133,6 +1144,7 @@ def program_passes(mapping="link"):
     for name, body, order in pass_sources(mapping):
         if isinstance(body, Kernel):
             body = body.assemble()
+        assembler.check_read_data(name, body)
         passes.append((name, [mc.unpack(mc.pack(w)) for w in body], order))
     return passes
 
@@ -1169,6 +1181,7 @@ def build_staggered_program(contexts, mapping="link"):
             stagger = assembler.stagger_of(body, order, contexts, COLUMN_HOPS.get(name, 1))
         else:
             body, stagger = assembler.assemble_staggered(source, order, contexts)
+        assembler.check_read_data(name, body)
         staggers.append(stagger)
         words.extend(mc.unpack(mc.pack(w)) for w in body)
     return words, passes, staggers

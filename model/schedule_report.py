@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Resource counts of the kernel passes, per link and per knot point.
 
---mapping picks the kernel program (link, the ROM's, or column). --bounds
+--mapping picks the kernel program (column, the ROM's, or link). --bounds
 prints, as RST tables, the lower bound that each resource puts on the knot
 interval, for the 12-joint chain and the branched 12-joint tree; --contexts K
 takes the staggered program and capacities of K issue contexts.
@@ -111,7 +111,7 @@ def knot_counts(passes, tree):
     total = Counter()
     tile_products = Counter()
     tile_slots = Counter()
-    chain = 0
+    chain = {}
     for name, words, order in passes:
         links = [0] if order == mc.ORDER_ONCE else list(range(n))
         if order == mc.ORDER_BACKWARD:
@@ -121,8 +121,23 @@ def knot_counts(passes, tree):
         step = kernels.COLUMN_HOPS.get(name, hop(words, order))
         latency = length + (tree.depth - 1) * step if step and order != mc.ORDER_ONCE else length
 
-        # links of a pass that drives the broadcast bus take turns on it
-        chain += max(latency, len(links) * c["broadcast"])
+        # The links of a pass take turns on the broadcast bus and on each
+        # macro's port, so the pass lasts at least the busiest one's uses
+        # over all links, plus the lead-in to its first use in a kernel and
+        # the tail after its last
+        uses = {}
+        for link in links:
+            slot = 0
+            for w in words:
+                if w.get("mdst") == mc.DST_BROADCAST:
+                    uses.setdefault("broadcast", []).append(slot)
+                if w.get("sop") == mc.SRAM_READ or (
+                        w.get("sop") == mc.SRAM_WRITE
+                        and tree.mask(w.get("mmask", 0), w.get("mcol", 0), link)):
+                    uses.setdefault(MACROS[w["smacro"]], []).append(slot)
+                slot += 1 + w.get("wait", 0)
+        limits = [min(u) + len(u) + length - 1 - max(u) for u in uses.values()]
+        chain[name] = max([latency] + limits)
         for link in links:
             total["slots"] += length
             for w in words:
@@ -154,7 +169,8 @@ def knot_counts(passes, tree):
     total["lt"] += LOADER_ROWS
     total["tile_products"] = max(tile_products.values())
     total["tile_slots"] = max(tile_slots.values())
-    total["chain"] = chain + product
+    total["chain"] = sum(chain.values()) + product
+    total["chain_passes"] = chain
     return total
 
 
@@ -163,8 +179,8 @@ def estimate_rows(total):
     the interval in cycles, with the sequencer it applies to."""
     rows = [
         ("issue slots, one word a cycle", total["slots"], "today"),
-        ("lane products / 24 lanes", total["products"] // LANES, "all"),
-        ("busiest tile's lane products / 2 lanes", total["tile_products"] // 2, "all"),
+        ("lane products / 24 lanes", -(-total["products"] // LANES), "all"),
+        ("busiest tile's lane products / 2 lanes", -(-total["tile_products"] // 2), "all"),
         ("busiest tile's operation slots", total["tile_slots"], "all"),
         ("spine moves, one a cycle", total["moves"], "spine"),
         ("spine words into tiles", total["words_in"], "info"),
@@ -195,10 +211,16 @@ def counts_table(mapping):
 
     print()
     trees = [("chain12", Tree(gen_cases.CHAIN)), ("tree12", Tree(gen_cases.BRANCHED))]
-    tables = [estimate_rows(knot_counts(passes, tree)) for _, tree in trees]
+    totals = [knot_counts(passes, tree) for _, tree in trees]
+    tables = [estimate_rows(total) for total in totals]
     print(f"{'per knot point, N=12':42}" + "".join(f"{name:>10}" for name, _ in trees))
     for index, (label, _, _) in enumerate(tables[0]):
         print(f"{label:42}" + "".join(f"{table[index][1]:10d}" for table in tables))
+    print()
+    print(f"{'dependent chain by pass (estimate)':42}" + "".join(f"{name:>10}" for name, _ in trees))
+    for name, _, _ in passes:
+        print(f"{name:42}" + "".join(f"{total['chain_passes'][name]:10d}" for total in totals))
+    print(f"{'product':42}" + "".join(f"{PRODUCT_ROWS * tree.joints:10d}" for _, tree in trees))
     print()
     cases = [("today's sequencer", ("today", "all", "spine")),
              ("several tiles a cycle, one spine move a cycle", ("all", "spine")),
@@ -285,13 +307,18 @@ def bound_rows(bodies, contexts):
         lanes += [busiest, -(-busiest // 2)]
     rows = [("lane products, busiest tile (2 lanes)", *lanes)]
 
+    # The sequencer issues the product rows alone, one a cycle, whatever
+    # the number of contexts
     issue = total["slots"] + product
     moves = total["moves"] + product
     words_in = sum(per_link[name]["words_in"] for name in per_link if runs[name] == JOINTS)
     broadcast = total["broadcast"] + product
+    alone = "" if contexts == 1 else ", product rows 1"
+    issue_bound = -(-(issue - product) // contexts) + product
+    moves_bound = -(-(moves - product) // contexts) + product
     shared = [
-        (f"issue slots ({contexts} a cycle)", issue, -(-issue // contexts)),
-        (f"spine moves ({contexts} a cycle)", moves, -(-moves // contexts)),
+        (f"issue slots ({contexts} a cycle{alone})", issue, issue_bound),
+        (f"spine moves ({contexts} a cycle{alone})", moves, moves_bound),
         ("spine words into one tile (1 a cycle)", words_in, words_in),
         ("broadcast words (1 a cycle)", broadcast, broadcast),
     ]
@@ -381,7 +408,7 @@ def bounds(contexts, mapping):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mapping", choices=kernels.MAPPINGS, default="link",
-                        help="kernel program: the ROM's (link) or Minv by column")
+                        help="kernel program: Minv by link or by column (the ROM's)")
     parser.add_argument("--bounds", action="store_true",
                         help="lower bounds on the knot interval, one per resource")
     parser.add_argument("--contexts", type=int, default=1,

@@ -12,7 +12,7 @@ module godwit_fdd_tb;
   localparam int  CORE_RESET_CYCLES = 8;
   localparam int  CFG_RESET_CYCLES = 4;
   localparam int  KNOT_TIMEOUT = 40000;
-  localparam int  RANGE_PHASE = 23;
+  localparam int  RANGE_PHASE = 20;
 
   // register map
   localparam logic [11:0] ID           = 12'h000;
