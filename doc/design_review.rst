@@ -230,8 +230,7 @@ commit a665f7f.
      - None in this attempt: the floor is stated in the schedule document
        (Column-mapped Minv sweeps, Open) and in the specification. This
        formulation on 24 lanes cannot meet 160 cycles. The pending row of
-       the knot interval still gives 19,317 cycles and needs the new figure
-       and the floor.
+       the knot interval gives 11,229 cycles and the floor.
      - schedule_report.py --mapping column (busiest tile's operation
        slots: 1,410 chain, 1,399 tree)
    * - C2
