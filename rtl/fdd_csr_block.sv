@@ -65,8 +65,8 @@ module fdd_csr_block (
   logic        table_legal;
   logic        running_q;
   logic [3:0]  event_now;
-  logic [3:0]  event_prev;
-  logic [3:0]  event_set;
+  logic [2:0]  clear_pipe;
+  logic        tile_flags_stale;
   logic [31:0] knot_count;
   logic [31:0] record_count;
 
@@ -200,21 +200,24 @@ module fdd_csr_block (
   end
 
   // Status events
-  // Tile flags are sticky levels that fall only after a CLEAR has gone round
-  // the sequencer, so we set on rising edges to avoid undoing the CLEAR.
-  assign event_set = event_now & ~event_prev;
-
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       running_q <= 1'b0;
       event_now <= 4'd0;
-      event_prev <= 4'd0;
+      clear_pipe <= 3'd0;
     end else begin
       running_q <= running;
       event_now <= {recip_range, write_clash, saturated, record_error};
-      event_prev <= event_now;
+      clear_pipe <= {clear_pipe[1:0], cfg_clear};
     end
   end
+
+  // SATURATED and WRITE_CLASH take the tiles' sticky flags as levels. A
+  // CLEAR acts in the tiles three cycles after clear_now, through cfg_clear
+  // and the sequencer's and the tile's operation registers, and the flags'
+  // fall shows in event_now two cycles later. We ignore the flags until
+  // then, so an older event cannot undo the CLEAR.
+  assign tile_flags_stale = clear_now | cfg_clear | (|clear_pipe);
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -226,10 +229,10 @@ module fdd_csr_block (
       flag_config_locked <= 1'b0;
       flag_address_error <= 1'b0;
     end else begin
-      flag_record_error <= (flag_record_error & ~clear_now) | event_set[0];
-      flag_saturated <= (flag_saturated & ~clear_now) | event_set[1];
-      flag_write_clash <= (flag_write_clash & ~clear_now) | event_set[2];
-      flag_recip_range <= (flag_recip_range & ~clear_now) | event_set[3];
+      flag_record_error <= (flag_record_error & ~clear_now) | event_now[0];
+      flag_saturated <= (flag_saturated & ~clear_now) | (event_now[1] & ~tile_flags_stale);
+      flag_write_clash <= (flag_write_clash & ~clear_now) | (event_now[2] & ~tile_flags_stale);
+      flag_recip_range <= (flag_recip_range & ~clear_now) | event_now[3];
       flag_tree_error <= (flag_tree_error & ~clear_now) | (control_write & access_wdata[0] & ~table_legal);
       flag_config_locked <= (flag_config_locked & ~clear_now) | (config_write & cfg_enable);
       flag_address_error <= (flag_address_error & ~clear_now) | (perform & ~listed);

@@ -939,22 +939,8 @@ module godwit_fdd (
   // Chains 6 and 7 hold the top's own flops, stitched after placement
   assign scan_out[7:6] = 2'b00;
 
-  // Sticky tile flags reach STATUS as rising edges, so a CLEAR is not undone
-  // by a flag that is still on its way down in the tiles
-  logic saturated_level;
-  logic clash_level;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_sync_n) begin
-      saturated_level <= 1'b0;
-      clash_level <= 1'b0;
-    end else begin
-      saturated_level <= |tile_sat;
-      clash_level <= |tile_clash;
-    end
-  end
-
-  assign saturated = (|tile_sat) & ~saturated_level;
-  assign write_clash = (|tile_clash) & ~clash_level;
+  // Tile status flags
+  assign saturated = |tile_sat;
+  assign write_clash = |tile_clash;
 
 endmodule
