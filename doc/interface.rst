@@ -196,7 +196,12 @@ CONTROL.CLEAR and a sticky event in one core_clk  the bit is set, because an eve
 cycle                                             Every event after csr_ack of the CLEAR write has risen
                                                   reads as 1 later. A bit that was already set when
                                                   csr_req rose is cleared, and an event during the
-                                                  access may go either way.
+                                                  access may go either way. In core_clk cycles, with W
+                                                  the cycle in which the write is performed: a
+                                                  saturation or write clash in the tiles in cycle W+3
+                                                  or later sets its bit (from W+6 at the earliest), one
+                                                  in W+2 or earlier is cleared; RECORD_ERROR and
+                                                  RECIP_RANGE keep an event from W-1 on.
 JOINTS, PARENT_k or BASE_ACCEL_* written while    ignored, CONFIG_LOCKED set, whether or not a knot point
 ENABLE is 1                                       runs
 the same, written after ENABLE was cleared        taken at once. The knot point in progress keeps the
