@@ -13,6 +13,8 @@ orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk \
 	WORK_HOME=build/$(1) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 stage = LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	-log build/$(1)/logs/$(2).log flow/tcl/$(2).tcl
+stage_script = LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	-log build/$(1)/logs/$(2).log $(3)
 
 TILE_RTL := $(wildcard rtl/fdd_tile*.sv rtl/fdd_mac_lane.sv rtl/fdd_mult32.sv rtl/fdd_round_sat.sv)
 TOP_RTL := $(wildcard rtl/*.sv)

@@ -324,9 +324,17 @@ clock buffer slower. In run top_20 tile_11's clock pin saw 115.5 ps at SS
 (the other tiles 21 to 79 ps), its spine output came 18.7 ps later in flat
 timing than in the view, and flat setup missed by 5.9 ps on a path that
 had +16.2 ps against the view. The top's swap stage therefore gives each
-tile a late derate for its setup repair, 18.7 ps on a 374 ps arc scaled by
-the pin's slew above 25 ps (1.100 for tile_11, 1.080 for tile_7). Sign-off
-and the hand-off views do not see it.
+tile a late derate for its setup repair from the slew that its own clock
+pin sees. The tile's views stage measures the routed tile's worst
+clock-to-output at SS against the slew at its clock pin
+(``scripts/tile_clock_slew.tcl``, which writes
+``fdd_tile_clock_slew_SS.txt``), and each tile at the top gets the added
+delay at its own pin's slew, as a late derate on its arcs. On run tile_20
+the worst clock-to-output is 379.4 ps for a sharp edge, 7.9 ps more at
+25 ps of slew, 23.6 ps more at 100 ps and 27.3 ps more at 125 ps, so
+tile_11's 115.5 ps cost about 17.9 ps more than 25 ps would, close to the
+18.7 ps that flat timing showed. Sign-off and the hand-off views do not see
+the derate.
 
 The only exceptions are the register-port crossing and the two asynchronous
 resets. Both are bounded to one core cycle and have their hold check removed,
@@ -353,11 +361,19 @@ so each chain starts and ends near its pins on the south edge.
 chain    contents                                clock
 =======  ======================================  ==========================
 0, 1     tile: west and east halves               core_clk
-0 to 5   top: chain c runs through tile 2c and   core_clk
-         tile 2c+1, both chains of each (RTL)
-6        top flops on core_clk                   core_clk
+0 to 5   top: a run of top flops, then tile 2c   core_clk
+         and tile 2c+1, both chains of each
+         (RTL)
+6        the other top flops on core_clk         core_clk
 7        top flops on cfg_clk                    cfg_clk
 =======  ======================================  ==========================
+
+The longest chain sets the shift time, so the top's core_clk flops are
+shared out over the seven core_clk chains. A tile chain holds 852 flops, so
+chains 0 to 5 pass 3,408 tile flops each, and each takes the run of top
+flops that brings it to the length of chain 6. The runs are cut from the
+placement order without splitting a synchronizer's stages, and each goes to
+the chain whose first tile input is nearest to it.
 
 A synchronizer's second stage always follows its first stage in the chain,
 so no first stage drives anything else and no chain ends on one. The reset
@@ -375,9 +391,16 @@ each gets a buffer of its own at its pin, fed from the input of the nearest
 leaf that clocks registers, so an SRAM is clocked with the registers of its
 wrapper rather than with the tiles.
 
-Two steps at the top follow the tree (``flow/godwit_fdd/cts.tcl``), before
-the SDC is read again and before setup and hold repair.
+Three steps at the top follow the tree (``flow/godwit_fdd/cts.tcl``), before
+setup and hold repair.
 
+* Each tile's clock pin gets a buffer of its own at the pin, of its leaf's
+  size and fed where that leaf is fed, and a leaf left without load is
+  removed. The builder hangs up to three tiles on a leaf, and in run top_20
+  tile_11's pin was 92 um of wire from its leaf and saw 115.5 ps of slew at
+  SS. The builder's own one-tile clusters (``-macro_clustering_size 1``)
+  crashed while it wrote the tree. The stage lists every tile pin's slew at
+  SS with its buffer's distance.
 * A register left on a trunk net moves to the nearest leaf of its tree. In
   run top_14 u_spine.tile_in_valid[5] hung on a level-4 net about 150 um of
   wire from its BUFx12, and its clock slew at TT was 138.8 ps against 60 ps.
@@ -387,7 +410,10 @@ the SDC is read again and before setup and hold repair.
   registers gets BUFx2 buffers in front of its clock pin until they arrive
   within 6 ps of the mean at SS, and any other early port register gets a
   chain of its own. A late port register moves to the leaf within 60 um
-  whose registers come nearest the mean.
+  whose registers come nearest the mean. One still more than 12 ps late
+  hangs, with the late registers of its leaf, on a buffer of its own, fed
+  one to three levels above the leaf, with the feed and drive (BUFx2 to
+  BUFx8) that bring them nearest the mean.
 
 In run top_15, whose placement is top_14's, the second step gave the
 stream input gate two buffers (its 129 registers from 562 to 601 ps against a mean of 607 ps at
@@ -402,8 +428,21 @@ and 37.8 ps of clock slew at TT.
 The balance is made on placement parasitics, and routing moves it. In run
 top_20 the mean at SS fell from 602.2 ps at the clock-tree stage to 563.1 ps
 on the routed block, while u_stream_out.skid_valid only went from 626.6 to
-607.7 ps, and sign-off's clocks check failed at 44.67 ps. The top's swap
-stage (5.5 below) now corrects such registers on the final wires.
+607.7 ps, and sign-off's clocks check failed at 44.67 ps. skid_valid had
+been left 24.4 ps late at this stage, because a BUFx4 one level above its
+leaf brought it too early and its leaf's own feed too late. The balance
+therefore now aims at 12 ps with a choice of drives and feeds, so that the
+shift that routing brings stays inside the limit. The swap stage (5.5
+below) only lists port registers more than 80% of the limit from the mean
+on the routed block, and changes none.
+
+Inside the clock-tree stage's session ``optimize_mirroring`` does not
+repeat at the top. Two runs of the stage on one placement wrote
+byte-identical DEF just before the call and then mirrored 19,313 and 19,315
+cells. On a freshly read database the call repeats (seven runs on run
+top_19's placement at 1, 4 and 12 threads), and on the tile it has given the
+same database in every build, so only the top leaves it out, at 1.1% more
+HPWL after the stage.
 
 Routing and ECO stages
 ----------------------
@@ -432,12 +471,10 @@ stage  script      what it does
                    three hold steps (a faster capture flop, a faster capture
                    leaf buffer, one flavour slower near the endpoint) while
                    hold is under 1 ps and a pass changes a cell; a hold swap
-                   may not take setup under 2 ps. At the top two steps come
-                   before the setup swaps: the leaf buffer of a port
-                   register more than 35.5 ps (80% of the limit) from the
-                   mean clock arrival takes the flavour that brings the port
-                   registers nearest the mean, and the tiles get the late
-                   derate above
+                   may not take setup under 2 ps. At the top the port
+                   registers more than 35.5 ps (80% of the limit) from the
+                   mean clock arrival are listed first, and the tiles get
+                   the late derate above
 6      finish      filler cells and the final database
 =====  ==========  ==========================================================
 

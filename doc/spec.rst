@@ -314,7 +314,10 @@ in which core_rst_n falls (DR8).
 
 The tiles take core_rst_n as a synchronous input through a register stage at
 the top, so a core reset reaches every tile register at the second edge after
-the port falls.
+the port falls. The stage is twelve registers (tile_rst_n), one for each
+tile and placed near it, so that no single register drives all twelve tiles
+across the die. Synthesis keeps them apart, although they hold the same
+value.
 
 Minimum reset lengths, which the testbench uses:
 

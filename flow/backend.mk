@@ -65,7 +65,12 @@ $(TILE)/views/fdd_tile_SS.lib: $(TILE)/6_final.odb flow/tcl/views.tcl
 	$(TILE_ENV) CORNER=TT $(call stage,fdd_tile,views)
 	$(TILE_ENV) CORNER=FF $(call stage,fdd_tile,views)
 
-views-tile: $(TILE)/views/fdd_tile_SS.lib
+# The routed tile's clock-to-output against its clock pin's slew, which the
+# top's swap stage reads
+$(TILE)/views/fdd_tile_clock_slew_SS.txt: $(TILE)/views/fdd_tile_SS.lib scripts/tile_clock_slew.tcl
+	$(TILE_ENV) $(call stage_script,fdd_tile,tile_clock_slew,scripts/tile_clock_slew.tcl)
+
+views-tile: $(TILE)/views/fdd_tile_SS.lib $(TILE)/views/fdd_tile_clock_slew_SS.txt
 
 # Whole runs write to build/signoff/NAME, where the top's levels check finds
 # the tile's verdict.
@@ -93,7 +98,8 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_detail_route.odb flow/tcl/eco.tcl
 $(TOP)/5_4_eco_patch.odb: $(TOP)/5_3_eco.odb flow/tcl/eco_patch.tcl
 	$(TOP_ENV) $(call stage,godwit_fdd,eco_patch)
 
-$(TOP)/5_5_eco_vt.odb: $(TOP)/5_4_eco_patch.odb flow/tcl/eco_vt.tcl flow/godwit_fdd/eco_vt.tcl
+$(TOP)/5_5_eco_vt.odb: $(TOP)/5_4_eco_patch.odb flow/tcl/eco_vt.tcl flow/godwit_fdd/eco_vt.tcl \
+		$(TILE_VIEWS)/fdd_tile_clock_slew_SS.txt
 	$(TOP_ENV) $(call stage,godwit_fdd,eco_vt)
 
 $(TOP)/6_final.odb: $(TOP)/5_5_eco_vt.odb flow/tcl/finish.tcl

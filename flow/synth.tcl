@@ -7,6 +7,17 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # always holds all eight.
 setattr -set keep 1 t:fakeram_*
 
+# Register copies kept apart
+# The RTL gives each tile a reset register of its own, placed near it.
+# Synthesis would merge the twelve identical bits into one flop that drives
+# every tile across the die, so they are split into single bits and kept.
+foreach name [env_var_or_empty SYNTH_KEEP_REGISTERS] {
+  yosys proc
+  simplemap w:$name %ci1:+\$dff\[Q\] w:$name %d
+  setattr -set keep 1 w:$name %ci1:+\$_DFF_P_\[Q\] w:$name %d
+  select -assert-min 2 w:$name %ci1:+\$_DFF_P_\[Q\] w:$name %d
+}
+
 # Coarse synthesis, keeping the units apart where asked
 set generic_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 if {$::env(SYNTH_HIERARCHICAL)} {

@@ -286,9 +286,8 @@ proc next_in_chain {net} {
   }
   return {}
 }
-set chained {}
-foreach chain [dict get $target chains] {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+# Scan flops from a net up to the next stage that is not a scan flop
+proc follow_chain {net} {
   set order {}
   while {[llength $order] < 100000} {
     lassign [next_in_chain $net] kind next
@@ -298,9 +297,10 @@ foreach chain [dict get $target chains] {
     lappend order $next
     set net [[$next findITerm QN] getNet]
   }
-  if {$kind ne "port" || $next ne "scan_out\[$chain\]"} {
-    fault "chain $chain does not reach scan_out\[$chain\] after [llength $order] flops"
-  }
+  return [list $order $kind $next]
+}
+
+proc check_synchronizers {chain order} {
   if {[llength $order] && [string match *meta* [[lindex $order end] getName]]} {
     fault "chain $chain ends on the synchronizer stage [[lindex $order end] getName]"
   }
@@ -313,9 +313,33 @@ foreach chain [dict get $target chains] {
       }
     }
   }
+}
+
+set chained {}
+foreach chain [dict get $target chains] {
+  lassign [follow_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]] order kind next
+  if {$kind ne "port" || $next ne "scan_out\[$chain\]"} {
+    fault "chain $chain does not reach scan_out\[$chain\] after [llength $order] flops"
+  }
+  check_synchronizers $chain $order
   puts "scan chain $chain: [llength $order] flops"
   lappend chained {*}$order
 }
+
+# At the top, chains 0 to 5 take a run of the top's flops before their
+# first tile.
+if {$level eq "godwit_fdd"} {
+  for {set chain 0} {$chain < 6} {incr chain} {
+    lassign [follow_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]] order kind next
+    if {$kind ne "tile" || ![string match "tile_[expr {2 * $chain}]/scan_in*" $next]} {
+      fault "scan_in\[$chain\] does not enter tile_[expr {2 * $chain}] after [llength $order] flops"
+    }
+    check_synchronizers $chain $order
+    puts "scan chain $chain: [llength $order] top flops before $next"
+    lappend chained {*}$order
+  }
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -328,15 +352,6 @@ foreach inst [$block getInsts] {
 if {[llength [lsort -unique $chained]] != $scan_flops} {
   fault "chains hold [llength [lsort -unique $chained]] of $scan_flops scan flops"
 }
-if {$level eq "godwit_fdd"} {
-  for {set chain 0} {$chain < 6} {incr chain} {
-    lassign [next_in_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]] kind next
-    if {$kind ne "tile" || ![string match "tile_[expr {2 * $chain}]/scan_in*" $next]} {
-      fault "scan_in\[$chain\] does not enter tile_[expr {2 * $chain}]"
-    }
-  }
-}
-
 if {[llength $faults]} {
   error "check_floorplan $level: [llength $faults] faults"
 }

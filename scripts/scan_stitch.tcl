@@ -174,8 +174,86 @@ if {$level eq "fdd_tile"} {
   stitch $block 0 [chain_order $west]
   stitch $block 1 [chain_order $east]
 } else {
-  # Chains 0 to 5 run through the tiles as the RTL wires them. The top's own
-  # flops form chain 6 (core_clk) and chain 7 (cfg_clk).
-  stitch $block 6 [pair_synchronizers $block [chain_order [dict get $domains core_clk]]]
+  # Chains 0 to 5 run through two tiles each as the RTL wires them. The
+  # top's own core_clk flops are shared out over all seven core_clk chains,
+  # because the longest chain sets the shift time: chains 0 to 5 each take a
+  # run of them in front of their first tile, and chain 6 takes the rest.
+  # Chain 7 holds the cfg_clk flops. A tile chain holds 852 flops (runs
+  # tile_19 and tile_20), and a top chain passes four of them.
+  set tile_chain_flops [expr {4 * 852}]
+  set order [pair_synchronizers $block [chain_order [dict get $domains core_clk]]]
+  set length [expr {(6 * $tile_chain_flops + [llength $order] + 6) / 7}]
+  set share [expr {max(0, $length - $tile_chain_flops)}]
+
+  # Cut the order into runs, never between a synchronizer's two stages
+  set runs {}
+  set start 0
+  for {set chain 0} {$chain < 6} {incr chain} {
+    set end [expr {min($start + $share, [llength $order])}]
+    if {$end > $start && [string match *meta* [[lindex $order $end-1] getName]]} {
+      incr end
+    }
+    lappend runs [lrange $order $start $end-1]
+    set start $end
+  }
+  set rest [lrange $order $start end]
+
+  # Each run goes to the tile chain whose first scan input is nearest to
+  # the run's middle.
+  # Timing-driven placement may have buffered the port's net already.
+  set inputs {}
+  for {set chain 0} {$chain < 6} {incr chain} {
+    set nets [list [port_net $block "scan_in\[$chain\]"]]
+    set pin ""
+    while {[llength $nets] && $pin eq ""} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$inst getMaster] isBlock]} {
+          set pin $iterm
+        } elseif {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$pin eq ""} {
+      error "scan stitch: scan_in\[$chain\] reaches no tile"
+    }
+    dict set inputs $chain $pin
+  }
+  foreach run $runs {
+    set middle [lindex $run [expr {[llength $run] / 2}]]
+    lassign [$middle getLocation] mx my
+    set nearest ""
+    set best 1e18
+    dict for {chain pin} $inputs {
+      lassign [$pin getAvgXY] - px py
+      set distance [expr {abs($px - $mx) + abs($py - $my)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $chain
+      }
+    }
+    set pin [dict get $inputs $nearest]
+    dict unset inputs $nearest
+    set previous [$pin getNet]
+    $pin disconnect
+    foreach flop $run {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_chain${nearest}_[$flop getName]"]
+        [$flop findITerm QN] connect $previous
+      }
+    }
+    $pin connect $previous
+    puts "scan chain $nearest: [llength $run] top flops in front of [[$pin getInst] getName]"
+  }
+  stitch $block 6 $rest
   stitch $block 7 [pair_synchronizers $block [chain_order [dict get $domains cfg_clk]]]
 }

@@ -19,4 +19,5 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_KEEP_REGISTERS = tile_rst_n
 export ABC_CLOCK_PERIOD_IN_PS = 888

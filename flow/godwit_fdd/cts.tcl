@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set balance_tolerance 12e-12
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set bypass_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set bypass_masters [lmap name {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {[ord::get_db] findMaster $name}]
 set bypass_count 0
 
 proc clock_driver {net} {
@@ -52,6 +52,47 @@ proc reconnect_clock {inst leaf} {
   $iterm disconnect
   $iterm connect [[$leaf findITerm Y] getNet]
 }
+
+# Tile clock pins
+# The tree builder hangs up to three tiles on one leaf. In run top_20
+# tile_11's clock pin was 92 um of wire from its leaf and saw 115.5 ps of
+# slew at SS, which made its outputs 18.7 ps later than its view says. Each
+# tile gets a buffer of its own at its clock pin, of its leaf's size and fed
+# where the leaf is fed, as the SRAMs do. A leaf left with no load goes.
+# (The builder's own one-tile clusters, -macro_clustering_size 1, crashed
+# while it wrote the tree.)
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "fdd_tile"} {
+    continue
+  }
+  set iterm [$inst findITerm core_clk]
+  set leaf [clock_driver [$iterm getNet]]
+  if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
+    error "cts: [$inst getName]/core_clk has no buffer driving it"
+  }
+  set feed [[$leaf findITerm A] getNet]
+  set name [$inst getName]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  lassign [$iterm getAvgXY] - x y
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  lassign [$leaf getLocation] lx ly
+  puts "$name/core_clk: own [[$leaf getMaster] getName] fed from [$feed getName],\
+    [format %.1f [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]] um from [$leaf getName]"
+  if {[llength [$old getITerms]] == 1} {
+    puts "[$leaf getName] drives nothing now, removed"
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $old
+  }
+}
+detailed_placement
 
 # Registers on trunk nets
 # The tree builder can leave a register on a net of an upper level. In run
@@ -141,13 +182,102 @@ proc arrivals {} {
 
 # One register's arrival at SS, after a change to the tree
 proc arrival_of {name clock} {
+  return [mean_arrival [list $name] $clock]
+}
+
+# Mean arrival at SS of a few registers, with one parasitics estimate
+# The largest distance at SS of some registers from a target, with one
+# parasitics estimate
+proc worst_distance {names clock target} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set pin [get_pins -quiet $name/CLK]
-  if {$pin eq ""} {
-    error "cts: no clock pin on $name"
+  set worst 0.0
+  foreach name $names {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} {
+      error "cts: no clock pin on $name"
+    }
+    set time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock SS]
+    set worst [expr {max($worst, abs($time - $target))}]
   }
-  return [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock SS]
+  return $worst
+}
+
+# Clock nets one to three levels above a buffer's input
+proc feeds_above {inst} {
+  set feeds {}
+  set net [[$inst findITerm A] getNet]
+  for {set up 1} {$up <= 3 && $net ne "NULL"} {incr up} {
+    lappend feeds $net
+    set driver [clock_driver $net]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $feeds
+}
+
+# Hang clock pins on a buffer of their own, with the feed and drive that
+# bring the registers of names nearest the target without taking any port
+# register (ports) further from it than before. Puts the pins back if
+# nothing is better.
+proc rehang {pins feeds names ports clock target location} {
+  global bypass_masters bypass_count
+  set block [ord::get_db_block]
+  set old_nets [lmap pin $pins {$pin getNet}]
+  set before [worst_distance $names $clock $target]
+  set ceiling [expr {max([worst_distance $ports $clock $target], $before) + 0.1e-12}]
+  set buffer [odb::dbInst_create $block [lindex $bypass_masters 1] port_bypass_$bypass_count]
+  set out [odb::dbNet_create $block port_bypass_net_$bypass_count]
+  incr bypass_count
+  $out setSigType CLOCK
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $out
+  }
+  set best [list "" $before]
+  foreach feed $feeds {
+    foreach master $bypass_masters {
+      $buffer swapMaster $master
+      [$buffer findITerm A] connect $feed
+      set now [worst_distance $names $clock $target]
+      if {$now < [lindex $best 1] && [worst_distance $ports $clock $target] <= $ceiling} {
+        set best [list $feed $now $master]
+      }
+      [$buffer findITerm A] disconnect
+    }
+  }
+  lassign $best feed now master
+  if {$feed eq ""} {
+    foreach pin $pins net $old_nets {
+      $pin disconnect
+      $pin connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+    return [list "" $before $before]
+  }
+  $buffer swapMaster $master
+  [$buffer findITerm A] connect $feed
+  return [list "[$buffer getName] ([$master getName]) from [$feed getName]" $before $now]
+}
+
+proc mean_arrival {names clock} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times {}
+  foreach name [lrange $names 0 3] {
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin eq ""} {
+      error "cts: no clock pin on $name"
+    }
+    lappend times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] $clock SS]
+  }
+  return [mean $times]
 }
 
 proc mean {values} {
@@ -260,7 +390,7 @@ dict for {clock registers} $times {
     set before [mean [lmap n $names {dict get $registers $n}]]
     set added 0
     while {$added < 12} {
-      set now [mean [lmap n [lrange $names 0 3] {arrival_of $n $clock}]]
+      set now [mean_arrival $names $clock]
       if {$now >= $target - 0.5 * $balance_tolerance} {
         break
       }
@@ -272,6 +402,41 @@ dict for {clock registers} $times {
     set after [mean [lmap n $names {dict get $registers $n}]]
     puts "$what: [llength $names] early port registers from [format %.1f [expr {$before * 1e12}]] to\
       [format %.1f [expr {$after * 1e12}]] ps with $added buffers"
+  }
+
+  # Late gates
+  # A gate whose registers are mostly port registers and late hangs on a
+  # buffer of its own, fed one to three levels above its present driver. In
+  # a trial the 128 solver_out_data registers behind one gate came 20 ps
+  # late, and buffers hung on the gate's own output for some of them made
+  # the gate slower for all (up to 55 ps late after repair).
+  set registers [dict get [arrivals] $clock]
+  set late_gates {}
+  foreach name $ports_here {
+    if {[dict get $registers $name] <= $target + $balance_tolerance} {
+      continue
+    }
+    set gate [clock_gate [$block findInst $name]]
+    if {$gate ne ""} {
+      dict set late_gates [$gate getName] 1
+    }
+  }
+  foreach gate_name [dict keys $late_gates] {
+    set gate [$block findInst $gate_name]
+    set below [gated_registers $gate]
+    set at_ports [lmap r $below {expr {$r in $ports_here ? $r : [continue]}}]
+    if {2 * [llength $at_ports] < [llength $below]} {
+      continue
+    }
+    set driver [clock_driver [[$gate findITerm CLK] getNet]]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      puts "late gate $gate_name: no buffer drives its clock, left"
+      continue
+    }
+    lassign [rehang [list [$gate findITerm CLK]] [feeds_above $driver] $at_ports $ports_here $clock $target \
+      [$gate getLocation]] how before now
+    puts "late gate $gate_name, [llength $at_ports] port registers: [expr {$how eq {} ? {left} : $how}],\
+      at most [format %.1f [expr {$before * 1e12}]] ps from the mean before, [format %.1f [expr {$now * 1e12}]] ps after"
   }
 
   # Late port registers
@@ -317,36 +482,30 @@ dict for {clock registers} $times {
   }
 
   # Late port registers that no leaf serves
-  # Registers still more than two tolerances late hang, with the others of
-  # their leaf that are late, on a BUFx4 of their own, fed from a net one or
-  # two levels above the leaf, whichever brings them nearest the mean. In a
-  # trial of run top_16 u_stream_in.beat_first_row and ready_q stayed at
-  # 656.7 ps against a mean of 602.2 ps at SS (54.4 ps, the limit is 44.4)
-  # on every leaf within 60 um.
+  # Registers still more than one tolerance late hang, with the others of
+  # their leaf that are late, on a buffer of their own, fed from a net one to
+  # three levels above the leaf. The feed and the buffer's drive (BUFx2 to
+  # BUFx8) are the pair that brings them nearest the mean. In a trial of run
+  # top_16 u_stream_in.beat_first_row and ready_q stayed at 656.7 ps against
+  # a mean of 602.2 ps at SS (54.4 ps, the limit is 44.4) on every leaf
+  # within 60 um. In run top_20 a BUFx4 alone left u_stream_out.skid_valid
+  # 24.4 ps late, which routing made 44.6 ps: one level up with a BUFx4 was
+  # too early, the leaf's own feed too late.
   set registers [dict get [arrivals] $clock]
   set bypass {}
   foreach name $ports_here {
-    if {[dict get $registers $name] <= $target + 2 * $balance_tolerance} {
+    if {[dict get $registers $name] <= $target + $balance_tolerance} {
       continue
     }
     set leaf [clock_driver [[[$block findInst $name] findITerm CLK] getNet]]
-    if {$leaf ne ""} {
-      dict lappend bypass [$leaf getName] $name
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
+      puts "late port register $name: no buffer drives its clock, left"
+      continue
     }
+    dict lappend bypass [$leaf getName] $name
   }
   dict for {leaf_name names} $bypass {
     set leaf [$block findInst $leaf_name]
-    set leaf_net [[$leaf findITerm Y] getNet]
-    set feeds {}
-    set net [[$leaf findITerm A] getNet]
-    for {set up 1} {$up <= 2 && $net ne "NULL"} {incr up} {
-      lappend feeds $net
-      set driver [clock_driver $net]
-      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
-        break
-      }
-      set net [[$driver findITerm A] getNet]
-    }
     set cx 0
     set cy 0
     foreach name $names {
@@ -354,45 +513,11 @@ dict for {clock registers} $times {
       incr cx $x
       incr cy $y
     }
-    set cx [expr {$cx / [llength $names]}]
-    set cy [expr {$cy / [llength $names]}]
-    set before [mean [lmap n $names {dict get $registers $n}]]
-    set best [list "" [expr {abs($before - $target)}] $before]
-    set buffer [odb::dbInst_create $block $bypass_master port_bypass_$bypass_count]
-    set out [odb::dbNet_create $block port_bypass_net_$bypass_count]
-    incr bypass_count
-    $out setSigType CLOCK
-    [$buffer findITerm Y] connect $out
-    $buffer setLocation $cx $cy
-    $buffer setPlacementStatus PLACED
-    foreach name $names {
-      set iterm [[$block findInst $name] findITerm CLK]
-      $iterm disconnect
-      $iterm connect $out
-    }
-    foreach feed $feeds {
-      [$buffer findITerm A] connect $feed
-      set now [mean [lmap n $names {arrival_of $n $clock}]]
-      if {abs($now - $target) < [lindex $best 1]} {
-        set best [list $feed [expr {abs($now - $target)}] $now]
-      }
-      [$buffer findITerm A] disconnect
-    }
-    lassign $best feed - now
-    if {$feed eq ""} {
-      foreach name $names {
-        set iterm [[$block findInst $name] findITerm CLK]
-        $iterm disconnect
-        $iterm connect $leaf_net
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $out
-      puts "late port registers [join $names {, }] on $leaf_name: no feed brings them nearer, left"
-      continue
-    }
-    [$buffer findITerm A] connect $feed
-    puts "late port registers [join $names {, }] on $leaf_name: [$buffer getName] from [$feed getName],\
-      [format %.1f [expr {$before * 1e12}]] to [format %.1f [expr {$now * 1e12}]] ps"
+    set location [list [expr {$cx / [llength $names]}] [expr {$cy / [llength $names]}]]
+    set pins [lmap name $names {[$block findInst $name] findITerm CLK}]
+    lassign [rehang $pins [feeds_above $leaf] $names $ports_here $clock $target $location] how before now
+    puts "late port registers [join $names {, }] on $leaf_name: [expr {$how eq {} ? {left} : $how}],\
+      at most [format %.1f [expr {$before * 1e12}]] ps from the mean before, [format %.1f [expr {$now * 1e12}]] ps after"
   }
 
   set registers [dict get [arrivals] $clock]
@@ -403,3 +528,17 @@ dict for {clock registers} $times {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Tile clock pins
+# Each tile has a leaf of its own at its clock pin. The slew at each pin,
+# at SS on placement parasitics, is listed for the record.
+foreach pin [get_pins tile_*/core_clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  lassign [$iterm getAvgXY] - px py
+  lassign [[$driver getInst] getLocation] dx dy
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  puts "[get_full_name [get_cells -of_objects $pin]]: clock pin [format %.1f $slew] ps at SS,\
+    [[$driver getInst] getName] [format %.1f [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]] um away,\
+    [expr {[llength [[$iterm getNet] getITerms]] - 1}] sinks on its net"
+}

@@ -1,15 +1,12 @@
 # godwit_fdd steps of the threshold-swap stage
 
 # Port registers on the routed tree
-# The clock-tree stage balances the port registers on placement parasitics,
-# and routing moves them apart again. In run top_20 the mean arrival at SS
-# fell from 602.2 to 563.1 ps while u_stream_out.skid_valid only went from
-# 626.6 to 607.7 ps, 44.6 ps late against the limit of 44.4 ps (5% of the
-# period). Each leaf buffer that clocks a port register more than 80% of the
-# limit from the mean takes the flavour that brings the port registers
-# nearest the mean. The swap stays only where setup and the total hold miss
-# get no worse; the setup and hold passes after it start from there. A
-# flavour swap keeps the footprint, so the routing stays as it is.
+# The clock-tree stage balances the port registers so that routing keeps
+# them within 5% of the period of the mean. Here, on extracted parasitics,
+# each one more than 80% of that limit from the mean is listed. The stage
+# changes nothing for them: in run top_20 u_stream_out.skid_valid came
+# 44.6 ps late after routing (24.4 ps at the clock-tree stage), and a leaf
+# swap here would only hide a tree that was not balanced well enough.
 set port_inputs [get_ports {solver_in_valid solver_in_data[*] solver_in_last solver_out_ready scan_in[*]}]
 set port_outputs [get_ports {solver_in_ready solver_out_valid solver_out_data[*] solver_out_last scan_out[*]}]
 
@@ -63,73 +60,66 @@ set offsets [port_offsets $clock]
 puts "$clock: [dict size $offsets] port registers, at most [format %.1f [expr {[worst_offset $offsets] * 1e12}]] ps\
   from the mean"
 
-# Leaf buffers of the port registers that lie out
-set leaves {}
+set outliers 0
 dict for {name corners} $offsets {
-  if {[tcl::mathfunc::max {*}[lmap time [dict values $corners] {expr {abs($time)}}]] <= $port_threshold} {
-    continue
-  }
-  set net [[[$block findInst $name] findITerm CLK] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF.*_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName]]} {
-    puts "port register $name: no buffer drives its clock, left"
-    continue
-  }
-  dict set leaves [[$driver getInst] getName] 1
-}
-
-set port_swaps 0
-foreach leaf_name [dict keys $leaves] {
-  set leaf [$block findInst $leaf_name]
-  set was [regsub {.*_ASAP7_75t_} [[$leaf getMaster] getName] {}]
-  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  set hold_before [hold_tns]
-  set best $was
-  set best_worst [worst_offset $offsets]
-  set frozen [$leaf isDoNotTouch]
-  $leaf setDoNotTouch 0
-  foreach flavour {R L SL} {
-    if {$flavour eq $was} {
-      continue
+  dict for {corner time} $corners {
+    if {abs($time) > $port_threshold} {
+      puts "port register $name: [format %+.1f [expr {$time * 1e12}]] ps from the mean at $corner,\
+        beyond [format %.1f [expr {$port_threshold * 1e12}]] ps"
+      incr outliers
     }
-    swap $leaf $flavour
-    set worst [worst_offset [port_offsets $clock]]
-    if {$worst < $best_worst && [setup_ok $wns $tns] && [hold_tns] >= $hold_before} {
-      set best $flavour
-      set best_worst $worst
-    }
-    swap $leaf $was
-  }
-  swap $leaf $best
-  $leaf setDoNotTouch $frozen
-  set offsets [port_offsets $clock]
-  puts "leaf $leaf_name: $was to $best, port registers at most [format %.1f [expr {[worst_offset $offsets] * 1e12}]] ps\
-    from the mean"
-  if {$best ne $was} {
-    incr port_swaps
   }
 }
-puts "port leaf swaps: $port_swaps"
+puts "port registers beyond [format %.1f [expr {$port_threshold * 1e12}]] ps: $outliers"
 
-# Tiles with a slow clock pin
-# The tile's Liberty view gives its clock-to-output arcs by output load
-# alone, as for a sharp clock edge. In run top_20 tile_11's clock pin saw
-# 115.5 ps at SS, and in flat timing its outputs came 18.7 ps later than
-# the view says (spine_out_data[12]: 393.0 against 374.3 ps), which took a
-# spine path from +16.2 ps against the view to -5.9 ps. For this stage's
-# setup repair each tile's arcs get a late derate that adds that much in
-# proportion to the slew above 25 ps, the slew of the fastest tile pins.
-# Sign-off and the hand-off views do not see it.
+# Tiles at the slew of their clock pin
+# The tile's Liberty view gives its clock-to-output arcs for a sharp edge at
+# the clock pin. The tile's views stage measures the routed tile's worst
+# clock-to-output against the slew at that pin (fdd_tile_clock_slew_SS.txt,
+# from scripts/tile_clock_slew.tcl), and each tile here gets a late derate
+# that adds what its own pin's slew costs, so that this stage's setup repair
+# sees it. In run top_20 tile_11's pin saw 115.5 ps, and flat timing put its
+# outputs 18.7 ps later than the view. Sign-off and the hand-off views do
+# not see the derate.
+set tile_lib [lsearch -inline -glob $::env(MACRO_LIBS) *fdd_tile_SS.lib]
+set slew_table [file join [file dirname $tile_lib] fdd_tile_clock_slew_SS.txt]
+set table {}
+set channel [open $slew_table]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^([0-9.]+) ([0-9.]+) (-?[0-9.]+)$} $line -> table_slew arrival added]} {
+    error "eco_vt: $slew_table: cannot read '$line'"
+  }
+  lappend table $table_slew $added
+  if {$table_slew == 0} {
+    set sharp_arc $arrival
+  }
+}
+close $channel
+if {[llength $table] < 4 || ![info exists sharp_arc]} {
+  error "eco_vt: $slew_table holds no table from a sharp edge"
+}
+
+proc added_delay {table slew} {
+  foreach {s0 d0} [lrange $table 0 end-2] {s1 d1} [lrange $table 2 end] {
+    if {$s1 eq ""} {
+      break
+    }
+    if {$slew <= $s1} {
+      return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / double($s1 - $s0)}]
+    }
+  }
+  error "eco_vt: clock slew [format %.1f $slew] ps beyond the table's [lindex $table end-1] ps"
+}
+
 foreach pin [get_pins tile_*/core_clk] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  set extra [expr {max(0.0, 18.7 * ($slew - 25.0) / (115.5 - 25.0))}]
-  if {$extra <= 0.0} {
-    continue
-  }
+  set extra [added_delay $table $slew]
   set tile [get_cells -of_objects $pin]
-  set derate [expr {1.05 + $extra / 374.3}]
+  set derate [expr {1.05 + $extra / $sharp_arc}]
   set_timing_derate -late -cell_delay $derate $tile
-  puts "[get_full_name $tile]: clock pin [format %.1f $slew] ps at SS, late derate [format %.3f $derate]\
-    ([format %.1f $extra] ps on a 374 ps arc)"
+  puts "[get_full_name $tile]: clock pin [format %.1f $slew] ps at SS, late derate [format %.4f $derate]\
+    ([format %.1f $extra] ps on a [format %.1f $sharp_arc] ps arc)"
 }

@@ -201,7 +201,17 @@ repair_timing -hold -hold_margin 10 -max_utilization 75
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -max_utilization 75
 detailed_placement
-optimize_mirroring
+
+# Mirroring
+# Inside this session optimize_mirroring does not repeat at the top: two
+# runs of the stage wrote byte-identical DEF just before the call and then
+# flipped 19,313 and 19,315 cells, so no two top builds were alike. On a
+# freshly read database the call repeats (seven runs on run top_19's
+# placement at 1, 4 and 12 threads), and on the tile it has repeated in
+# every build. The top leaves it out, at 1.1% more HPWL at this stage.
+if {$level ne "godwit_fdd"} {
+  optimize_mirroring
+}
 check_placement -verbose
 global_connect
 
