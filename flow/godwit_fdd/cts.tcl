@@ -441,6 +441,7 @@ dict for {clock registers} $times {
 
   # Late port registers
   # Each moves to the leaf within 60 um whose registers come nearest the mean.
+  set registers [dict get [arrivals] $clock]
   foreach name $ports_here {
     set late [dict get $registers $name]
     if {$late <= $target + $balance_tolerance} {
