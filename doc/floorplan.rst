@@ -391,9 +391,13 @@ each gets a buffer of its own at its pin, fed from the input of the nearest
 leaf that clocks registers, so an SRAM is clocked with the registers of its
 wrapper rather than with the tiles.
 
-Three steps at the top follow the tree (``flow/godwit_fdd/cts.tcl``), before
+Four steps at the top follow the tree (``flow/godwit_fdd/cts.tcl``), before
 setup and hold repair.
 
+* The tree builder's non-default rules (twice the minimum spacing on the
+  upper nets of each tree) keep the default spacing on M1 to M3, where
+  these nets have only their pin stacks. Section Routing and ECO
+  stages gives the reason.
 * Each tile's clock pin gets a buffer of its own at the pin, of its leaf's
   size and fed where that leaf is fed, and a leaf left without load is
   removed. The builder hangs up to three tiles on a leaf, and in run top_20
@@ -496,7 +500,7 @@ with the buffer on the long line at the far loads' centre, that buffer's
 own input saw 377.6 ps, which is why a buffer for loads more than 100 um
 away goes halfway.
 
-In run top_19 the patch stage's router stopped in its second pass with
+In run top_19 the patch stage's router stopped in its third pass with
 DRT-1231 on u_sequencer.ancestors[62]/D, a pin whose net the stage had not
 changed. Taking up that net's wires and routing again stopped at the same
 pass on another register pin (run record top_19). A replay of the stage's
@@ -505,17 +509,79 @@ cell, so the cells that the stage legalizes do not take its access. From
 the first pass on, that route showed about 360 spacing markers at the input
 pins of clock-tree BUFx12s and beside clock gates, which the router in
 runs tile_17 and top_18 cleared only in its fourth pass. A route of every
-net from the incremental global route's guides kept 363 of them through
-all 64 passes; a fresh global route and detailed route of the same
-database ended with none (run record top_20). The cause of the markers, and
-of the lost access, is not found; the incremental guides of the clock nets
-are the first suspect.
+net from the incremental global route's guides, in the same session as the
+stopped route, kept 363 of them through all 64 passes. A fresh global route
+and detailed route of the same database, in a session of its own, ended
+with none (run record top_20).
+
+The markers come from the clock tree's non-default rules. The tree builder
+gives the upper nets of every tree (141 nets at the top, 79 in the tile,
+and for a gated tree the gate's output and its root buffer's output) a rule
+with twice the minimum spacing on every layer, 0.036 um on M1 and M2. The clock routes on M4 to M7, so below M4 these nets
+have only their pin stacks, and the router routes those at default spacing
+(it tapers the rule near a pin) and writes them to the database without the
+rule. A later session reads them back as plain shapes of a net with the rule
+and checks them at 0.036 um. The input pin of a BUFx12 has its stubs 0.018
+um from the M1 rails, and a stack on a stub puts its M2 pad 0.027 um from
+the M2 rail, so nearly every stack on these nets is a marker. On a block
+that already has wires the router's first three passes only route the nets
+that have none, and they may not rip up the others, so the markers stand
+until the fourth pass rips up around them. The tile's patch route keeps
+94 M1 and 154 M2 spacing markers through the same three passes, which fits
+the same cause, but where they lie was not looked at. The fresh route clears them because every wire was taken up first, not because
+of its guides. The guides of run top_20's patch stage are those of its ECO
+stage for every net that the stage did not change.
+
+=========================================  ========  ========
+markers left by the 64-pass route (363)      M1        M2
+=========================================  ========  ========
+BUFx12 input pin (A)                          81       159
+BUFx12 output pin (Y)                         24        44
+ICG clock output (GCLK)                       26        26
+BUFx12f, input and output                      0         3
+of which against VDD or VSS                  116       193
+=========================================  ========  ========
+
+Every one of them is metal spacing on a net with the rule, at 224 pins.
+Both register pins that lost their access point sit next to such a marker:
+u_sequencer.ancestors[62] is 0.55 um from the M2 marker of
+clknet_0__26937_, and u_stream_out.slot_a[0][5] is 3.4 um from that of
+clknet_0__26944_, and both stops came in the third pass, which works
+around the markers that still stand. How the router lost the access there
+was not traced, and run top_19's ECO-stage database, which would repeat the
+stop, is no longer kept.
+
+The top's clock-tree stage now sets the spacing of M1 to M3 in these rules
+to the layers' default, and M4 to M7 keep twice the spacing. The tile keeps
+its rules, so that its signed-off build does not change. Its route clears
+its set in the fourth pass and has not lost an access point in any build
+that we have logs for. We replayed the patch stage on run top_20's
+ECO-stage database at three threads. Its edits came
+out as in top_20, and its first pass matched top_20's route until we
+stopped it (69 and 121 markers at 10% and 20%). With only the rules
+changed, the first pass ended as follows:
+
+===========================  ==============  ==================
+first pass of the route      run top_20      rules changed
+===========================  ==============  ==================
+markers                      429             46
+M1 spacing                   135             0
+M2 spacing                   247             3
+all other markers            47              43
+===========================  ==============  ==================
+
+The fix has not yet run in a build from the clock-tree stage on, so its
+effect on the later passes, on timing and on DRT-1231 is still to be seen.
 
 Since commit e5bb026 the stage catches DRT-1231 and then does what the ECO
 stage does after its edits: it takes up every signal wire, routes the block
 globally afresh and routes it in detail again. Any other router error, or a
 second stop, still ends the stage. A build that does not meet DRT-1231
-routes as before, so the tile's patch stage is unchanged.
+routes as before, so the tile's patch stage is unchanged. The fallback
+stays until a build with the changed rules has gone through the patch stage
+without it. Note that its second route runs in the same session as the
+stopped one, as did the 64-pass route of run top_19, and that case has not
+been run.
 
 Checks
 ------

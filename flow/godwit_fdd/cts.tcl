@@ -2,6 +2,21 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Clock NDRs on the tree's own layers only
+# Below M4 the NDR nets have only pin stacks, which the router draws at default
+# spacing but, read back from the database, checks at the NDR's double spacing.
+# In run top_20 this left about 380 M1 and M2 markers at BUFx12 and ICG pins
+# that the patch stage's incremental passes could not rip up.
+foreach ndr [$block getNonDefaultRules] {
+  foreach name {M1 M2 M3} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set rule [$ndr getLayerRule $layer]
+    if {$rule ne "NULL"} {
+      $rule setSpacing [$layer getSpacing]
+    }
+  }
+}
 set balance_tolerance 12e-12
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set bypass_masters [lmap name {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} {[ord::get_db] findMaster $name}]
