@@ -324,9 +324,17 @@ clock buffer slower. In run top_20 tile_11's clock pin saw 115.5 ps at SS
 (the other tiles 21 to 79 ps), its spine output came 18.7 ps later in flat
 timing than in the view, and flat setup missed by 5.9 ps on a path that
 had +16.2 ps against the view. The top's swap stage therefore gives each
-tile a late derate for its setup repair, 18.7 ps on a 374 ps arc scaled by
-the pin's slew above 25 ps (1.100 for tile_11, 1.080 for tile_7). Sign-off
-and the hand-off views do not see it.
+tile a late derate for its setup repair from the slew that its own clock
+pin sees. The tile's views stage measures the routed tile's worst
+clock-to-output at SS against the slew at its clock pin
+(``scripts/tile_clock_slew.tcl``, which writes
+``fdd_tile_clock_slew_SS.txt``), and each tile at the top gets the added
+delay at its own pin's slew, as a late derate on its arcs. On run tile_20
+the worst clock-to-output is 379.4 ps for a sharp edge, 7.9 ps more at
+25 ps of slew, 23.6 ps more at 100 ps and 27.3 ps more at 125 ps, so
+tile_11's 115.5 ps cost about 17.9 ps more than 25 ps would, close to the
+18.7 ps that flat timing showed. Sign-off and the hand-off views do not see
+the derate.
 
 The only exceptions are the register-port crossing and the two asynchronous
 resets. Both are bounded to one core cycle and have their hold check removed,
@@ -353,11 +361,19 @@ so each chain starts and ends near its pins on the south edge.
 chain    contents                                clock
 =======  ======================================  ==========================
 0, 1     tile: west and east halves               core_clk
-0 to 5   top: chain c runs through tile 2c and   core_clk
-         tile 2c+1, both chains of each (RTL)
-6        top flops on core_clk                   core_clk
+0 to 5   top: a run of top flops, then tile 2c   core_clk
+         and tile 2c+1, both chains of each
+         (RTL)
+6        the other top flops on core_clk         core_clk
 7        top flops on cfg_clk                    cfg_clk
 =======  ======================================  ==========================
+
+The longest chain sets the shift time, so the top's core_clk flops are
+shared out over the seven core_clk chains. A tile chain holds 852 flops, so
+chains 0 to 5 pass 3,408 tile flops each, and each takes the run of top
+flops that brings it to the length of chain 6. The runs are cut from the
+placement order without splitting a synchronizer's stages, and each goes to
+the chain whose first tile input is nearest to it.
 
 A synchronizer's second stage always follows its first stage in the chain,
 so no first stage drives anything else and no chain ends on one. The reset
@@ -375,9 +391,20 @@ each gets a buffer of its own at its pin, fed from the input of the nearest
 leaf that clocks registers, so an SRAM is clocked with the registers of its
 wrapper rather than with the tiles.
 
-Two steps at the top follow the tree (``flow/godwit_fdd/cts.tcl``), before
-the SDC is read again and before setup and hold repair.
+Four steps at the top follow the tree (``flow/godwit_fdd/cts.tcl``), before
+setup and hold repair.
 
+* The tree builder's non-default rules (twice the minimum spacing on the
+  upper nets of each tree) keep the default spacing on M1 to M3, where
+  these nets have only their pin stacks. Section Routing and ECO
+  stages gives the reason.
+* Each tile's clock pin gets a buffer of its own at the pin, of its leaf's
+  size and fed where that leaf is fed, and a leaf left without load is
+  removed. The builder hangs up to three tiles on a leaf, and in run top_20
+  tile_11's pin was 92 um of wire from its leaf and saw 115.5 ps of slew at
+  SS. The builder's own one-tile clusters (``-macro_clustering_size 1``)
+  crashed while it wrote the tree. The stage lists every tile pin's slew at
+  SS with its buffer's distance.
 * A register left on a trunk net moves to the nearest leaf of its tree. In
   run top_14 u_spine.tile_in_valid[5] hung on a level-4 net about 150 um of
   wire from its BUFx12, and its clock slew at TT was 138.8 ps against 60 ps.
@@ -387,7 +414,10 @@ the SDC is read again and before setup and hold repair.
   registers gets BUFx2 buffers in front of its clock pin until they arrive
   within 6 ps of the mean at SS, and any other early port register gets a
   chain of its own. A late port register moves to the leaf within 60 um
-  whose registers come nearest the mean.
+  whose registers come nearest the mean. One still more than 12 ps late
+  hangs, with the late registers of its leaf, on a buffer of its own, fed
+  one to three levels above the leaf, with the feed and drive (BUFx2 to
+  BUFx8) that bring them nearest the mean.
 
 In run top_15, whose placement is top_14's, the second step gave the
 stream input gate two buffers (its 129 registers from 562 to 601 ps against a mean of 607 ps at
@@ -402,8 +432,21 @@ and 37.8 ps of clock slew at TT.
 The balance is made on placement parasitics, and routing moves it. In run
 top_20 the mean at SS fell from 602.2 ps at the clock-tree stage to 563.1 ps
 on the routed block, while u_stream_out.skid_valid only went from 626.6 to
-607.7 ps, and sign-off's clocks check failed at 44.67 ps. The top's swap
-stage (5.5 below) now corrects such registers on the final wires.
+607.7 ps, and sign-off's clocks check failed at 44.67 ps. skid_valid had
+been left 24.4 ps late at this stage, because a BUFx4 one level above its
+leaf brought it too early and its leaf's own feed too late. The balance
+therefore now aims at 12 ps with a choice of drives and feeds, so that the
+shift that routing brings stays inside the limit. The swap stage (5.5
+below) only lists port registers more than 80% of the limit from the mean
+on the routed block, and changes none.
+
+Inside the clock-tree stage's session ``optimize_mirroring`` does not
+repeat at the top. Two runs of the stage on one placement wrote
+byte-identical DEF just before the call and then mirrored 19,313 and 19,315
+cells. On a freshly read database the call repeats (seven runs on run
+top_19's placement at 1, 4 and 12 threads), and on the tile it has given the
+same database in every build, so only the top leaves it out, at 1.1% more
+HPWL after the stage.
 
 Routing and ECO stages
 ----------------------
@@ -432,12 +475,10 @@ stage  script      what it does
                    three hold steps (a faster capture flop, a faster capture
                    leaf buffer, one flavour slower near the endpoint) while
                    hold is under 1 ps and a pass changes a cell; a hold swap
-                   may not take setup under 2 ps. At the top two steps come
-                   before the setup swaps: the leaf buffer of a port
-                   register more than 35.5 ps (80% of the limit) from the
-                   mean clock arrival takes the flavour that brings the port
-                   registers nearest the mean, and the tiles get the late
-                   derate above
+                   may not take setup under 2 ps. At the top the port
+                   registers more than 35.5 ps (80% of the limit) from the
+                   mean clock arrival are listed first, and the tiles get
+                   the late derate above
 6      finish      filler cells and the final database
 =====  ==========  ==========================================================
 
@@ -459,7 +500,7 @@ with the buffer on the long line at the far loads' centre, that buffer's
 own input saw 377.6 ps, which is why a buffer for loads more than 100 um
 away goes halfway.
 
-In run top_19 the patch stage's router stopped in its second pass with
+In run top_19 the patch stage's router stopped in its third pass with
 DRT-1231 on u_sequencer.ancestors[62]/D, a pin whose net the stage had not
 changed. Taking up that net's wires and routing again stopped at the same
 pass on another register pin (run record top_19). A replay of the stage's
@@ -468,17 +509,79 @@ cell, so the cells that the stage legalizes do not take its access. From
 the first pass on, that route showed about 360 spacing markers at the input
 pins of clock-tree BUFx12s and beside clock gates, which the router in
 runs tile_17 and top_18 cleared only in its fourth pass. A route of every
-net from the incremental global route's guides kept 363 of them through
-all 64 passes; a fresh global route and detailed route of the same
-database ended with none (run record top_20). The cause of the markers, and
-of the lost access, is not found; the incremental guides of the clock nets
-are the first suspect.
+net from the incremental global route's guides, in the same session as the
+stopped route, kept 363 of them through all 64 passes. A fresh global route
+and detailed route of the same database, in a session of its own, ended
+with none (run record top_20).
+
+The markers come from the clock tree's non-default rules. The tree builder
+gives the upper nets of every tree (141 nets at the top, 79 in the tile,
+and for a gated tree the gate's output and its root buffer's output) a rule
+with twice the minimum spacing on every layer, 0.036 um on M1 and M2. The clock routes on M4 to M7, so below M4 these nets
+have only their pin stacks, and the router routes those at default spacing
+(it tapers the rule near a pin) and writes them to the database without the
+rule. A later session reads them back as plain shapes of a net with the rule
+and checks them at 0.036 um. The input pin of a BUFx12 has its stubs 0.018
+um from the M1 rails, and a stack on a stub puts its M2 pad 0.027 um from
+the M2 rail, so nearly every stack on these nets is a marker. On a block
+that already has wires the router's first three passes only route the nets
+that have none, and they may not rip up the others, so the markers stand
+until the fourth pass rips up around them. The tile's patch route keeps
+94 M1 and 154 M2 spacing markers through the same three passes, which fits
+the same cause, but where they lie was not looked at. The fresh route clears them because every wire was taken up first, not because
+of its guides. The guides of run top_20's patch stage are those of its ECO
+stage for every net that the stage did not change.
+
+=========================================  ========  ========
+markers left by the 64-pass route (363)      M1        M2
+=========================================  ========  ========
+BUFx12 input pin (A)                          81       159
+BUFx12 output pin (Y)                         24        44
+ICG clock output (GCLK)                       26        26
+BUFx12f, input and output                      0         3
+of which against VDD or VSS                  116       193
+=========================================  ========  ========
+
+Every one of them is metal spacing on a net with the rule, at 224 pins.
+Both register pins that lost their access point sit next to such a marker:
+u_sequencer.ancestors[62] is 0.55 um from the M2 marker of
+clknet_0__26937_, and u_stream_out.slot_a[0][5] is 3.4 um from that of
+clknet_0__26944_, and both stops came in the third pass, which works
+around the markers that still stand. How the router lost the access there
+was not traced, and run top_19's ECO-stage database, which would repeat the
+stop, is no longer kept.
+
+The top's clock-tree stage now sets the spacing of M1 to M3 in these rules
+to the layers' default, and M4 to M7 keep twice the spacing. The tile keeps
+its rules, so that its signed-off build does not change. Its route clears
+its set in the fourth pass and has not lost an access point in any build
+that we have logs for. We replayed the patch stage on run top_20's
+ECO-stage database at three threads. Its edits came
+out as in top_20, and its first pass matched top_20's route until we
+stopped it (69 and 121 markers at 10% and 20%). With only the rules
+changed, the first pass ended as follows:
+
+===========================  ==============  ==================
+first pass of the route      run top_20      rules changed
+===========================  ==============  ==================
+markers                      429             46
+M1 spacing                   135             0
+M2 spacing                   247             3
+all other markers            47              43
+===========================  ==============  ==================
+
+The fix has not yet run in a build from the clock-tree stage on, so its
+effect on the later passes, on timing and on DRT-1231 is still to be seen.
 
 Since commit e5bb026 the stage catches DRT-1231 and then does what the ECO
 stage does after its edits: it takes up every signal wire, routes the block
 globally afresh and routes it in detail again. Any other router error, or a
 second stop, still ends the stage. A build that does not meet DRT-1231
-routes as before, so the tile's patch stage is unchanged.
+routes as before, so the tile's patch stage is unchanged. The fallback
+stays until a build with the changed rules has gone through the patch stage
+without it. Note that its second route runs in the same session as the
+stopped one, as did the 64-pass route of run top_19, and that case has not
+been run.
 
 Checks
 ------
