@@ -409,11 +409,14 @@ Godwit-FDD floorplan and constraints document.
 RTL freeze
 ----------
 
-The RTL is frozen at commit f023f91. From there on an RTL change needs a
-reason from a report, a review or a failing test, and CI runs the coverage
-check of both levels with their benches and mutants.
+The RTL was first frozen at commit f023f91. The freeze moved to commit
+fa1f345, which carries the column-mapped kernel program, because the
+knot-interval goal is missed (19,317 cycles against 160 before, 11,229
+after). From the freeze on an RTL change needs a reason from a report, a
+review or a failing test, and CI runs the coverage check of both levels with
+their benches and mutants.
 
-RTL changes since the freeze:
+RTL changes since the first freeze:
 
 * fdd_reset_sync.sv and godwit_fdd.sv: scan_mode bypasses the reset
   synchronizers (see Clocks, resets and modes). Reason: sign-off's structure
@@ -428,6 +431,11 @@ RTL changes since the freeze:
   write select). The tiles are unchanged. Reason: the knot-interval goal is
   missed, at 19,317 cycles against 160 in run top_22, and the column program
   takes it to 11,229 cycles. The top has not been built with this change.
+* fdd_csr_block.sv and godwit_fdd.sv (commit d117ed6): STATUS.SATURATED and
+  WRITE_CLASH take the tiles' flags as levels, ignored while a CLEAR is on
+  its way to the tiles, in place of rising edges. Reason: the top bench's
+  register-map checks found that a CLEAR meeting a lane saturation left the
+  tiles' flags high, so no later saturation reached STATUS.
 
 The outlines are frozen with the RTL. They follow from the utilization
 targets, as the Godwit-FDD floorplan and constraints document derives them.
