@@ -404,7 +404,8 @@ setup and hold repair.
   tile_11's pin was 92 um of wire from its leaf and saw 115.5 ps of slew at
   SS. The builder's own one-tile clusters (``-macro_clustering_size 1``)
   crashed while it wrote the tree. The stage lists every tile pin's slew at
-  SS with its buffer's distance.
+  SS with its buffer's distance: 16.4 to 27.0 ps on placement parasitics in
+  run top_24, with each buffer 2.4 to 2.6 um from its pin.
 * A register left on a trunk net moves to the nearest leaf of its tree. In
   run top_14 u_spine.tile_in_valid[5] hung on a level-4 net about 150 um of
   wire from its BUFx12, and its clock slew at TT was 138.8 ps against 60 ps.
@@ -413,11 +414,14 @@ setup and hold repair.
   period (44.4 ps) either side. A clock gate whose registers are mostly port
   registers gets BUFx2 buffers in front of its clock pin until they arrive
   within 6 ps of the mean at SS, and any other early port register gets a
-  chain of its own. A late port register moves to the leaf within 60 um
-  whose registers come nearest the mean. One still more than 12 ps late
-  hangs, with the late registers of its leaf, on a buffer of its own, fed
-  one to three levels above the leaf, with the feed and drive (BUFx2 to
-  BUFx8) that bring them nearest the mean.
+  chain of its own. A late gate of the same kind hangs on a buffer of its
+  own, fed one to three levels above its driver. A late port register
+  moves to the leaf within 60 um whose registers come nearest the mean.
+  One still more than 12 ps late hangs, with the late registers of its
+  leaf, on a buffer of its own, fed one to three levels above the leaf. In
+  both cases the feed and drive (BUFx2 to BUFx8) are the pair that brings
+  the moved registers nearest the mean without taking any port register
+  further from it.
 
 In run top_15, whose placement is top_14's, the second step gave the
 stream input gate two buffers (its 129 registers from 562 to 601 ps against a mean of 607 ps at
@@ -440,13 +444,23 @@ shift that routing brings stays inside the limit. The swap stage (5.5
 below) only lists port registers more than 80% of the limit from the mean
 on the routed block, and changes none.
 
+In run top_24 the 128 solver_out_data registers behind one gate came
+20.7 ps late. A first trial hung buffers for some of them on the gate's own
+output, which loaded the gate and left the whole group up to 54.9 ps late
+after repair; the late-gate step instead fed the gate from one level up (a
+BUFx2, 9.2 ps). Five more groups went on buffers of their own, and the
+stage ended with every port register within 17.9 ps of the mean at SS
+(-20.9 to +9.4 ps after the stage's repair, which moves the mean).
+
 Inside the clock-tree stage's session ``optimize_mirroring`` does not
 repeat at the top. Two runs of the stage on one placement wrote
 byte-identical DEF just before the call and then mirrored 19,313 and 19,315
 cells. On a freshly read database the call repeats (seven runs on run
 top_19's placement at 1, 4 and 12 threads), and on the tile it has given the
 same database in every build, so only the top leaves it out, at 1.1% more
-HPWL after the stage.
+HPWL after the stage. Without it, two runs of the top's clock-tree stage
+from run top_24's placement at 12 threads wrote byte-identical databases
+(run record top_24).
 
 Routing and ECO stages
 ----------------------

@@ -15,117 +15,115 @@ eight SRAM macros.
 
 ## Targets and results
 
-fdd_tile: run tile_19, built by `make signoff` from a clean checkout at
-commit e5bb026. Its DEF, LEF, Liberty and netlist are byte-identical to
-runs tile_17 and tile_18, and `signoff run` whole says **SIGNOFF PASS**.
-godwit_fdd: run top_22, which is run top_20 (the top of the same clean
-build) from its patch-stage database on, with the swap stage of commit
-488a79d. `signoff run` whole says **SIGNOFF OPEN**: 28 checks
-pass and nothing fails, and goals stays open on the knot interval, a miss of
-the architecture listed in signoff/pending. The tile is signed off; the
-design as a whole is not. The make-built top, run top_20, is OPEN on one
-more item (port skew 44.67 ps, pending at commit d0b59ee) and fails flat
-timing by 5.9 ps; run top_22 is the fix of both.
+Neither level has yet been built from one clean checkout at the present
+commit. The figures below come from these runs:
+
+* fdd_tile, run tile_20: built by `make signoff` from a clean checkout at
+  commit 488a79d (byte-identical to tile_17 to tile_19). `signoff run`
+  whole says **SIGNOFF PASS**, again at commit c1c52c1 under the lock with
+  the die-area goal (6,183.1 um2, run record top_24). The tile's RTL and
+  flow have not changed since.
+* godwit_fdd, run top_22: the last top with a whole sign-off, run top_20
+  (clean build at e5bb026) from its patch-stage database on, with the swap
+  stage of 488a79d. `signoff run` whole said SIGNOFF OPEN, on the
+  knot-interval goal alone. Its RTL is the one before the present freeze
+  (link-mapped program, 19,317 cycles).
+* godwit_fdd, run top_24: this RTL of top_22, built with the top-flow
+  corrections of commit c1c52c1 from synthesis on (run record top_24).
+  TOP24_SUMMARY
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
-| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | +2.2 ps | +2.1 ps in func (+78.3 ps in shift) by sign-off on the tile's Liberty; flat timing +2.0 ps | tile_19, top_22 |
-| hold at FF, 8 ps uncertainty | +1.2 ps | +1.3 ps (sign-off); flat timing +0.7 ps at FF (+0.6 ps at SS) | tile_19, top_22 |
-| slew at most 320 ps | electrical PASS | electrical PASS, all modes and corners | tile_19, top_22 |
-| clock slew at most 60 ps (TT) | 39.8 ps | 35.8 ps | tile_19, top_22 |
-| port registers within 5% of the period (44.4 ps) of the mean clock arrival | 11.9 ps | 38.2 ps (SS), 32.2 ps (TT), 30.2 ps (FF) | tile_19, top_22 |
-| routing, DRC, LVS | pass, 0 markers | pass, 0 router markers | tile_19, top_22 |
-| IR drop, tile 0.4%, top 1.6% | 0.32% | 1.23% (8.6 mV) | tile_19, top_22 |
-| power from the workload activity | 9.41 mW (TT) | 183.9 mW, of which the SRAMs and tiles 170.3 mW | tile_19, top_22 |
-| register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +4.0, +9.5, +36.4, +64.7, +52.3 ps | - | tile_19 |
-| SLVT at most 25% | 23.10% | 7.11% | tile_19, top_22 |
-| utilization 54% (tile), 52% (top) at placement | 54.6% | 53.9% | tile_16, top_16 |
-| keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI on the placed tile's abstract | top_20 |
+| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | +2.2 ps | +2.1 ps in func (+78.3 ps in shift) by sign-off on the tile's Liberty; flat timing +2.0 ps | tile_20, top_22 |
+| hold at FF, 8 ps uncertainty | +1.2 ps (+1.16 ps at TT) | +1.3 ps (sign-off); flat timing +0.7 ps at FF (+0.6 ps at SS) | tile_20, top_22 |
+| slew at most 320 ps | electrical PASS | electrical PASS, all modes and corners | tile_20, top_22 |
+| clock slew at most 60 ps (TT) | 39.8 ps | 35.8 ps | tile_20, top_22 |
+| port registers within 5% of the period (44.4 ps) of the mean clock arrival | 11.9 ps | 38.2 ps (SS), 32.2 ps (TT), 30.2 ps (FF) | tile_20, top_22 |
+| routing, DRC, LVS | pass, 0 markers | pass, 0 router markers | tile_20, top_22 |
+| IR drop, tile 0.4%, top 1.6% | 0.32% | 1.23% (8.6 mV) | tile_20, top_22 |
+| power from the workload activity | 9.41 mW (TT) | 183.9 mW, of which the SRAMs and tiles 170.3 mW | tile_20, top_22 |
+| register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +4.0, +9.5, +36.4, +64.7, +52.3 ps | - | tile_20 |
+| SLVT at most 25% | 23.10% | 7.11% | tile_20, top_22 |
+| utilization 54% (tile), 52% (top) at placement | 54.6% | 53.9% | tile_16, top_24 |
+| die area at the frozen outline | 6,183.1 um2 (goal PASS) | 166,300.6 um2 | tile_20, outline |
+| keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI | top_24 |
 | tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509 um (PASS) | top_22 |
-| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS | tile_19, top_22 |
+| scan: chains stitched, shift simulation | 2 chains of 852, PASS | top_22: 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS; top_24: core_clk chains of 3,718 and 3,714 flops | tile_20, top_22, top_24 |
 | flat timing across the hierarchy, SS and FF, both modes | - | PASS: setup +2.0 ps (SS), hold +0.6 ps, no slew miss, every driver annotated | top_22 |
-| no control output unknown after reset (four-state) | - | XCHECK PASS | top_20 (RTL at b2ee526) |
-| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 29,364 at synthesis, 43,935 placed in sign-off's count (kernel ROM about 10,200 gates) | tile_19, top_22 |
-| knot interval at 12 joints, at most 160 cycles | - | 19,317 cycles (missed) | top_22 |
-| bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 runs; mutants 100%, control 85%) | tile_19, top_22 |
-| coverage 90% lines and branches | 100% / 100% | 99.83% / 99.73% | tile_19, top_22 |
-| sign-off verdict | **SIGNOFF PASS** | SIGNOFF OPEN (goals only) | tile_19, top_22 |
+| no control output unknown after reset (four-state) | - | XCHECK PASS | RTL at fa1f345 |
+| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 29,364 at synthesis, 43,935 placed in sign-off's count (kernel ROM about 10,200 gates) | tile_20, top_22 |
+| knot interval at 12 joints, at most 160 cycles | - | 11,229 cycles in the RTL's workload run (missed); 6,335 in the model with a three-context sequencer | RTL at fa1f345 |
+| bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 runs; mutants 100%, control 90%) | tile_20, RTL at fa1f345 |
+| coverage 90% lines and branches | 100% / 100% | 99.50% / 99.35% | tile_20, RTL at fa1f345 |
+| sign-off verdict | **SIGNOFF PASS** | SIGNOFF OPEN (goals only) | tile_20, top_22 |
 
 ## Status
 
 Closed:
 
-* fdd_tile is signed off: SIGNOFF PASS in runs tile_17, tile_18 and
-  tile_19, the last two built by `make signoff` from clean checkouts.
-* `make signoff` has run to its end from a clean checkout (commit e5bb026,
-  sign-off again at d0b59ee, which adds only a pending row): both levels to
-  GDS and views, `signoff run` whole on each (tile PASS, top OPEN on port
-  skew and goals) and the own checks, of which flat timing failed (run
-  record top_20).
-* On run top_22 every sign-off check but goals passes, and the own checks
-  pass: flat timing, scan shift, SLVT share and hop (floorplan and
-  four-state on top_20, which has the same placement and RTL).
-* `.ci/run` passed in a clean clone with an empty HOME at commit 488a79d
-  (18 min on 15 cores).
+* fdd_tile is signed off: SIGNOFF PASS in runs tile_17 to tile_20, the
+  last three built by `make signoff` from clean checkouts, and again under
+  the lock with the die-area goal.
+* Three attempts at the knot interval are recorded (Engine schedule,
+  section Knot interval; runs/knot_02 to knot_05). The column-mapped
+  program is in the RTL: 11,229 cycles at 12 joints against 19,317, every
+  output beat equal to the model's. The staggered three-context sequencer
+  gives 10,006 cycles alone and 6,335 with the column program, in the model
+  only. Both changes were reviewed (design review, findings M1 to M9 and C1
+  to C12).
+* The register map is complete in the interface description, and the top
+  bench checks every register's reset value and access against it. Its
+  CLEAR check found a fault in the STATUS flags, fixed in the RTL (commit
+  d117ed6).
+* Top-flow corrections at their cause (commit c1c52c1 and after): one reset
+  register per tile kept apart by synthesis, the top's flops shared over
+  all seven core_clk scan chains, a clock buffer at each tile's clock pin
+  (tile clock-pin slews 16 to 27 ps at SS, tile_11 had 115.5 ps), port
+  registers balanced in the clock-tree stage, each tile derated at its own
+  pin's measured slew, optimize_mirroring left out at the top so that the
+  clock-tree stage repeats (two runs gave byte-identical databases), and
+  the clock NDRs kept at default spacing on M1 to M3, the cause of the
+  standing M1 and M2 markers of the patch stage (floorplan document).
+* `make views` writes every hand-off view of both levels, reads each back
+  (seen to fail on a damaged view) and writes runs/views_manifest.csv. The
+  integration notes and the hand-off views document are in doc/.
+* `.ci/run` passed in a clean clone with an empty HOME at commit c59a1c2
+  (952 s).
 
 Open (each miss of sign-off stands in signoff/pending with its figure):
 
-* The knot interval is 19,317 cycles at 12 joints against 160 (Engine
-  schedule, section Knot interval): links run one after another and the
-  spine's one word a cycle binds. Reaching 160 needs a new architecture.
-  This keeps the top at SIGNOFF OPEN.
-* Run top_22 is not a build from a clean checkout: its database up to the
-  patch stage is top_20's. A clean build at commit 488a79d (runs tile_20
-  and top_23) signed the tile off again, identical to tile_19, and was
-  stopped after the top's clock-tree stage; the top needs about five more
-  hours.
-* The top's swap stage carries two corrections that the clock-tree and
-  routing stages should not need: port registers that routing moves more
-  than 35.5 ps from the mean get a leaf buffer of another flavour, and
-  tiles whose clock pin is slow get a late derate for the setup repair,
-  because the tile's Liberty view has clock-to-output arcs by load only.
-  The derate is scaled by slew from the one tile measured (tile_11, 18.7
-  ps at 115.5 ps of slew); the other tiles' figures are not measured.
-  tile_11's clock pin still sees 115.5 ps at SS from a long wire, which is
-  not fixed.
-* Margins are thin: setup at SS +2.1 ps in sign-off and +2.0 ps in flat
-  timing, hold +1.3 ps. The flow carries 27 ps of its own setup margin
-  on the tiles' clock pins (floorplan document, section Constraints).
-* Synthesis merged the twelve tile reset registers of the RTL into one,
-  tile_rst_n[0], which drives all twelve tiles. Timing passes; the RTL's
-  intent of one register near each tile is not met, and changing it would
-  need a new build of the top.
-* The top holds 29,364 cells at synthesis against the planned 16,000,
-  mostly the kernel ROM.
-* IR drop is judged by sign-off's ir check alone; the project has no IR
-  script of its own, because the sign-off command makes that check.
-* The patch stage's routes start with about 360 M1 and M2 spacing markers
-  at clock-tree buffer pins, which the fourth pass clears, and in run
-  top_19 the router lost a pin's access (DRT-1231). Since commit e5bb026
-  the stage answers DRT-1231 with a fresh global and detailed route; that
-  fallback has run only in a replay. The cause of both is not found.
-* Two earlier `.ci/run` attempts at commit 488a79d, made while the
-  machine ran about 25 jobs on 15 cores, failed in sign-off's mutants
-  check of fdd_tile: its bench could not start a case script ("Text file
-  busy"). The third attempt, on a lighter machine, passed. The cause lies
-  in how the check starts its scripts, not in the design; it is listed
-  here because CI can fail on it.
-* The top's build does not repeat exactly: from the same placement the
-  clock-tree stage's `optimize_mirroring` mirrored 19,314 cells in top_16,
-  19,312 in top_19 and 19,315 in top_20, and the stage figures then differ
-  by tens of picoseconds. On the placed database the call repeated in
-  seven runs at 1, 4 and 12 threads. The port-skew miss of run top_20 was
-  one such draw (41.6 ps in top_18, 44.67 ps in top_20).
-
+* The knot interval is 11,229 cycles at 12 joints against 160. Issue slots
+  bind, and the busiest tile's own 1,410 operation slots a knot point rule
+  out 160 for this formulation on 24 lanes. This keeps the top at SIGNOFF
+  OPEN.
+* The top has not been built with the present RTL. Run top_25 took it
+  through the clock-tree stage (setup +0.2 ps at SS on placement
+  parasitics) and into global routing; the rest is not run.
+* No clean `make signoff` at one commit exists for the present design; the
+  tile figures come from commit 488a79d, the top's from top_22 and top_24.
+* The staggered three-context sequencer is not built in the RTL; its
+  review findings M1 to M3 (op_out_sel select, issue-path timing, cell
+  count) stand until it is.
+* The top's build has been shown to repeat through the clock-tree stage
+  only; global and detailed routing were not run twice.
+* The patch stage's DRT-1231 fallback stays until a build with the changed
+  clock rules has gone through the patch stage without it.
+* The top holds about 29,000 cells at synthesis against the planned 16,000.
+* IR drop is judged by sign-off's ir check alone.
+* `.ci/run` failed twice at 488a79d under a load of about 25 jobs, in
+  sign-off's fdd_tile mutants check ("Text file busy" starting a bench
+  script); it is a race in how that check starts its scripts.
 
 ## RTL freeze
 
-The RTL is frozen at commit f023f91 (Godwit-FDD specification, section RTL
-freeze, with the frozen die and core outlines of both levels). Since then an
-RTL change needs a reason from a report, a review or a failing test, and CI
-runs the coverage check of both levels with their benches and mutants. One
-change has been made since: the reset bypass in scan mode (commit b2ee526),
-for the structure check's unread scan_mode; the specification lists it.
+The RTL freeze has moved from commit f023f91 to commit fa1f345, which
+carries the column-mapped kernel program, because the knot-interval goal is
+missed (Godwit-FDD specification, section RTL freeze, with the frozen die
+and core outlines of both levels). From the freeze on an RTL change needs a
+reason from a report, a review or a failing test, and CI runs the coverage
+check of both levels with their benches and mutants. The specification
+lists the changes since the first freeze: the reset bypass in scan mode
+(b2ee526), the column program (a665f7f) and the STATUS flag fix (d117ed6).
 
 ## Layout of the repository
 
