@@ -37,3 +37,4 @@ tile_20_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff fr
 top_23_make_signoff,godwit_fdd,stopped by hand after the clock-tree stage (make signoff from a clean checkout at 488a79d; placement identical to top_20; 19314 mirrored),not timed,not timed,not timed,not run,not routed,not routed
 tile_20_die_area,fdd_tile,signoff PASS again on tile_20's products under the lock with the die-area goal (6183.1 um2; run from commit c1c52c1),2.2,0.0,1.2,0,0,3403
 top_25_column_rtl,godwit_fdd,global_route (RTL of 156fad4 with the column program; flow of 51532d1; clock tree and global route at 4 threads),-10.7 (flow with 27 ps margin),-14.8,14.1 (FF),0,not routed,88741
+top_24_flow_corrections,godwit_fdd,patch stage stopped (DRT-1231; the fallback route in the same session stuck at 546 markers); RTL of 372f8dc with the flow of c1c52c1; ECO-stage end shown,-80.4 (flow with 27 ps margin; ECO stage),-1994.3,-4.4 (FF),0,546,89011

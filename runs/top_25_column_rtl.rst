@@ -1,5 +1,5 @@
 godwit_fdd: the present RTL through global routing (run top_25)
-==============================================================
+===============================================================
 
 The RTL of commit 156fad4 holds the column-mapped kernel program (837 ROM
 words against 1,484) and the decodes it needs. Run top_24 builds the older
@@ -12,18 +12,18 @@ threads (so the figures do not repeat those of a 12-thread build).
 
 The STATUS flag fix (d117ed6) came after this run started and is not in it.
 
-===============================  ==========  ==========  ==============
-figure                           top_20      top_24      top_25
-===============================  ==========  ==========  ==============
-RTL                              link ROM    link ROM    column ROM
-cells at synthesis               29,364      29,424      26,091
-setup WNS at placement (SS)      +3.2 ps     +5.0 ps     +9.2 ps
-setup WNS after clock tree (SS)  -4.0 ps     +0.6 ps     +0.2 ps
-hold WNS after clock tree (SS)   9.5 ps      9.0 ps      17.0 ps
-setup WNS after global route     -19.7 ps    -2.0 ps     -10.7 ps
-hold WNS after global route (FF) 13.8 ps     11.4 ps     14.1 ps
-global-route overflow            0           0           0
-===============================  ==========  ==========  ==============
+================================  ==========  ==========  ==============
+figure                            top_20      top_24      top_25
+================================  ==========  ==========  ==============
+RTL                               link ROM    link ROM    column ROM
+cells at synthesis                29,364      29,424      26,091
+setup WNS at placement (SS)       +3.2 ps     +5.0 ps     +9.2 ps
+setup WNS after clock tree (SS)   -4.0 ps     +0.6 ps     +0.2 ps
+hold WNS after clock tree (SS)    9.5 ps      9.0 ps      17.0 ps
+setup WNS after global route      -19.7 ps    -2.0 ps     -10.7 ps
+hold WNS after global route (FF)  13.8 ps     11.4 ps     14.1 ps
+global-route overflow             0           0           0
+================================  ==========  ==========  ==============
 
 Figures are the flow's own (OpenSTA at SS and FF, 27 ps of the flow's
 setup margin on the tiles' clock pins, placement or global-route

@@ -21,8 +21,9 @@ commit. The figures below come from these runs:
 * fdd_tile, run tile_20: built by `make signoff` from a clean checkout at
   commit 488a79d (byte-identical to tile_17 to tile_19). `signoff run`
   whole says **SIGNOFF PASS**, again at commit c1c52c1 under the lock with
-  the die-area goal (6,183.1 um2, run record top_24). The tile's RTL and
-  flow have not changed since.
+  the die-area goal (6,183.1 um2, run record top_24). The tile's RTL has
+  not changed since; the flow's later changes are meant to leave the
+  tile's path as it was, which a rebuild has not yet shown.
 * godwit_fdd, run top_22: the last top with a whole sign-off, run top_20
   (clean build at e5bb026) from its patch-stage database on, with the swap
   stage of 488a79d. `signoff run` whole said SIGNOFF OPEN, on the
@@ -30,7 +31,11 @@ commit. The figures below come from these runs:
   (link-mapped program, 19,317 cycles).
 * godwit_fdd, run top_24: this RTL of top_22, built with the top-flow
   corrections of commit c1c52c1 from synthesis on (run record top_24).
-  TOP24_SUMMARY
+  It reached the patch stage and stopped there: the router lost a pin's
+  access (DRT-1231), and the fallback's route, in the same session, stuck
+  at 546 markers, so top_24 has no sign-off. Its clock-tree stage repeats
+  exactly, the tile clock pins see 16 to 27 ps at SS, and the routed port
+  skew is 41.1 ps at SS on the ECO stage's parasitics (a probe).
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
@@ -106,8 +111,18 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   count) stand until it is.
 * The top's build has been shown to repeat through the clock-tree stage
   only; global and detailed routing were not run twice.
-* The patch stage's DRT-1231 fallback stays until a build with the changed
-  clock rules has gone through the patch stage without it.
+* The patch stage's DRT-1231 fallback failed in run top_24 (546 markers
+  after 64 passes in the same session), and the top built with the
+  top-flow corrections stopped there. The clock-rule change that removes
+  the standing markers (51532d1) was not in that build. A probe with the
+  change on that build's ECO database lost the same pin's access, and its
+  fallback route stuck at 232 markers (shorts and end-of-line rules on M2
+  to M7); the fallback must route in a session of its own, which is not
+  built yet (run record top_24).
+* Routed port skew in run top_24 is 41.1 ps at SS against 44.4 ps: the
+  registers that the clock-tree stage hangs on a buffer fed from a trunk
+  net drift about 23 ps in routing, so the stage's balance still holds
+  only a thin margin.
 * The top holds about 29,000 cells at synthesis against the planned 16,000.
 * IR drop is judged by sign-off's ir check alone.
 * `.ci/run` failed twice at 488a79d under a load of about 25 jobs, in
