@@ -587,15 +587,33 @@ all other markers            47              43
 The fix has not yet run in a build from the clock-tree stage on, so its
 effect on the later passes, on timing and on DRT-1231 is still to be seen.
 
-Since commit e5bb026 the stage catches DRT-1231 and then does what the ECO
-stage does after its edits: it takes up every signal wire, routes the block
-globally afresh and routes it in detail again. Any other router error, or a
-second stop, still ends the stage. A build that does not meet DRT-1231
-routes as before, so the tile's patch stage is unchanged. The fallback
-stays until a build with the changed rules has gone through the patch stage
-without it. Note that its second route runs in the same session as the
-stopped one, as did the 64-pass route of run top_19, and that case has not
-been run.
+From commit e5bb026 to commit 5a7ada1 the stage caught DRT-1231 and then
+took up every signal wire and routed the block again in the same session.
+In run top_24 (clock-rule fix not yet in its tree) the incremental route
+stopped 6.5 minutes into its first pass with DRT-1231 on
+u_spine.res_data[281]/SE, again a pin of a net that the stage had not
+changed, and the same-session route stuck at 546 markers. A probe on
+top_24's ECO-stage database with the clock-rule fix applied lost the same
+pin and stuck at 232 markers (93 shorts, 85 end-of-line keep-out, 16
+end-of-line, 13 cut spacing, 9 cut short and 16 metal spacing, on M2 to
+M7). The clock-rule fix therefore does not cure DRT-1231, and a second
+detailed route in one session does not converge, while every route that
+was the first of its session and started from a fresh global route ended
+with no marker (the ECO stage of top_24, the separate route of top_20's
+ECO database).
+
+The top's patch stage therefore no longer routes incrementally. After its
+edits it takes up every signal wire, routes the block globally afresh and
+routes it in detail once, as the ECO stage does; this costs about as much
+as the ECO stage's route (37 minutes at 12 threads in top_24). The tile
+keeps its incremental route, which has not lost an access point in any
+tile build that we have logs for; its fallback is gone, and any router
+error ends the stage. In top_24 the stage's edits (two drivers sized up,
+two BUFx8 added, two hold buffers taken out) left the register and its
+row neighbours where they were; the nearest change was a removed hold
+buffer 29.4 um away (instance lists of the ECO and patch databases of the
+probe, compared). How the incremental route loses the access point of a
+pin whose cell and neighbours did not move has not been traced.
 
 Checks
 ------

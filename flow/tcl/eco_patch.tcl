@@ -41,13 +41,25 @@ source scripts/read_constraints.tcl
 report_worst_slack -max
 report_worst_slack -min
 
-# Incremental routing from the stored guides
-# Global routing is redone only for the nets whose pins change below. The
-# detailed router still passes over the whole block from the guides, which
-# took about 40 minutes at 3 threads on the tile.
+# How the changed nets are routed
+# The tile routes them incrementally from the stored guides: global routing
+# is redone only for the nets whose pins change below, and the detailed
+# router passes over the whole block from the guides (about 40 minutes at 3
+# threads). At the top that route stopped with DRT-1231 on a pin of a net
+# that the stage had not changed, in runs top_19 and top_24 and in a probe
+# on top_24's database with the clock-rule fix, and a second route in the
+# same session stuck at 363, 546 and 232 markers. The top therefore routes
+# as the ECO stage does, whose route in the session of its edits ended with
+# no marker in run top_24 (as did a fresh route of top_20's ECO database in
+# a session of its own): every signal wire is taken up and the block is
+# routed globally afresh and in detail, with one detailed route in the
+# session.
+set full_route [dict get {fdd_tile 0 godwit_fdd 1} $level]
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3-$top_layer 0.2
-global_route -start_incremental
+if {!$full_route} {
+  global_route -start_incremental
+}
 
 # Nets and their pins before the edits
 proc net_pins {} {
@@ -360,40 +372,30 @@ foreach name [dict keys $after] {
   }
 }
 puts "eco_patch: $changed nets changed"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_patch.rpt
+if {!$full_route} {
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco_patch.rpt
+}
 if {!$changed} {
   write_db $build/5_4_eco_patch.odb
   file copy -force $build/eco.spef $build/eco_patch.spef
   puts "eco_patch: nothing to route, the ECO stage's routing and parasitics kept"
   return
 }
-# The router can stop with DRT-1231 (a pin without access point) on a net
-# this stage did not change: u_sequencer.ancestors[62]/D in run top_19,
-# twenty minutes in, 88 um from the nearest cell that the stage had placed.
-# Taking up only the named net's wires and routing again stopped at the same
-# pass on another register pin. A route of every net from this session's
-# incremental guides ran 64 passes and left 363 spacing markers at the
-# pins of clock-tree BUFx12s. On DRT-1231 the stage therefore does what the
-# ECO stage does after its edits: it takes up every signal wire, routes the
-# block globally afresh and routes it again. Any other router error, or a
-# second stop, ends the stage. tee takes its command as a list, without
-# substitution, so the list is built here.
 file delete $reports/eco_patch_drc.rpt
-set route_command [list detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1]
-if {[catch {tee -variable route_log $route_command} message]} {
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
-  }
-  puts "eco_patch: the router stopped, $pin_name had no access point; every signal wire taken up, routed again from a fresh global route"
+if {$full_route} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -congestion_report_file $reports/congestion_eco_patch_reroute.rpt
-  file delete $reports/eco_patch_drc.rpt
-  {*}$route_command
+  puts "eco_patch: every signal wire taken up, the block routed afresh"
+  global_route -congestion_report_file $reports/congestion_eco_patch.rpt
 }
+# The tile's incremental route has not lost an access point in any tile
+# build that we have logs for. The same-session fallback that followed a
+# DRT-1231 stop here up to commit 5a7ada1 never ran in a tile build and
+# left 546 and 232 markers at the top, so any router error ends the stage.
+detailed_route -output_drc $reports/eco_patch_drc.rpt -verbose 1
 if {![file exists $reports/eco_patch_drc.rpt]} {
   error "eco_patch: the router wrote no marker report"
 }
