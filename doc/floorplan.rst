@@ -482,7 +482,8 @@ stage  script      what it does
                    BUFx8 at the centre of the slow loads (or, where the
                    driver's own output passes 240 ps, the driver two sizes
                    up), legalizes the new cells only and routes the changed
-                   nets; with nothing changed it keeps the routing
+                   nets (the tile incrementally, the top from a fresh
+                   global route); with nothing changed it keeps the routing
 5.5    eco_vt      threshold swaps on the patched routing's parasitics, with
                    SS, TT and FF in one session: clock buffers whose sinks see
                    more than 64 ps to SLVT, setup paths to SLVT, then passes of
