@@ -231,7 +231,14 @@ proc hold_pass {} {
   foreach name [hold_endpoints] {
     set pin [get_pins $name]
     set inst [[sta::sta_to_db_pin $pin] getInst]
+    # A flop's clock pin is CLK, an SRAM macro's is clk. An SRAM input
+    # whose path is all RVT has no slower flavour left (run top_25:
+    # u_ii0.u_macro/wd_in[27] at -0.5 ps at FF), so its macro's own leaf is
+    # tried too.
     set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      set clock [$inst findITerm clk]
+    }
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
       continue
     }
