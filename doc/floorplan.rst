@@ -361,9 +361,9 @@ so each chain starts and ends near its pins on the south edge.
 chain    contents                                clock
 =======  ======================================  ==========================
 0, 1     tile: west and east halves               core_clk
-0 to 5   top: a run of top flops, then tile 2c   core_clk
-         and tile 2c+1, both chains of each
-         (RTL)
+0 to 5   top: tile 2c and tile 2c+1, both        core_clk
+         chains of each (RTL), then a run of
+         top flops
 6        the other top flops on core_clk         core_clk
 7        top flops on cfg_clk                    cfg_clk
 =======  ======================================  ==========================
@@ -372,8 +372,14 @@ The longest chain sets the shift time, so the top's core_clk flops are
 shared out over the seven core_clk chains. A tile chain holds 852 flops, so
 chains 0 to 5 pass 3,408 tile flops each, and each takes the run of top
 flops that brings it to the length of chain 6. The runs are cut from the
-placement order without splitting a synchronizer's stages, and each goes to
-the chain whose first tile input is nearest to it.
+placement order without splitting a synchronizer's stages, and each goes
+behind the chain whose last tile output (tile 2c+1's scan_out[1]) is
+nearest to it. Every tile input stays as the RTL wires it. From commit
+c1c52c1 to 53a5327 the runs went in front of the first tile; a sign-off
+run on run top_25's database then failed its equivalence and RTL checks on
+scan_in[0] of tile_0, tile_2, ... tile_10, which a top flop fed instead of
+scan_in. ``check_floorplan`` now requires each scan_in to enter its tile
+directly and the run to follow the last tile.
 
 A synchronizer's second stage always follows its first stage in the chain,
 so no first stage drives anything else and no chain ends on one. The reset
@@ -488,7 +494,8 @@ stage  script      what it does
                    SS, TT and FF in one session: clock buffers whose sinks see
                    more than 64 ps to SLVT, setup paths to SLVT, then passes of
                    three hold steps (a faster capture flop, a faster capture
-                   leaf buffer, one flavour slower near the endpoint) while
+                   leaf buffer, an SRAM's too, one flavour slower near the
+                   endpoint) while
                    hold is under 1 ps and a pass changes a cell; a hold swap
                    may not take setup under 2 ps. At the top the port
                    registers more than 35.5 ps (80% of the limit) from the

@@ -326,16 +326,30 @@ foreach chain [dict get $target chains] {
   lappend chained {*}$order
 }
 
-# At the top, chains 0 to 5 take a run of the top's flops before their
-# first tile.
+# At the top, chains 0 to 5 enter their first tile straight from scan_in,
+# as the RTL wires them, and take a run of the top's flops behind their
+# last tile, tile 2c+1's scan_out[1].
 if {$level eq "godwit_fdd"} {
   for {set chain 0} {$chain < 6} {incr chain} {
     lassign [follow_chain [[$block findBTerm "scan_in\[$chain\]"] getNet]] order kind next
-    if {$kind ne "tile" || ![string match "tile_[expr {2 * $chain}]/scan_in*" $next]} {
-      fault "scan_in\[$chain\] does not enter tile_[expr {2 * $chain}] after [llength $order] flops"
+    if {[llength $order] || $kind ne "tile" || ![string match "tile_[expr {2 * $chain}]/scan_in*" $next]} {
+      fault "scan_in\[$chain\] does not enter tile_[expr {2 * $chain}] directly ([llength $order] flops before $kind $next)"
+    }
+    set tile [$block findInst "tile_[expr {2 * $chain + 1}]"]
+    set pin NULL
+    if {$tile ne "NULL"} {
+      set pin [$tile findITerm "scan_out\[1\]"]
+    }
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      fault "chain $chain: tile_[expr {2 * $chain + 1}]/scan_out\[1\] is not connected"
+      continue
+    }
+    lassign [follow_chain [$pin getNet]] order kind next
+    if {$kind ne "port" || $next ne "scan_out\[$chain\]"} {
+      fault "chain $chain does not reach scan_out\[$chain\] after tile_[expr {2 * $chain + 1}] and [llength $order] flops"
     }
     check_synchronizers $chain $order
-    puts "scan chain $chain: [llength $order] top flops before $next"
+    puts "scan chain $chain: [llength $order] top flops behind tile_[expr {2 * $chain + 1}]"
     lappend chained {*}$order
   }
 }

@@ -177,7 +177,13 @@ if {$level eq "fdd_tile"} {
   # Chains 0 to 5 run through two tiles each as the RTL wires them. The
   # top's own core_clk flops are shared out over all seven core_clk chains,
   # because the longest chain sets the shift time: chains 0 to 5 each take a
-  # run of them in front of their first tile, and chain 6 takes the rest.
+  # run of them behind their last tile, and chain 6 takes the rest. The runs
+  # go behind the tiles, not in front of them, so that every tile input stays
+  # as the RTL wires it: with the runs in front (commits c1c52c1 to
+  # 53a5327), sign-off's equivalence and RTL checks found scan_in[0] of
+  # tile_0, tile_2, ... tile_10 fed from a top flop instead of scan_in (a
+  # sign-off run on run top_25). The scan_out ports are not functional
+  # outputs; the RTL ties chains 6 and 7 low until here.
   # Chain 7 holds the cfg_clk flops. A tile chain holds 852 flops (runs
   # tile_19 and tile_20), and a top chain passes four of them.
   set tile_chain_flops [expr {4 * 852}]
@@ -198,38 +204,44 @@ if {$level eq "fdd_tile"} {
   }
   set rest [lrange $order $start end]
 
-  # Each run goes to the tile chain whose first scan input is nearest to
-  # the run's middle.
-  # Timing-driven placement may have buffered the port's net already.
-  set inputs {}
+  # Each run goes behind the tile chain whose last scan output is nearest to
+  # the run's middle. Chain c leaves through tile 2c+1's scan_out[1]; the
+  # RTL connects that pin to scan_out[c], and timing-driven placement may
+  # have put buffers between them.
+  set outputs {}
   for {set chain 0} {$chain < 6} {incr chain} {
-    set nets [list [port_net $block "scan_in\[$chain\]"]]
-    set pin ""
-    while {[llength $nets] && $pin eq ""} {
-      set nets [lassign $nets net]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        if {[[$inst getMaster] isBlock]} {
-          set pin $iterm
-        } elseif {[regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
-          lappend nets [[$inst findITerm Y] getNet]
-        }
+    set tile [$block findInst "tile_[expr {2 * $chain + 1}]"]
+    if {$tile eq "NULL"} {
+      error "scan stitch: no tile_[expr {2 * $chain + 1}] for chain $chain"
+    }
+    set pin [$tile findITerm "scan_out\[1\]"]
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set found 0
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
       }
+      if {$driver eq $pin} {
+        set found 1
+        break
+      }
+      if {![regexp {^(BUF|INV)x} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
     }
-    if {$pin eq ""} {
-      error "scan stitch: scan_in\[$chain\] reaches no tile"
+    if {!$found} {
+      error "scan stitch: scan_out\[$chain\] is not driven from [$tile getName]/scan_out\[1\]"
     }
-    dict set inputs $chain $pin
+    dict set outputs $chain $pin
   }
   foreach run $runs {
     set middle [lindex $run [expr {[llength $run] / 2}]]
     lassign [$middle getLocation] mx my
     set nearest ""
     set best 1e18
-    dict for {chain pin} $inputs {
+    dict for {chain pin} $outputs {
       lassign [$pin getAvgXY] - px py
       set distance [expr {abs($px - $mx) + abs($py - $my)}]
       if {$distance < $best} {
@@ -237,10 +249,11 @@ if {$level eq "fdd_tile"} {
         set nearest $chain
       }
     }
-    set pin [dict get $inputs $nearest]
-    dict unset inputs $nearest
-    set previous [$pin getNet]
-    $pin disconnect
+    set pin [dict get $outputs $nearest]
+    dict unset outputs $nearest
+    set out [$block findBTerm "scan_out\[$nearest\]"]
+    set previous [$out getNet]
+    $out disconnect
     foreach flop $run {
       set si [$flop findITerm SI]
       $si disconnect
@@ -251,8 +264,8 @@ if {$level eq "fdd_tile"} {
         [$flop findITerm QN] connect $previous
       }
     }
-    $pin connect $previous
-    puts "scan chain $nearest: [llength $run] top flops in front of [[$pin getInst] getName]"
+    $out connect $previous
+    puts "scan chain $nearest: [llength $run] top flops behind [[$pin getInst] getName]"
   }
   stitch $block 6 $rest
   stitch $block 7 [pair_synchronizers $block [chain_order [dict get $domains cfg_clk]]]
