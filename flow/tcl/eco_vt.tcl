@@ -53,7 +53,12 @@ proc setup_swappable {inst} {
   return [expr {[swappable $inst] || ([regexp {^SDFH.*_ASAP7_75t_(L|R)$} $master] && ![$inst isDoNotTouch])}]
 }
 
+# A driver that the slew step below took to SLVT keeps it.
+set ::slew_locked {}
 proc swap {inst flavour} {
+  if {[lsearch -exact $::slew_locked [$inst getName]] >= 0} {
+    return 0
+  }
   set master [[$inst getMaster] getName]
   set target [regsub {_ASAP7_75t_(L|R|SL)$} $master _ASAP7_75t_$flavour]
   if {$target eq $master} {
@@ -111,6 +116,61 @@ foreach net [$block getNets] {
   }
 }
 puts "clock buffers to SLVT: $clock_swaps"
+
+# Signal slew
+# At the top the patch stage routes the block afresh, so a net can come out
+# slower than its slew step saw it: in the build of commit 53a5327 the net
+# into _38527_/A reached 323.1 ps at SS after that route, against the
+# 320 ps limit. The driver of a net whose loads pass 310 ps goes to SLVT,
+# which keeps its footprint and drives harder, where that lowers the net's
+# worst load slew; the hold steps below then leave it at SLVT. A net that
+# this cannot mend stays in the report at the end of the stage.
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+proc net_load_slew {sta_net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $sta_net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && ![$iterm isOutputSignal]} {
+      set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+  }
+  return $worst
+}
+set slew_swaps 0
+foreach sta_net [get_nets *] {
+  set net [sta::sta_to_db_net $sta_net]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set worst [net_load_slew $sta_net]
+  if {$worst <= 310.0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "slew: [$net getName] at [format %.1f $worst] ps has no cell driver, left"
+    continue
+  }
+  set inst [$driver getInst]
+  if {![setup_swappable $inst] || [string match *_SL [[$inst getMaster] getName]]} {
+    puts "slew: [$net getName] at [format %.1f $worst] ps, driver [$inst getName] ([[$inst getMaster] getName]) has no faster flavour, left"
+    continue
+  }
+  set was [regsub {.*_ASAP7_75t_} [[$inst getMaster] getName] {}]
+  swap $inst SL
+  set after [net_load_slew $sta_net]
+  if {$after >= $worst} {
+    swap $inst $was
+    puts "slew: [$net getName] at [format %.1f $worst] ps, [$inst getName] to SLVT did not help, left"
+    continue
+  }
+  lappend ::slew_locked [$inst getName]
+  incr slew_swaps
+  puts "slew: [$net getName] from [format %.1f $worst] to [format %.1f $after] ps, [$inst getName] to SLVT"
+}
+puts "signal-net drivers to SLVT: $slew_swaps"
 
 # Setup: the worst path of each failing endpoint to SLVT, one cell at a time
 proc setup_pass {} {
