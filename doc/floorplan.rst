@@ -492,17 +492,33 @@ stage  script      what it does
                    global route); with nothing changed it keeps the routing
 5.5    eco_vt      threshold swaps on the patched routing's parasitics, with
                    SS, TT and FF in one session: clock buffers whose sinks see
-                   more than 64 ps to SLVT, setup paths to SLVT, then passes of
-                   three hold steps (a faster capture flop, a faster capture
-                   leaf buffer, an SRAM's too, one flavour slower near the
-                   endpoint) while
+                   more than 64 ps to SLVT, the driver of a signal net whose
+                   loads pass 310 ps to SLVT, setup paths to SLVT (where a
+                   path has no cell left, its launch register's clock buffer
+                   one flavour faster), then passes of three hold steps (a
+                   faster capture flop, a faster capture leaf buffer, an
+                   SRAM's too, one flavour slower near the endpoint) while
                    hold is under 1 ps and a pass changes a cell; a hold swap
                    may not take setup under 2 ps. At the top the port
+                   budgets count from the register nearest the SS mean
+                   clock arrival, as sign-off's SS check does, the port
                    registers more than 35.5 ps (80% of the limit) from the
                    mean clock arrival are listed first, and the tiles get
                    the late derate above
 6      finish      filler cells and the final database
 =====  ==========  ==========================================================
+
+The build of commit 53a5327 (run top_26) showed three gaps between this
+stage and sign-off, each mended here since: the fresh patch-stage route
+left one net at 323.1 ps of slew; the port budgets of a session with SS,
+TT and FF count from the register nearest the mean at every corner, 6.3 ps
+away from the one nearest the SS mean that sign-off's SS check takes, so
+u_west_reset.sync_n to solver_out_valid passed here at +1.6 ps and failed
+sign-off at -4.7 ps; and that path had every cell in SLVT already. On that
+build's patched database the changed stage takes five drivers to SLVT,
+moves the reference, takes the sync register's BUFx2 clock buffer to SLVT
+and ends at setup +2.8 ps at SS and hold +1.0 ps at FF (probe, figures of
+the stage's own session).
 
 Swaps keep a cell's footprint, so stage 5.5 needs no routing and times the
 final wires. Its margins come from a trial of run tile_17, in which the

@@ -201,6 +201,14 @@ proc setup_pass {} {
       }
       if {$choice ne ""} {
         incr changed [swap $choice SL]
+      } else {
+        # The first register along the path is the launch register
+        foreach inst [lreverse $insts] {
+          if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            incr changed [launch_leaf $inst]
+            break
+          }
+        }
       }
     }
     incr swaps $changed
@@ -209,6 +217,49 @@ proc setup_pass {} {
     }
   }
   puts "setup swaps to SLVT: $swaps"
+}
+
+# A failing path whose cells are all SLVT already gets its launch register's
+# clock buffer one flavour faster, so that the register launches earlier.
+# In the build of commit 53a5327 the reset synchronizer u_west_reset.sync_n
+# to solver_out_valid missed by 4.7 ps at SS with every cell SLVT, behind a
+# BUFx2 (LVT) that the clock-tree stage had hung for that port register.
+# The swap stays only where setup gets better, the design's total hold
+# miss no worse and, at the top, every port register within 80% of its
+# limit of the mean clock arrival.
+proc launch_leaf {launch} {
+  set clock_pin [$launch findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set leaf [$driver getInst]
+  set master [[$leaf getMaster] getName]
+  if {![regexp {^BUF.*_ASAP7_75t_(L|R)$} $master -> was]} {
+    return 0
+  }
+  set faster [dict get {R L L SL} $was]
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [hold_tns]
+  set frozen [$leaf isDoNotTouch]
+  $leaf setDoNotTouch 0
+  swap $leaf $faster
+  set keep [expr {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] > $tns
+                  && [sta::time_sta_ui [sta::worst_slack_cmd max]] >= $wns && [hold_tns] >= $hold}]
+  if {$keep && [info procs port_offsets] ne ""} {
+    set keep [expr {[worst_offset [port_offsets core_clk]] <= $::port_threshold}]
+  }
+  if {!$keep} {
+    swap $leaf $was
+  } else {
+    puts "setup: launch leaf [$leaf getName] of [$launch getName] to $faster"
+  }
+  $leaf setDoNotTouch $frozen
+  return $keep
 }
 
 # Hold: a faster capture flop or capture leaf
@@ -378,6 +429,48 @@ proc hold_passes {} {
   }
 }
 
+# Port budgets as sign-off counts them at SS
+# The SDC counts port budgets from the register nearest the mean clock
+# arrival. With SS, TT and FF loaded that register is the one nearest the
+# mean at every corner, while sign-off checks setup at SS with the SS mean
+# alone. In the build of commit 53a5327 the two choices lay 6.3 ps apart:
+# this stage passed u_west_reset.sync_n to solver_out_valid at +1.6 ps,
+# and sign-off failed it at -4.7 ps, as did OpenSTA with SS alone on the
+# same database. At the top the register nearest the SS mean, measured
+# after the clock swaps above, is therefore named as the reference, the way
+# flat timing names the views' reference, and the SDC is read again. The
+# tile keeps its signed-off path.
+proc ss_reference {} {
+  set references {}
+  foreach clock {core_clk cfg_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict exists $means SS]} {
+      error "eco_vt: no SS mean clock arrival for $clock"
+    }
+    set mean [dict get $means SS]
+    set ranked {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name] || ![dict exists [dict get $rising $name] SS]} {
+        continue
+      }
+      set offset [expr {abs([dict get [dict get $rising $name] SS] - $mean)}]
+      lappend ranked [list $offset [get_full_name $pin]]
+    }
+    if {![llength $ranked]} {
+      error "eco_vt: no register reached by $clock on a rising edge"
+    }
+    dict set references $name [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+  }
+  return $references
+}
+if {$level eq "godwit_fdd"} {
+  set ::port_reference [ss_reference]
+  puts "port reference registers at SS: $::port_reference"
+  source scripts/read_constraints.tcl
+  report_worst_slack -max
+}
+
 # The level's own steps, on the clock tree
 if {[file exists flow/$level/eco_vt.tcl]} {
   source flow/$level/eco_vt.tcl
@@ -391,6 +484,14 @@ if {[file exists flow/$level/eco_vt.tcl]} {
 # to 2 ps and treat hold under 1 ps as a miss.
 setup_pass
 hold_passes
+
+# The hold steps may have moved a leaf, so the reference is taken again for
+# the figures below, as sign-off will take it.
+if {$level eq "godwit_fdd"} {
+  set ::port_reference [ss_reference]
+  puts "port reference registers at SS after the swaps: $::port_reference"
+  source scripts/read_constraints.tcl
+}
 
 # Timing after the swaps
 set reports $build/reports
