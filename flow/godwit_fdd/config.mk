@@ -17,7 +17,12 @@ export SYNTH_SCRIPT = flow/synth.tcl
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# -nordff: the kernel ROM is a case on the sequencer's pc, and Yosys merged
+# pc into the ROM as a registered read port, which left 92 word registers
+# with no RTL partner; sign-off's RTL check then failed on the 96 ROM field
+# registers behind them (build of commit 53a5327). The ROM stays logic
+# between pc and the field registers, as the RTL has it.
+export SYNTH_ARGS = -noabc -nordff
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_KEEP_REGISTERS = tile_rst_n
 export ABC_CLOCK_PERIOD_IN_PS = 888

@@ -15,27 +15,25 @@ eight SRAM macros.
 
 ## Targets and results
 
-Neither level has yet been built from one clean checkout at the present
-commit. The figures below come from these runs:
+Neither level has yet been signed off from one clean checkout at the
+present commit. The figures below come from these runs:
 
-* fdd_tile, run tile_20: built by `make signoff` from a clean checkout at
-  commit 488a79d (byte-identical to tile_17 to tile_19). `signoff run`
-  whole says **SIGNOFF PASS**, again at commit c1c52c1 under the lock with
-  the die-area goal (6,183.1 um2, run record top_24). The tile's RTL has
-  not changed since; the flow's later changes are meant to leave the
-  tile's path as it was, which a rebuild has not yet shown.
-* godwit_fdd, run top_22: the last top with a whole sign-off, run top_20
-  (clean build at e5bb026) from its patch-stage database on, with the swap
-  stage of 488a79d. `signoff run` whole said SIGNOFF OPEN, on the
-  knot-interval goal alone. Its RTL is the one before the present freeze
-  (link-mapped program, 19,317 cycles).
-* godwit_fdd, run top_24: this RTL of top_22, built with the top-flow
-  corrections of commit c1c52c1 from synthesis on (run record top_24).
-  It reached the patch stage and stopped there: the router lost a pin's
-  access (DRT-1231), and the fallback's route, in the same session, stuck
-  at 546 markers, so top_24 has no sign-off. Its clock-tree stage repeats
-  exactly, the tile clock pins see 16 to 27 ps at SS, and the routed port
-  skew is 41.1 ps at SS on the ECO stage's parasitics (a probe).
+* fdd_tile, run tile_21: built by `make signoff` from a clean checkout at
+  commit 53a5327. `signoff run` whole says **SIGNOFF PASS** (27 passed,
+  the die-area goal among them), with every figure equal to run tile_20's
+  (clean build at 488a79d) and byte-identical Liberty, LEF and netlist
+  views (run record top_26). The table's tile column holds these figures.
+* godwit_fdd, run top_22: the last top with a whole sign-off, SIGNOFF OPEN
+  on the knot-interval goal alone. It is not a clean build (run top_20's
+  database to the patch stage, the swap stage of 488a79d), and its RTL is
+  the one before the present freeze (link-mapped program, 19,317 cycles).
+* godwit_fdd, run top_26: the present RTL, built in the same `make
+  signoff` as tile_21. Its sign-off, run again on its products after we
+  stopped the make by mistake, failed four checks (equiv, rtl, electrical,
+  slack) and passed the other 22 that it reached, clocks, IR, LVS and
+  routing among them; DRC was not reached. Each failure is corrected at its
+  cause in the commits after 53a5327 (run record top_26), and those
+  corrections have not yet run in a build from synthesis on.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
