@@ -13,7 +13,7 @@ database per stage under ``build/LEVEL``:
 =========================  ===============================================================
 stage                      what it does
 =========================  ===============================================================
-``synth.v``                Yosys through ORFS with ``flow/synth.tcl`` (clock gates, no adder map)
+``synth.v``                Yosys through ORFS with ``flow/synth.tcl`` (clock gates, no adder map; at the top ``-nordff``)
 ``2_1_floorplan.odb``      outline, rows and tracks
 ``2_2_macros_pins.odb``    tiles, SRAMs, keep-out and pins
 ``2_3_pdn.odb``            power grid
@@ -133,6 +133,16 @@ netlist has 29,236 cells, and the placed top (5,091 um2 of cells after
 repair) is at 53.9%. That is inside the 4-point band that the
 floorplan check allows, so the outline was kept at RTL freeze (commit
 f023f91).
+
+The kernel ROM is a case on the sequencer's program counter. Left to
+itself, Yosys merges the pc register into the ROM and into its pass table
+as registered read ports. The netlist then holds word registers that have
+no partner in the RTL, and sign-off's RTL check failed on the field
+registers behind them (run top_26). The top is therefore synthesized with
+``-nordff``, which keeps the ROM as logic between pc and the field
+registers, as the RTL has it. The placed top did not get slower: +11.1 ps
+on placement parasitics, against +10.8 ps with the merge (run record
+top_26).
 
 Tiles and spine band
 ~~~~~~~~~~~~~~~~~~~~

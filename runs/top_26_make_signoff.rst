@@ -73,8 +73,11 @@ verdicts:
 * Not reached: drc, goals, levels, record.
 
 The rtl check's 96 registers (u_sequencer.mv_gather, rom_a_acc, rom_a_en
-and on) were not looked into in this session; the same check on run
-top_25's database listed them too. They are listed as open.
+and on) came from synthesis: Yosys had merged the sequencer's pc into the
+kernel ROM and into its pass table as registered read ports, so the
+netlist held 92 ROM word registers and 13 pass-table registers with no
+partner in the RTL, and the field registers behind them could not be
+matched. The same check on run top_25's database listed them too.
 
 Corrections, each at its cause
 ------------------------------
@@ -99,6 +102,14 @@ Corrections, each at its cause
   and OpenSTA with SS alone gives the path +4.0 ps.
 * Swap stage (commit 701ba8c, from run top_25): an SRAM's leaf is among
   the capture leaves that the hold step may speed up.
+* Top synthesis with -nordff (commit 5cdf983): the ROM stays logic between
+  pc and the field registers, as the RTL has it. With this and the new
+  stitch, ``signoff run --only rtl,equiv`` on a copy of the configuration
+  that names the placed top's database passed both (equiv 6 of 6, rtl 7 of
+  7; 78 of 20,007 compare points rest on 20,000 random cycles, as the check
+  notes). The placed top has 28,427 cells, setup +11.1 ps on placement
+  parasitics and 3.0% SLVT, against 29,041 cells, +10.8 ps and 8.0% in
+  top_26.
 
 The tile's swap-stage database comes out byte-identical with each of
 these swap-stage changes. The corrections have not yet run in a build

@@ -22,7 +22,9 @@ present commit. The figures below come from these runs:
   commit 53a5327. `signoff run` whole says **SIGNOFF PASS** (27 passed,
   the die-area goal among them), with every figure equal to run tile_20's
   (clean build at 488a79d) and byte-identical Liberty, LEF and netlist
-  views (run record top_26). The table's tile column holds these figures.
+  views (run record top_26). The table's tile column holds tile_20's
+  figures; tile_21's sign-off wrote the same ones, and its own checks'
+  figures were not compared one by one.
 * godwit_fdd, run top_22: the last top with a whole sign-off, SIGNOFF OPEN
   on the knot-interval goal alone. It is not a clean build (run top_20's
   database to the patch stage, the swap stage of 488a79d), and its RTL is
@@ -58,15 +60,15 @@ present commit. The figures below come from these runs:
 | knot interval at 12 joints, at most 160 cycles | - | 11,229 cycles in the RTL's workload run (missed); 6,335 in the model with a three-context sequencer | RTL at fa1f345 |
 | bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 runs; mutants 100%, control 90%) | tile_20, RTL at fa1f345 |
 | coverage 90% lines and branches | 100% / 100% | 99.50% / 99.35% | tile_20, RTL at fa1f345 |
-| sign-off verdict | **SIGNOFF PASS** | SIGNOFF OPEN (goals only) | tile_20, top_22 |
+| sign-off verdict | **SIGNOFF PASS** | SIGNOFF OPEN (goals only) in top_22; top_26 (present RTL) failed equiv, rtl, electrical and slack, corrected since | tile_20, tile_21, top_22, top_26 |
 
 ## Status
 
 Closed:
 
-* fdd_tile is signed off: SIGNOFF PASS in runs tile_17 to tile_20, the
-  last three built by `make signoff` from clean checkouts, and again under
-  the lock with the die-area goal.
+* fdd_tile is signed off: SIGNOFF PASS in runs tile_17 to tile_21, the
+  last four built by `make signoff` from clean checkouts, tile_21 at commit
+  53a5327 under the lock with the die-area goal.
 * Three attempts at the knot interval are recorded (Engine schedule,
   section Knot interval; runs/knot_02 to knot_05). The column-mapped
   program is in the RTL: 11,229 cycles at 12 joints against 19,317, every
@@ -81,47 +83,56 @@ Closed:
 * Top-flow corrections at their cause (commit c1c52c1 and after): one reset
   register per tile kept apart by synthesis, the top's flops shared over
   all seven core_clk scan chains, a clock buffer at each tile's clock pin
-  (tile clock-pin slews 16 to 27 ps at SS, tile_11 had 115.5 ps), port
-  registers balanced in the clock-tree stage, each tile derated at its own
-  pin's measured slew, optimize_mirroring left out at the top so that the
-  clock-tree stage repeats (two runs gave byte-identical databases), and
-  the clock NDRs kept at default spacing on M1 to M3, the cause of the
-  standing M1 and M2 markers of the patch stage (floorplan document).
+  (tile clock-pin slews 21 to 23 ps at SS in top_26, tile_11 had 115.5 ps),
+  port registers balanced in the clock-tree stage, each tile derated at its
+  own pin's measured slew, optimize_mirroring left out at the top so that
+  the clock-tree stage repeats (two runs gave byte-identical databases),
+  and the clock NDRs kept at default spacing on M1 to M3 (floorplan
+  document).
+* The patch stage routes the top from a fresh global route after its
+  edits (commit 53a5327): in runs top_25 and top_26 it routed to 0
+  markers with no DRT-1231; the incremental route and its fallback are
+  gone at the top.
+* The four sign-off failures of run top_26 are corrected at their cause
+  (run record top_26): the scan stitch keeps every tile input as the RTL
+  wires it (e66560d); the swap stage mends a signal net over 310 ps
+  (2ab88dc) and times port budgets from the SS reference register that
+  sign-off uses, with a launch-leaf step for paths already all SLVT
+  (aeb5081); the top is synthesized with -nordff so that the ROM's
+  registers match the RTL (5cdf983). On top_26's data the swap stage then
+  ends at setup +2.8 ps and hold +1.0 ps, and equiv and rtl pass on the
+  placed top.
 * `make views` writes every hand-off view of both levels, reads each back
   (seen to fail on a damaged view) and writes runs/views_manifest.csv. The
   integration notes and the hand-off views document are in doc/.
-* `.ci/run` passed in a clean clone with an empty HOME at commit c59a1c2
-  (952 s).
+* `.ci/run` passed in a clean clone with an empty HOME at commit 2ab88dc
+  (1,089 s).
 
 Open (each miss of sign-off stands in signoff/pending with its figure):
 
 * The knot interval is 11,229 cycles at 12 joints against 160. Issue slots
   bind, and the busiest tile's own 1,410 operation slots a knot point rule
   out 160 for this formulation on 24 lanes. This keeps the top at SIGNOFF
-  OPEN.
-* The top has not been built with the present RTL. Run top_25 took it
-  through the clock-tree stage (setup +0.2 ps at SS on placement
-  parasitics) and into global routing; the rest is not run.
-* No clean `make signoff` at one commit exists for the present design; the
-  tile figures come from commit 488a79d, the top's from top_22 and top_24.
+  OPEN at best.
+* No top with the present RTL is signed off. The build of the present
+  commit by `make signoff` from a clean checkout (commit 5cdf983) was
+  started and had not finished when these figures were written; it is the
+  build that the corrections above have to pass.
+* Run top_26's sign-off did not reach DRC; top_22's DRC passed.
+* The hold side of the port budgets still counts, in the swap stage, from
+  the SS reference register, while sign-off's FF check takes its own; the
+  two were not compared.
 * The staggered three-context sequencer is not built in the RTL; its
   review findings M1 to M3 (op_out_sel select, issue-path timing, cell
   count) stand until it is.
 * The top's build has been shown to repeat through the clock-tree stage
-  only; global and detailed routing were not run twice.
-* The patch stage's DRT-1231 fallback failed in run top_24 (546 markers
-  after 64 passes in the same session), and the top built with the
-  top-flow corrections stopped there. The clock-rule change that removes
-  the standing markers (51532d1) was not in that build. A probe with the
-  change on that build's ECO database lost the same pin's access, and its
-  fallback route stuck at 232 markers (shorts and end-of-line rules on M2
-  to M7); the fallback must route in a session of its own, which is not
-  built yet (run record top_24).
-* Routed port skew in run top_24 is 41.1 ps at SS against 44.4 ps: the
-  registers that the clock-tree stage hangs on a buffer fed from a trunk
-  net drift about 23 ps in routing, so the stage's balance still holds
-  only a thin margin.
-* The top holds about 29,000 cells at synthesis against the planned 16,000.
+  only; global and detailed routing were not run twice. The tile's
+  databases from global routing on differ from tile_20's by a few bytes
+  while their logs, figures and views are the same; the cause was not
+  traced.
+* How the incremental route lost a pin's access (DRT-1231) at the top was
+  not traced; the top no longer routes incrementally.
+* The top holds about 28,000 cells against the planned 16,000.
 * IR drop is judged by sign-off's ir check alone.
 * `.ci/run` failed twice at 488a79d under a load of about 25 jobs, in
   sign-off's fdd_tile mutants check ("Text file busy" starting a bench
