@@ -114,3 +114,28 @@ Corrections, each at its cause
 The tile's swap-stage database comes out byte-identical with each of
 these swap-stage changes. The corrections have not yet run in a build
 from synthesis on; the next `make signoff` at one commit is that build.
+
+Sign-off on the corrected swap stage
+------------------------------------
+
+We put the database of the changed swap stage (commit aeb5081, run on
+top_26's patched database) in place of top_26's own, made fill and GDS
+again in the same checkout, and ran ``signoff run
+signoff/godwit_fdd.toml -j 12`` whole into a folder of its own (no
+--record), 00:08 to 01:10 UTC on 26 December. Its RTL, synthesis and scan
+stitch are still those of 53a5327. Verdict: SIGNOFF FAIL, 26 passed;
+
+* FAIL equiv and FAIL rtl, as before (the stitch and ROM merge of 53a5327;
+  both pass on the placed top of 5cdf983, above);
+* FAIL record: the figures differ from those recorded for top_22 (knot
+  interval 11,229 against 19,317, 26,043 cells at synthesis against
+  29,364, cell area and excepted endpoints); `make signoff` writes them
+  with --record;
+* OPEN goals: the knot interval, 11,229 cycles against 160;
+* PASS electrical (13 of 13), slack (42 of 42: setup +2.8 ps, hold
+  +1.0 ps), drc (3 of 3, 337 of 1,682 windows), clocks (16 of 16), ir,
+  routing, levels and every other check it ran.
+
+Figures it gave: setup_slack_ns 0.002841, hold_slack_ns 0.001043, power
+182.6 mW, wire length 559,840 um, cell area 5,552 um2, 28,178 timed
+endpoints.
