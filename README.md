@@ -99,9 +99,11 @@ Closed:
   (2ab88dc) and times port budgets from the SS reference register that
   sign-off uses, with a launch-leaf step for paths already all SLVT
   (aeb5081); the top is synthesized with -nordff so that the ROM's
-  registers match the RTL (5cdf983). On top_26's data the swap stage then
-  ends at setup +2.8 ps and hold +1.0 ps, and equiv and rtl pass on the
-  placed top.
+  registers match the RTL (5cdf983). On top_26's data the changed swap
+  stage ends at setup +2.8 ps and hold +1.0 ps, and a whole sign-off of
+  that database failed only equiv and rtl (the old stitch and synthesis)
+  and record (top_22's figures), with goals OPEN; equiv and rtl pass on
+  the placed top of 5cdf983.
 * `make views` writes every hand-off view of both levels, reads each back
   (seen to fail on a damaged view) and writes runs/views_manifest.csv. The
   integration notes and the hand-off views document are in doc/.
@@ -114,11 +116,12 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   bind, and the busiest tile's own 1,410 operation slots a knot point rule
   out 160 for this formulation on 24 lanes. This keeps the top at SIGNOFF
   OPEN at best.
-* No top with the present RTL is signed off. The build of the present
-  commit by `make signoff` from a clean checkout (commit 5cdf983) was
-  started and had not finished when these figures were written; it is the
-  build that the corrections above have to pass.
-* Run top_26's sign-off did not reach DRC; top_22's DRC passed.
+* No top with the present RTL is signed off, and no `make signoff` at one
+  commit has built both levels since the corrections. A clean checkout at
+  commit 5cdf983 was started with `make signoff SIGNOFF_FLAGS=--record`
+  and stopped by us, between sessions, in the tile's ECO stage (its stage
+  logs to there equal tile_21's); that build, resumed or started again, is
+  the one that has to show the corrections.
 * The hold side of the port budgets still counts, in the swap stage, from
   the SS reference register, while sign-off's FF check takes its own; the
   two were not compared.
