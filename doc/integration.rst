@@ -533,10 +533,12 @@ other open points. All stand as of run top_22.
      - Judged by sign-off's ir check alone (1.23% at the top).
      - The project has no IR script of its own.
    * - Patch-stage routing
-     - About 360 M1 and M2 spacing markers at clock-tree buffer pins until
-       the fourth pass. The router lost a pin's access (DRT-1231) in top_19.
-     - The fallback to a fresh route has run only in a replay. The cause is
-       not found.
+     - The incremental route lost a pin's access (DRT-1231) at the top in
+       top_19 and top_24. Since commit 53a5327 the top routes afresh after
+       the patch edits, to 0 markers in top_25 and top_26.
+     - How the incremental route loses the access was not traced. The
+       spacing markers at clock-tree pins had their cause in the clock
+       rules (floorplan document).
    * - CI in sign-off's mutants check
      - Two of three CI attempts at commit 488a79d failed on a loaded machine
        ("Text file busy").
