@@ -107,8 +107,8 @@ Closed:
 * `make views` writes every hand-off view of both levels, reads each back
   (seen to fail on a damaged view) and writes runs/views_manifest.csv. The
   integration notes and the hand-off views document are in doc/.
-* `.ci/run` passed in a clean clone with an empty HOME at commit 2ab88dc
-  (1,089 s).
+* `.ci/run` passed in a clean clone with an empty HOME at commit 8ac85fc
+  (845 s); only this README changed after it.
 
 Open (each miss of sign-off stands in signoff/pending with its figure):
 
