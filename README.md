@@ -119,7 +119,7 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
 * No top with the present RTL is signed off, and no `make signoff` at one
   commit has built both levels since the corrections. A clean checkout at
   commit 5cdf983 was started with `make signoff SIGNOFF_FLAGS=--record`
-  and stopped by us, between sessions, in the tile's ECO stage (its stage
+  and stopped by us in the tile's ECO stage (its stage
   logs to there equal tile_21's); that build, resumed or started again, is
   the one that has to show the corrections.
 * The hold side of the port budgets still counts, in the swap stage, from
