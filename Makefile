@@ -276,10 +276,10 @@ SIGNOFF_OUT = build/signoff
 .PHONY: function-tile function-top model-check ci ci-parts
 
 function-tile:
-	signoff run signoff/fdd_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/fdd_tile.function
+	signoff run signoff/fdd_tile.toml --only lock,design,bench,coverage,mutants $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/fdd_tile.function
 
 function-top:
-	signoff run signoff/godwit_fdd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/godwit_fdd.function
+	signoff run signoff/godwit_fdd.toml --only lock,design,bench,coverage,mutants $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out $(SIGNOFF_OUT)/godwit_fdd.function
 
 model-check:
 	python3 model/check_model.py
@@ -288,10 +288,16 @@ model-check:
 	python3 model/check_model.py --contexts 3 --mapping column
 	python3 model/check_review_cases.py
 
-# CI: function checks beside the flow through placement, then the early sign-off
-# checks and the floorplan targets of both levels
-ci-parts: function-tile function-top model-check xcheck place-top early-top
+# CI: the function checks one level at a time, then the model, four-state run
+# and the flow through placement side by side, then the early sign-off checks
+# and the floorplan targets of both levels. The function checks run alone:
+# under a load of about 25 on 15 cores the command's mutants check has twice
+# stopped with "Text file busy" when it started a bench script.
+CI_SIGNOFF_JOBS = 8
+ci-parts: model-check xcheck place-top early-top
 
 ci:
+	$(MAKE) function-tile SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
+	$(MAKE) function-top SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)
 	$(MAKE) -j4 THREADS=6 TILE_VIEWS=$(TILE) ci-parts
 	$(MAKE) THREADS=6 TILE_VIEWS=$(TILE) early-tile check-floorplan

@@ -540,8 +540,9 @@ other open points. All stand as of run top_22.
        spacing markers at clock-tree pins had their cause in the clock
        rules (floorplan document).
    * - CI in sign-off's mutants check
-     - Two of three CI attempts at commit 488a79d failed on a loaded machine
-       ("Text file busy").
+     - Two of three CI attempts at commit 488a79d, and the attempt at
+       0519219, failed on a loaded machine ("Text file busy"). `make ci`
+       now runs the function checks alone, at 8 jobs.
      - A fault in how the check starts its scripts, not in the design.
    * - The top's build does not repeat exactly
      - optimize_mirroring mirrored 19,314, 19,312 and 19,315 cells in three

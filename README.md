@@ -137,9 +137,12 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   not traced; the top no longer routes incrementally.
 * The top holds about 28,000 cells against the planned 16,000.
 * IR drop is judged by sign-off's ir check alone.
-* `.ci/run` failed twice at 488a79d under a load of about 25 jobs, in
-  sign-off's fdd_tile mutants check ("Text file busy" starting a bench
-  script); it is a race in how that check starts its scripts.
+* `.ci/run` failed twice at 488a79d and once at 0519219 in sign-off's
+  fdd_tile mutants check ("Text file busy" starting a bench script), each
+  time with the function checks running beside synthesis and placement. It
+  is a race in how that check starts its scripts. Since the commit after
+  0519219, `make ci` runs the function checks alone, one level at a time,
+  at 8 jobs; this lowers the load and does not remove the race.
 
 ## RTL freeze
 
