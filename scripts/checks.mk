@@ -37,3 +37,18 @@ rf-ports:
 hop-top: DB ?= build/godwit_fdd/final.odb
 hop-top:
 	$(call run_check,HOP,hop_top.log,DB=$(DB),scripts/check_hop.tcl)
+
+# Port budgets at FF counted from the SS and from the FF reference register
+# in func mode (a report, not a check; sign-off's slack item judges the
+# block)
+.PHONY: port-reference-hold
+port-reference-hold:
+	@mkdir -p $(CHECK_DIR)
+	for mode in func; do \
+		$(TOP_ENV) LEVEL=godwit_fdd BUILD=$(TOP) MODE=$$mode THREADS=4 timeout 1800 \
+			$(OPENROAD) -exit -no_init -threads 4 scripts/port_reference_hold.tcl \
+			> $(CHECK_DIR)/port_reference_hold_$$mode.log 2>&1; status=$$?; \
+		grep -A6 '^reference ' $(CHECK_DIR)/port_reference_hold_$$mode.log; \
+		test $$status -eq 0 && tail -n 1 $(CHECK_DIR)/port_reference_hold_$$mode.log | grep -qx 'PORT REFERENCE HOLD REPORT DONE' \
+			|| { echo "port-reference-hold: the $$mode report did not finish (status $$status)"; exit 1; }; \
+	done
