@@ -1,20 +1,9 @@
-# Port budgets at FF from the SS reference register and from the FF one
-#
-# The top's swap stage repairs hold with the port budgets counted from the
-# register nearest the SS mean clock arrival (flow/tcl/eco_vt.tcl), while
-# sign-off's FF session counts them from the register nearest the FF mean.
-# This report loads the routed top at FF alone, reads the SDC once with each
-# reference, and prints the worst hold and setup slack of the paths that
-# start or end at a port, so that the two choices can be compared. It is a
-# report, not a check: sign-off's slack item judges the block.
-#
-# The views name the reference registers of the func mode, so the report
-# covers func alone; shift is not compared here.
-#
-# Inputs (environment): LEVEL=godwit_fdd, BUILD, MODE (func),
-# MACRO_LEFS, MACRO_LIBS as for the flow's stages. Reads $BUILD/6_final.odb,
-# $BUILD/views/godwit_fdd.spef and the views' port_reference_SS.txt and
-# port_reference_FF.txt. Any missing input stops the report with an error.
+# Port-path slack at FF, counted from the SS and from the FF reference register
+
+# The swap stage repairs hold with port budgets counted from the register
+# nearest the SS mean, while sign-off's FF session counts from the one
+# nearest the FF mean. We read the SDC once with each and compare. The views
+# name func-mode references only, so shift is not compared.
 set ::env(CORNER) FF
 source flow/tcl/load.tcl
 if {$level ne "godwit_fdd"} {
