@@ -541,7 +541,7 @@ other open points. All stand as of run top_22.
        rules (floorplan document).
    * - CI in sign-off's mutants check
      - Two of three CI attempts at commit 488a79d, and the attempt at
-       0519219, failed on a loaded machine ("Text file busy"). `make ci`
+       0519219, failed on a loaded machine ("Text file busy"). ``make ci``
        now runs the function checks alone, at 8 jobs.
      - A fault in how the check starts its scripts, not in the design.
    * - The top's build does not repeat exactly
