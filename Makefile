@@ -162,6 +162,7 @@ early-top: $(TOP)/synth.v
 include tests/xcheck/xcheck.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/integration.mk
 include tests/scan/scan.mk
 include scripts/flat_timing.mk
 
