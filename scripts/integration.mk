@@ -109,8 +109,10 @@ integration-clock-tree:
 	$(end_report)
 
 # Port groups at SS and FF, one corner a session
-integration-port-budgets-%: report = $(INTEGRATION_DIR)/port_budgets_$*
-integration-port-budgets-%:
+PORT_BUDGET_STEPS = integration-port-budgets-SS integration-port-budgets-FF
+
+$(PORT_BUDGET_STEPS): report = $(INTEGRATION_DIR)/port_budgets_$(@:integration-port-budgets-%=%)
+$(PORT_BUDGET_STEPS): integration-port-budgets-%:
 	$(begin_report)
 	$(call run_session,$(TOP_ENV) LEVEL=godwit_fdd BUILD=$(TOP) CORNER=$* DB=$(TOP_DB) SPEF=$(TOP_PARASITICS) \
 		THREADS=$(INTEGRATION_THREADS) $(integration_openroad) scripts/port_budgets.tcl,PORT BUDGETS $* DONE)
