@@ -116,7 +116,7 @@ $(PORT_BUDGET_STEPS): integration-port-budgets-%:
 	$(begin_report)
 	$(call run_session,$(TOP_ENV) LEVEL=godwit_fdd BUILD=$(TOP) CORNER=$* DB=$(TOP_DB) SPEF=$(TOP_PARASITICS) \
 		THREADS=$(INTEGRATION_THREADS) $(integration_openroad) scripts/port_budgets.tcl,PORT BUDGETS $* DONE)
-	@sed -n '/^group  *check/,/^PORT BUDGETS/p' $(report).session > $(report).tmp
+	@sed -n '/^group  *check/,/^PORT BUDGETS/p' $(report).session | grep -v '^\[WARNING' > $(report).tmp
 	$(end_report)
 
 # Reference registers that the views stage chose, by corner
