@@ -201,6 +201,8 @@ Other targets:
 | `make function-tile`, `make function-top` | the function checks of `signoff run` on one level |
 | `make flat-timing` | the top with the tiles' netlists and SPEF expanded, in sta, at SS and FF in both modes |
 | `make images-routed` | the routed pictures in doc/img |
+| `make integration-figures` | every figure of the integration notes, one report a step under build/integration, read from the build and from what `make signoff` left (fails on a missing input) |
+| `make port-reference-hold` | port-path setup and hold at FF on the routed top, with the port budgets counted from the SS and from the FF reference register (a report) |
 
 `make ... ECO_REROUTE=no` keeps the routed database in the ECO stage
 whatever its hold misses, and goes on to the patch stage and the threshold swaps.
