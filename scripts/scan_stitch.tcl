@@ -254,6 +254,11 @@ if {$level eq "fdd_tile"} {
     set out [$block findBTerm "scan_out\[$nearest\]"]
     set previous [$out getNet]
     $out disconnect
+
+    # The port's old net now runs from the tile to the top flops. It keeps
+    # no port's name, or a written netlist drives the port twice (structure
+    # failed on scan_out[0] to [5] in the clean build at a578bdb).
+    $previous rename "scan_chain${nearest}_tile_out"
     foreach flop $run {
       set si [$flop findITerm SI]
       $si disconnect

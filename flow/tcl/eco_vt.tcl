@@ -427,6 +427,73 @@ proc hold_passes {} {
       break
     }
   }
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![llength [hold_endpoints]]} {
+      break
+    }
+    set swaps [clock_path_hold]
+    puts "hold swaps on the capture clock path above the leaf, round $round: $swaps"
+    if {!$swaps} {
+      break
+    }
+  }
+}
+
+# Hold: the capture clock path above the leaf
+# Where the passes above leave a miss, a clock buffer or clock gate further
+# up the capture clock path gets a faster flavour. In the clean build at
+# a578bdb the scan inputs of u_spine.tile_in_data[159] and [154] missed hold
+# at FF by 1.75 and 0.78 ps after the patch stage's reroute, behind an
+# all-RVT data path and an SLVT leaf. A probe on that database took both
+# above +1.8 ps with the spine's clock gate _44353_ in LVT, setup and every
+# other hold endpoint no worse. The keep rules are the capture leaf's, and
+# at the top every port register also stays within its limit of the mean
+# clock arrival. The tile ends its passes with no miss, so this step does
+# not reach it.
+proc clock_path_hold {} {
+  set swaps 0
+  foreach name [hold_endpoints] {
+    set pin [get_pins $name]
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+      set clock [$inst findITerm clk]
+    }
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set cell [[[$clock getNet] getFirstOutput] getInst]
+    for {set level 1} {$level <= 4} {incr level} {
+      set input [$cell findITerm A]
+      if {$input eq "NULL"} {
+        set input [$cell findITerm CLK]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+        break
+      }
+      set cell [[[$input getNet] getFirstOutput] getInst]
+      set master [[$cell getMaster] getName]
+      if {![regexp {^(BUF|ICG).*_ASAP7_75t_(L|R)$} $master]} {
+        continue
+      }
+      if {![best_hold_flavour $cell $pin {L SL}]} {
+        continue
+      }
+      if {[info procs port_offsets] ne "" && [worst_offset [port_offsets core_clk]] > $::port_threshold} {
+        set frozen [$cell isDoNotTouch]
+        $cell setDoNotTouch 0
+        swap $cell [regsub {.*_ASAP7_75t_} $master {}]
+        $cell setDoNotTouch $frozen
+        continue
+      }
+      puts "hold: [$cell getName] to [regsub {.*_ASAP7_75t_} [[$cell getMaster] getName] {}] for $name"
+      incr swaps
+      if {[get_property $pin slack_min] >= 1.0} {
+        break
+      }
+    }
+  }
+  return $swaps
 }
 
 # Port budgets as sign-off counts them at SS
