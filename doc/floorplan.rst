@@ -391,6 +391,13 @@ scan_in[0] of tile_0, tile_2, ... tile_10, which a top flop fed instead of
 scan_in. ``check_floorplan`` now requires each scan_in to enter its tile
 directly and the run to follow the last tile.
 
+Where a run goes behind a tile, the port scan_out[c] leaves its net for the
+run's last flop, and the old net carries the tile's output to the run. That
+net is renamed scan_chainC_tile_out (commit 099603c). In the clean build at
+a578bdb (run top_27) it kept the port's name, so the netlist written from
+the database drove scan_out[0] to [5] twice, and sign-off's structure check
+and the scan shift simulation both failed on it.
+
 A synchronizer's second stage always follows its first stage in the chain,
 so no first stage drives anything else and no chain ends on one. The reset
 synchronizers use DFFASRHQN, which has no scan twin, and stay out of the
@@ -508,7 +515,9 @@ stage  script      what it does
                    one flavour faster), then passes of three hold steps (a
                    faster capture flop, a faster capture leaf buffer, an
                    SRAM's too, one flavour slower near the endpoint) while
-                   hold is under 1 ps and a pass changes a cell; a hold swap
+                   hold is under 1 ps and a pass changes a cell, then, for a
+                   miss the passes leave, a clock buffer or clock gate above
+                   the capture leaf one flavour or two faster; a hold swap
                    may not take setup under 2 ps. At the top the port
                    budgets count from the register nearest the SS mean
                    clock arrival, as sign-off's SS check does, the port
@@ -529,6 +538,18 @@ build's patched database the changed stage takes five drivers to SLVT,
 moves the reference, takes the sync register's BUFx2 clock buffer to SLVT
 and ends at setup +2.8 ps at SS and hold +1.0 ps at FF (probe, figures of
 the stage's own session).
+
+The clean build at a578bdb (run top_27) left two hold misses at FF, the
+scan inputs of u_spine.tile_in_data[159] and [154] at -1.75 and -0.78 ps.
+Both had more than 3 ps before the patch stage's fresh route. The data
+path was five RVT hold buffers, the capture flop's SLVT view has the
+longer hold time there, and the capture leaf was SLVT already, so none of
+the three hold steps had a move left. Faster cells above the leaf take the
+capture edge earlier: the spine's clock gate _44353_ in LVT alone gave
++2.15 and +3.11 ps in a probe. The step added for this (commit 099603c)
+took clkbuf_0__23766_, _44353_ and delaybuf_43_core_clk to SLVT on that
+build's patched database, and sign-off's slack check then passed at hold
++1.163 ps and setup +2.868 ps (run top_27_vt_probe).
 
 Swaps keep a cell's footprint, so stage 5.5 needs no routing and times the
 final wires. Its margins come from a trial of run tile_17, in which the

@@ -21,8 +21,12 @@ up to the patch stage is that of run top_20 (a clean checkout at commit
 e5bb026), and only the threshold-swap stage, fill, views and GDS were run
 again with the flow of commit 488a79d. Sign-off of top_22 says SIGNOFF OPEN.
 Every check passes except goals, which stays open on the knot interval, so
-the block is not signed off. A later clean build will replace the top's
-figures, and the tables will then name that run.
+the block is not signed off. The clean build at commit a578bdb (runs
+tile_22 and top_27) signed off the tile again, but its top failed
+sign-off's structure and slack checks (run record top_27), so its figures
+do not replace top_22's here. The first clean build whose top passes will
+replace them, and ``make integration-figures`` writes every figure of this
+document from such a build.
 
 Outline and views
 -----------------

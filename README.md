@@ -15,52 +15,52 @@ eight SRAM macros.
 
 ## Targets and results
 
-Neither level has yet been signed off from one clean checkout at the
-present commit. The figures below come from these runs:
+Neither level has yet been signed off as a whole from one clean checkout.
+The last clean build, `make signoff SIGNOFF_FLAGS=--record` at commit
+a578bdb (run record top_27), gave:
 
-* fdd_tile, run tile_21: built by `make signoff` from a clean checkout at
-  commit 53a5327. `signoff run` whole says **SIGNOFF PASS** (27 passed,
-  the die-area goal among them), with every figure equal to run tile_20's
-  (clean build at 488a79d) and byte-identical Liberty, LEF and netlist
-  views (run record top_26). The table's tile column holds tile_20's
-  figures; tile_21's sign-off wrote the same ones, and its own checks'
-  figures were not compared one by one.
-* godwit_fdd, run top_22: the last top with a whole sign-off, SIGNOFF OPEN
-  on the knot-interval goal alone. It is not a clean build (run top_20's
-  database to the patch stage, the swap stage of 488a79d), and its RTL is
-  the one before the present freeze (link-mapped program, 19,317 cycles).
-* godwit_fdd, run top_26: the present RTL, built in the same `make
-  signoff` as tile_21. Its sign-off, run again on its products after we
-  stopped the make by mistake, failed four checks (equiv, rtl, electrical,
-  slack) and passed the other 22 that it reached, clocks, IR, LVS and
-  routing among them; DRC was not reached. Each failure is corrected at its
-  cause in the commits after 53a5327 (run record top_26), and those
-  corrections have not yet run in a build from synthesis on.
+* fdd_tile, run tile_22: **SIGNOFF PASS**, 27 passed under the lock, the
+  die-area goal among them. Its views are byte-identical to tile_21's and
+  its figures to tile_20's, so the tile column below holds them.
+* godwit_fdd, run top_27 (present RTL): **SIGNOFF FAIL**, 26 passed,
+  failed structure and slack, goals OPEN. The scan stitch left the name
+  scan_out[0] to [5] on an internal net, so a netlist written from the
+  database drives each of those ports twice, and two scan inputs missed
+  hold at FF by up to 1.746 ps. Both are corrected at their cause in commit
+  099603c. On top_27's own database with that commit's swap stage and the
+  six nets renamed (run top_27_vt_probe, not a clean build), sign-off's
+  slack, clocks, electrical, structure, corners and parasitics checks all
+  passed, with hold +1.163 ps at FF.
+* godwit_fdd, run top_22: the last top with SIGNOFF OPEN on the
+  knot-interval goal alone. It is not a clean build and has the RTL before
+  the present freeze.
+
+The godwit_fdd column below is top_27's, from its sign-off and flow logs.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
-| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | +2.2 ps | +2.1 ps in func (+78.3 ps in shift) by sign-off on the tile's Liberty; flat timing +2.0 ps | tile_20, top_22 |
-| hold at FF, 8 ps uncertainty | +1.2 ps (+1.16 ps at TT) | +1.3 ps (sign-off); flat timing +0.7 ps at FF (+0.6 ps at SS) | tile_20, top_22 |
-| slew at most 320 ps | electrical PASS | electrical PASS, all modes and corners | tile_20, top_22 |
-| clock slew at most 60 ps (TT) | 39.8 ps | 35.8 ps | tile_20, top_22 |
-| port registers within 5% of the period (44.4 ps) of the mean clock arrival | 11.9 ps | 38.2 ps (SS), 32.2 ps (TT), 30.2 ps (FF) | tile_20, top_22 |
-| routing, DRC, LVS | pass, 0 markers | pass, 0 router markers | tile_20, top_22 |
-| IR drop, tile 0.4%, top 1.6% | 0.32% | 1.23% (8.6 mV) | tile_20, top_22 |
-| power from the workload activity | 9.41 mW (TT) | 183.9 mW, of which the SRAMs and tiles 170.3 mW | tile_20, top_22 |
+| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | +2.2 ps | +2.9 ps in func, +36.0 ps in shift (sign-off on the tile's Liberty) | tile_20, top_27 |
+| hold at FF, 8 ps uncertainty | +1.2 ps (+1.16 ps at TT) | **-1.7 ps** at FF on 2 scan inputs (+4.2 ps at SS); +1.2 ps with the corrected swap stage | tile_20, top_27, top_27_vt_probe |
+| slew at most 320 ps | electrical PASS | electrical PASS, worst 292.6 ps | tile_20, top_27 |
+| clock slew at most 60 ps (TT) | 39.8 ps | 40.7 ps | tile_20, top_27 |
+| port registers within 5% of the period (44.4 ps) of the mean clock arrival | 11.9 ps | 23.5 ps (SS), 19.4 ps (TT), 17.0 ps (FF) | tile_20, top_27 |
+| routing, DRC, LVS | pass, 0 markers | pass, 0 router markers | tile_20, top_27 |
+| IR drop, tile 0.4%, top 1.6% | 0.32% | 1.25% (8.7 mV) | tile_20, top_27 |
+| power from the workload activity | 9.41 mW (TT) | 182.3 mW | tile_20, top_27 |
 | register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +4.0, +9.5, +36.4, +64.7, +52.3 ps | - | tile_20 |
-| SLVT at most 25% | 23.10% | 7.11% | tile_20, top_22 |
-| utilization 54% (tile), 52% (top) at placement | 54.6% | 53.9% | tile_16, top_24 |
-| die area at the frozen outline | 6,183.1 um2 (goal PASS) | 166,300.6 um2 | tile_20, outline |
-| keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI | top_24 |
-| tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509 um (PASS) | top_22 |
-| scan: chains stitched, shift simulation | 2 chains of 852, PASS | top_22: 8 chains (6 through the tiles, 3,408 flops each; 5,563; 81), PASS; top_24: core_clk chains of 3,718 and 3,714 flops | tile_20, top_22, top_24 |
-| flat timing across the hierarchy, SS and FF, both modes | - | PASS: setup +2.0 ps (SS), hold +0.6 ps, no slew miss, every driver annotated | top_22 |
-| no control output unknown after reset (four-state) | - | XCHECK PASS | RTL at fa1f345 |
-| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 29,364 at synthesis, 43,935 placed in sign-off's count (kernel ROM about 10,200 gates) | tile_20, top_22 |
+| SLVT at most 25% | 23.10% | 6.12% | tile_20, top_27 |
+| utilization 54% (tile), 52% (top) at placement | 54.6% | 53.7% | tile_16, top_27 |
+| die area at the frozen outline | 6,183.1 um2 (goal PASS) | 166,300.6 um2 (goal PASS) | tile_20, top_27 |
+| keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI | top_27 |
+| tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509.3 um (PASS) | top_27 |
+| scan: chains stitched, shift simulation | 2 chains of 852, PASS | top_27: FAIL, the shift simulation does not compile (scan_out[0] to [5] driven twice, the structure fault); top_22: 8 chains, PASS | tile_20, top_27 |
+| flat timing across the hierarchy, SS and FF, both modes | - | **FAIL**: setup -4.2 ps at SS, u_spine.broadcast_data[23] into tile_11 (the tile's view reads +38.5 ps, 42.7 ps more generous, beyond the flow's 27 ps tile margin); hold -1.7 ps at FF on the two scan inputs; 12 output-port drivers partly unannotated (the scan_out names) | top_27 |
+| no control output unknown after reset (four-state) | - | XCHECK PASS | top_27 |
+| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 26,227 at synthesis, 28,427 placed (flow count) | tile_20, top_27 |
 | knot interval at 12 joints, at most 160 cycles | - | 11,229 cycles in the RTL's workload run (missed); 6,335 in the model with a three-context sequencer | RTL at fa1f345 |
-| bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 runs; mutants 100%, control 90%) | tile_20, RTL at fa1f345 |
+| bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 of 15, mutants 2 of 2; two control survivors noted) | tile_20, top_27 |
 | coverage 90% lines and branches | 100% / 100% | 99.50% / 99.35% | tile_20, RTL at fa1f345 |
-| sign-off verdict | **SIGNOFF PASS** | SIGNOFF OPEN (goals only) in top_22; top_26 (present RTL) failed equiv, rtl, electrical and slack, corrected since | tile_20, tile_21, top_22, top_26 |
+| sign-off verdict | **SIGNOFF PASS** | SIGNOFF FAIL (structure, slack; goals OPEN) in top_27; OPEN (goals only) in top_22 | tile_22, top_27, top_22 |
 
 ## Status
 
@@ -93,22 +93,20 @@ Closed:
   edits (commit 53a5327): in runs top_25 and top_26 it routed to 0
   markers with no DRT-1231; the incremental route and its fallback are
   gone at the top.
-* The four sign-off failures of run top_26 are corrected at their cause
-  (run record top_26): the scan stitch keeps every tile input as the RTL
-  wires it (e66560d); the swap stage mends a signal net over 310 ps
-  (2ab88dc) and times port budgets from the SS reference register that
-  sign-off uses, with a launch-leaf step for paths already all SLVT
-  (aeb5081); the top is synthesized with -nordff so that the ROM's
-  registers match the RTL (5cdf983). On top_26's data the changed swap
-  stage ends at setup +2.8 ps and hold +1.0 ps, and a whole sign-off of
-  that database failed only equiv and rtl (the old stitch and synthesis)
-  and record (top_22's figures), with goals OPEN; equiv and rtl pass on
-  the placed top of 5cdf983.
+* The four sign-off failures of run top_26 (equiv, rtl, electrical,
+  slack) are gone in top_27, the clean build at a578bdb that carries their
+  corrections (run record top_26): equiv 6 of 6, rtl 7 of 7, electrical
+  13 of 13 with the worst slew at 292.6 ps, and output setup at SS
+  +31.3 ps.
+* The hold side of the port budgets is measured (`make
+  port-reference-hold`): on top_27 the SS and FF reference registers lie
+  0.1 ps apart at FF for core_clk, and every port path keeps at least
+  +8.96 ps of hold at FF under either (run record top_27).
 * `make views` writes every hand-off view of both levels, reads each back
   (seen to fail on a damaged view) and writes runs/views_manifest.csv. The
   integration notes and the hand-off views document are in doc/.
-* `.ci/run` passed in a clean clone with an empty HOME at commit 8ac85fc
-  (845 s); only this README changed after it.
+* `.ci/run` passed in a clean clone with an empty HOME at commit a578bdb
+  (1,119 s), the commit of the clean build, and at 099603c (1,246 s).
 
 Open (each miss of sign-off stands in signoff/pending with its figure):
 
@@ -116,15 +114,21 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   bind, and the busiest tile's own 1,410 operation slots a knot point rule
   out 160 for this formulation on 24 lanes. This keeps the top at SIGNOFF
   OPEN at best.
-* No top with the present RTL is signed off, and no `make signoff` at one
-  commit has built both levels since the corrections. A clean checkout at
-  commit 5cdf983 was started with `make signoff SIGNOFF_FLAGS=--record`
-  and stopped by us in the tile's ECO stage (its stage
-  logs to there equal tile_21's); that build, resumed or started again, is
-  the one that has to show the corrections.
-* The hold side of the port budgets still counts, in the swap stage, from
-  the SS reference register, while sign-off's FF check takes its own; the
-  two were not compared.
+* No top with the present RTL is signed off. The clean build at a578bdb
+  (top_27) failed structure and slack (rows in signoff/pending). Their
+  corrections (commit 099603c) passed sign-off's slack, clocks, electrical
+  and structure checks on top_27's database, but no build from placement
+  on has run them. The next `make signoff` at one commit is that build.
+* Flat timing misses setup at SS by 4.2 ps in top_27, on the spine's
+  broadcast into tile_11 (u_spine.broadcast_data[23] to
+  broadcast_q[23]). The tile's Liberty view reads that path 42.7 ps more
+  generously than the expanded tile, against the 26.7 ps measured on run
+  top_15 from which the flow's extra 27 ps of setup uncertainty on the tile
+  clock pins was set. The path reaches the tile pin with 116 ps of slew.
+  Sign-off, which times the tiles through their views, passes it at
+  +38.5 ps. No correction is in the flow yet: the view's error against
+  flat timing has to be measured over every tile input before the margin
+  or a slew limit at the tile pins is set.
 * The staggered three-context sequencer is not built in the RTL; its
   review findings M1 to M3 (op_out_sel select, issue-path timing, cell
   count) stand until it is.
