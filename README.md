@@ -11,11 +11,11 @@ eight SRAM macros.
 
 ![godwit_fdd routed](doc/img/godwit_fdd_routed.png)
 
-*Routed top after the threshold swaps (run top_22), before fill: SRAM bank at the west edge, two rows of six tiles around the spine band, sequencer, kernel ROM and spine logic in the band, keep-out (red) in the band between tile columns 4 and 5. Cells are coloured by unit; fill is left out so that they show.*
+*Routed top after the threshold swaps (run top_27, present RTL), before fill: SRAM bank at the west edge, two rows of six tiles around the spine band, sequencer, kernel ROM and spine logic in the band, keep-out (red) in the band between tile columns 4 and 5. Cells are coloured by unit; fill is left out so that they show.*
 
 ## Targets and results
 
-Neither level has yet been signed off as a whole from one clean checkout.
+The two levels have not yet both been signed off from one clean checkout.
 The last clean build, `make signoff SIGNOFF_FLAGS=--record` at commit
 a578bdb (run record top_27), gave:
 
