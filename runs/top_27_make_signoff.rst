@@ -148,6 +148,28 @@ buffers of the scan_out ports also shows as partly unannotated, since the
 written netlist merges the port with the internal net of the same name.
 No correction for the flat miss is in the flow yet.
 
+``make tile-view-error`` on this build compared the setup slack at all
+1,488 tile inputs, timed through the tile's SS view and in flat timing at
+SS (func mode). The view's error grows with the slew at the tile pin:
+
+=================  =====  =================  ================
+slew at pin, ps    pins   median error, ps   worst error, ps
+=================  =====  =================  ================
+0 to 40            881    18.2               26.0
+40 to 60           169    23.1               31.2
+60 to 80           129    30.9               37.8
+80 to 100          108    28.5               41.9
+100 to 200         167    32.9               56.3
+200 to 400         34     58.1               71.7
+=================  =====  =================  ================
+
+The flow's 27 ps covers the sharp pins only. The ten tightest pins in flat
+timing are all on tile_11, nine of them broadcast_data bits that arrive
+with 77 to 129 ps of slew at the far end of the broadcast bus
+(broadcast_data[13]: +49.3 ps by the view, +6.8 ps flat). The report
+stops on a table line it cannot read or on a pin that only one session
+lists; both were tried on a cut copy of the view table.
+
 Port-path slack at FF
 ---------------------
 

@@ -54,7 +54,7 @@ The godwit_fdd column below is top_27's, from its sign-off and flow logs.
 | keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI | top_27 |
 | tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509.3 um (PASS) | top_27 |
 | scan: chains stitched, shift simulation | 2 chains of 852, PASS | top_27: FAIL, the shift simulation does not compile (scan_out[0] to [5] driven twice, the structure fault); top_22: 8 chains, PASS | tile_20, top_27 |
-| flat timing across the hierarchy, SS and FF, both modes | - | **FAIL**: setup -4.2 ps at SS, u_spine.broadcast_data[23] into tile_11 (the tile's view reads +38.5 ps, 42.7 ps more generous, beyond the flow's 27 ps tile margin); hold -1.7 ps at FF on the two scan inputs; 12 output-port drivers partly unannotated (the scan_out names) | top_27 |
+| flat timing across the hierarchy, SS and FF, both modes | - | **FAIL**: setup -4.2 ps at SS, u_spine.broadcast_data[23] into tile_11 (the tile's view reads +38.5 ps; the view's error grows with the slew at the tile pin, 116 ps here); hold -1.7 ps at FF on the two scan inputs; 12 output-port drivers partly unannotated (the scan_out names) | top_27 |
 | no control output unknown after reset (four-state) | - | XCHECK PASS | top_27 |
 | cells, planned 26,000 and 16,000 | 26,526 at synthesis | 26,227 at synthesis, 28,427 placed (flow count) | tile_20, top_27 |
 | knot interval at 12 joints, at most 160 cycles | - | 11,229 cycles in the RTL's workload run (missed); 6,335 in the model with a three-context sequencer | RTL at fa1f345 |
@@ -121,14 +121,16 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   on has run them. The next `make signoff` at one commit is that build.
 * Flat timing misses setup at SS by 4.2 ps in top_27, on the spine's
   broadcast into tile_11 (u_spine.broadcast_data[23] to
-  broadcast_q[23]). The tile's Liberty view reads that path 42.7 ps more
-  generously than the expanded tile, against the 26.7 ps measured on run
-  top_15 from which the flow's extra 27 ps of setup uncertainty on the tile
-  clock pins was set. The path reaches the tile pin with 116 ps of slew.
-  Sign-off, which times the tiles through their views, passes it at
-  +38.5 ps. No correction is in the flow yet: the view's error against
-  flat timing has to be measured over every tile input before the margin
-  or a slew limit at the tile pins is set.
+  broadcast_q[23]). Sign-off, which times the tiles through their views,
+  passes that path at +38.5 ps. `make tile-view-error` compared every
+  tile input of top_27 (1,488 pins): the view's setup slack exceeds the
+  flat figure by a median of 18 ps and at most 26 ps where the pin's slew
+  is under 40 ps, but by up to 42 ps at 80 to 100 ps and 72 ps at 300 ps.
+  The flow's extra 27 ps of setup uncertainty on the tile clock pins
+  (from run top_15) covers only the sharp pins, and the missed bit reaches
+  its pin with 116 ps. No correction is in the flow yet; a slew limit at
+  the tile inputs, or a margin that grows with the pin's slew, is the
+  next change.
 * The staggered three-context sequencer is not built in the RTL; its
   review findings M1 to M3 (op_out_sel select, issue-path timing, cell
   count) stand until it is.
@@ -206,6 +208,7 @@ Other targets:
 | `make flat-timing` | the top with the tiles' netlists and SPEF expanded, in sta, at SS and FF in both modes |
 | `make images-routed` | the routed pictures in doc/img |
 | `make integration-figures` | every figure of the integration notes, one report a step under build/integration, read from the build and from what `make signoff` left (fails on a missing input) |
+| `make tile-view-error` | setup slack at every tile input through the tile's view and in flat timing at SS, binned by the pin's slew (a report) |
 | `make port-reference-hold` | port-path setup and hold at FF on the routed top, with the port budgets counted from the SS and from the FF reference register (a report) |
 
 `make ... ECO_REROUTE=no` keeps the routed database in the ECO stage
