@@ -42,4 +42,4 @@ tile_21_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff fr
 top_26_make_signoff,godwit_fdd,signoff FAIL (make signoff from a clean checkout at 53a5327; sign-off run again on its products: equiv and rtl on the scan stitch and ROM merge; electrical 323.1 ps; slack -4.7 ps output setup; DRC not reached),-4.7 (sign-off output setup at SS),-4.7,1.0 (flow at FF),0,0,88718
 tile_22_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at a578bdb; views byte-identical to tile_21),2.2,0.0,1.2,0,0,3403
 top_27_make_signoff,godwit_fdd,signoff FAIL (make signoff from a clean checkout at a578bdb: structure on scan_out[0] to [5] named twice in the written netlist; slack hold at FF -1.746 ps on two scan inputs; goals open; 26 passed),2.9 (sign-off setup at SS),0.0,-1.7 (sign-off at FF),0,0,88569
-top_27_vt_probe,godwit_fdd,swap stage of 099603c on top_27's patched database with the six stitch nets renamed; sign-off slack clocks electrical structure corners parasitics PASS (6 of 6),2.9 (sign-off setup at SS),0.0,1.2 (sign-off at FF),0,0,88569
+top_27_vt_probe,godwit_fdd,signoff OPEN on goals only (28 passed; swap stage of 099603c on top_27's patched database with the six stitch nets renamed by hand; not a clean build),2.9 (sign-off setup at SS),0.0,1.2 (sign-off at FF),0,0,88569

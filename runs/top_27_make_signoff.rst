@@ -110,7 +110,14 @@ Corrections, each at its cause (commit 099603c)
   the six nets renamed as above, ``signoff run --only
   slack,clocks,electrical,structure,corners,parasitics -j 4`` passed
   6 of 6: slack 42 of 42 with setup +2.868 ps and hold +1.163 ps, clocks 16
-  of 16, electrical 13 of 13, structure 6 of 6.
+  of 16, electrical 13 of 13, structure 6 of 6. We then streamed its GDS
+  again and ran ``signoff run signoff/godwit_fdd.toml -j 10 --record``
+  whole in a checkout of 099603c, with its own output folder and figures
+  file (06:10 to 07:05 UTC): **SIGNOFF OPEN**, 28 passed, goals open on
+  the knot interval alone. Its figures equal top_27's but for hold
+  (+1.163 ps). This database is not a clean build, and flat timing on it
+  would still miss the broadcast path below, since the three swaps are on
+  the spine's capture clock and not on that path (not run).
 
 Neither correction has run in a build from placement on. The stitch change
 alters net names from placement, so the next build is a new draw from

@@ -28,9 +28,10 @@ a578bdb (run record top_27), gave:
   database drives each of those ports twice, and two scan inputs missed
   hold at FF by up to 1.746 ps. Both are corrected at their cause in commit
   099603c. On top_27's own database with that commit's swap stage and the
-  six nets renamed (run top_27_vt_probe, not a clean build), sign-off's
-  slack, clocks, electrical, structure, corners and parasitics checks all
-  passed, with hold +1.163 ps at FF.
+  six nets renamed (run top_27_vt_probe, not a clean build), the whole
+  sign-off says SIGNOFF OPEN on the knot-interval goal alone, 28 passed,
+  with setup +2.868 ps and hold +1.163 ps. Flat timing still misses setup
+  on that database (below).
 * godwit_fdd, run top_22: the last top with SIGNOFF OPEN on the
   knot-interval goal alone. It is not a clean build and has the RTL before
   the present freeze.
@@ -60,7 +61,7 @@ The godwit_fdd column below is top_27's, from its sign-off and flow logs.
 | knot interval at 12 joints, at most 160 cycles | - | 11,229 cycles in the RTL's workload run (missed); 6,335 in the model with a three-context sequencer | RTL at fa1f345 |
 | bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 of 15, mutants 2 of 2; two control survivors noted) | tile_20, top_27 |
 | coverage 90% lines and branches | 100% / 100% | 99.50% / 99.35% | tile_20, RTL at fa1f345 |
-| sign-off verdict | **SIGNOFF PASS** | SIGNOFF FAIL (structure, slack; goals OPEN) in top_27; OPEN (goals only) in top_22 | tile_22, top_27, top_22 |
+| sign-off verdict | **SIGNOFF PASS** | SIGNOFF FAIL (structure, slack; goals OPEN) in top_27; OPEN (goals only) with the corrected swap stage and stitch names on top_27's database | tile_22, top_27, top_27_vt_probe |
 
 ## Status
 
