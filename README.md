@@ -107,7 +107,8 @@ Closed:
   (seen to fail on a damaged view) and writes runs/views_manifest.csv. The
   integration notes and the hand-off views document are in doc/.
 * `.ci/run` passed in a clean clone with an empty HOME at commit a578bdb
-  (1,119 s), the commit of the clean build, and at 099603c (1,246 s).
+  (1,119 s), the commit of the clean build, at 099603c (1,246 s) and at
+  9b09da1 (1,251 s); only records and this README changed after 9b09da1.
 
 Open (each miss of sign-off stands in signoff/pending with its figure):
 
