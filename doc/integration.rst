@@ -101,6 +101,13 @@ pins from a BUFx2_ASAP7_75t_L, like every other input, so the chip's clock
 should reach the pins with an edge no slower than that cell gives. The pins
 load the clock with 6.2 fF (core_clk) and 3.6 fF (cfg_clk) in the SS view.
 
+The register port is a four-phase handshake with held data and two-stage
+synchronizers, so the block works with either clock at its rated period or
+slower, in any ratio. Timing is signed off only at 0.888 ns and 5.0 ns in
+func and at 10 ns in shift. The streams and the engine need only core_clk,
+so the chip may stop cfg_clk while no register access is in progress (from
+csr_req rising until csr_ack has fallen) and cfg_rst_n is high.
+
 Insertion delay in run top_22, counted from the clock edge at the input of
 the SDC's BUFx2 driver on the pin, so it includes that driver and the pin's
 wire. Each sink is taken midway between its early and late arrival, as
@@ -138,14 +145,19 @@ port budgets count from it.
 Resets
 ------
 
-Each domain has an active-low reset. fdd_reset_sync asserts it at once,
-through the asynchronous clear of its synchronizer, and releases it after
-two edges of the domain's clock. Functional flops then take it
-synchronously. The tiles get core_rst_n through one more register stage at
-the top, so a core reset reaches every tile register at the second edge
-after the pin falls. A copy of the core synchronizer at the west edge also
-pulls solver_in_ready and solver_out_valid low in the cycle in which
-core_rst_n falls.
+Each domain has an active-low reset. fdd_reset_sync samples the pin with two
+plain flops on the domain's clock, so the domain's reset asserts at the
+second clock edge after the pin falls and releases at the second edge after
+it rises. The domain's clock must therefore run while its reset pin is low,
+and both clocks must run at power-up. Functional flops take the synchronized
+reset synchronously. The tiles get it through one more register stage at
+the top, so a core reset reaches the top's registers at the third edge after
+the pin falls and every tile register at the fourth. A copy of the core
+synchronizer at the west edge also holds solver_in_ready and
+solver_out_valid low in every cycle in which the synchronized core reset is
+low, so no beat moves on either stream while the logic behind it is in
+reset. Both outputs change only within the output budget after a core_clk
+edge, like every other core_clk output.
 
 ===========  ====================  ================================================
 reset        minimum low time      what must clear in that time
@@ -157,20 +169,27 @@ cfg_rst_n    4 cfg_clk cycles      two synchronizer edges and the cfg side of
                                    the handshake
 ===========  ====================  ================================================
 
-Both resets must be asserted once at power-up, because the core side of the
-register port takes its idle state from the cfg side's request. After that
-they may be asserted alone or together, in either order, and released in
-either order. The reset pins are not timed against a clock. The SDC bounds
-each to 888 ps inside the block with no hold check (recovery slack +865.2 ps
-at SS in run top_22), so the chip can drive them from any source that does
-not glitch. After a core reset CONTROL.ENABLE is 0, and no knot record is
-taken until software sets it.
+At power-up both resets must be asserted, and cfg_rst_n must be low for at
+least its minimum length before core_rst_n is released. The core side of
+the register port takes its idle state from the cfg side's request, and it
+would perform a request left high by power-up. After that the resets may be
+asserted alone or together, in either order, and released in either order.
+After a core reset CONTROL.ENABLE is 0, and no knot record is taken until
+software sets it.
+
+The reset pins are not timed against a clock. In func mode each reaches
+only the first stage of its synchronizers, so the chip can drive them from
+any source that does not glitch. The SDC bounds each pin to 888 ps to those
+first stages, with no hold check. The synchronized resets change only at
+clock edges, so the outcomes below hold whatever the phase of a pin's fall.
 
 A reset of one domain alone, in the Godwit-FDD interface description,
 section Where requests meet:
 
-* core_rst_n alone returns every core_clk register to its reset value.
-  Stream beats in flight are lost. A register-port access is not
+* core_rst_n alone returns every register of the map to its reset value,
+  and the sequencer, both streams and the tiles to idle. SRAM contents and
+  the data registers of the tiles and the top have no reset and keep their
+  values. Stream beats in flight are lost. A register-port access is not
   acknowledged until the reset has ended and is then performed on the
   reset values. A read that was acknowledged across the reset returns the
   value read before it, because the core side's read-data register has no
@@ -409,17 +428,19 @@ its netlist and SPEF, and its tiles from theirs, as our flat timing does.
 Scan test
 ---------
 
-In shift, scan_mode and scan_en are high and both clocks run at 100 MHz
-from their own pins. Every scan flop is an SDFH with only a QN output, so
-each stage inverts. The clock gates take their test enable from scan_en, so
-every gated clock runs while the chains shift. The reset synchronizers use
-flops with an asynchronous clear, have no scan twin and stay out of the
-chains. With scan_mode high they pass core_rst_n and cfg_rst_n straight
-through, so the tester can set the functional resets. It holds both resets
-high while the chains shift. In shift, core_rst_n also reaches
-solver_in_ready and solver_out_valid without a register, so the tester
-changes a reset in one shift cycle and strobes those outputs in a later one.
-The shift SDC is the only test-mode SDC. Capture has no mode of its own.
+In shift, scan_mode and scan_en are high and both clocks run at 100 MHz from
+their own pins. Every scan flop is an SDFH with only a QN output, so each
+stage inverts. The clock gates take their test enable from scan_en, so every
+gated clock runs while the chains shift. The reset synchronizers' flops are
+scan flops like the rest, the core ones on the core_clk chains and the cfg
+ones on chain 7. While the chains shift they carry scan data, so with
+scan_mode high each synchronizer passes its pin straight to its output, and
+the tester sets the functional resets from core_rst_n and cfg_rst_n. It
+holds both resets high while the chains shift. In shift, core_rst_n also
+reaches solver_in_ready and solver_out_valid without a register, so the
+tester changes a reset in one shift cycle and strobes those outputs in a
+later one. The shift SDC is the only test-mode SDC. Capture has no mode of
+its own.
 
 Chains of run top_22 (the top's chain description) and tile_20:
 

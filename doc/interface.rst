@@ -14,8 +14,10 @@ port                   dir  width  clock      description
 =====================  ===  =====  =========  ==================================================
 core_clk               in   1      -          core clock, 0.888 ns
 cfg_clk                in   1      -          register-port clock, 5.0 ns, asynchronous
-core_rst_n             in   1      async      core reset, active low
-cfg_rst_n              in   1      async      register-port reset, active low
+core_rst_n             in   1      async      core reset, active low, synchronized to
+                                                core_clk
+cfg_rst_n              in   1      async      register-port reset, active low,
+                                                synchronized to cfg_clk
 solver_in_valid        in   1      core_clk   input beat offered
 solver_in_ready        out  1      core_clk   input beat taken when valid and ready
 solver_in_data         in   128    core_clk   input beat
@@ -48,9 +50,13 @@ the unit stops starting product rows once both row slots are taken, so no
 result is lost or reordered.
 
 The unit takes records while a knot buffer is free. solver_in_ready is low
-while both buffers hold records that the sequencer has not released, and
-during the loader's second write cycle of each beat, so a record takes at
-least two cycles a beat.
+while both buffers hold records that the sequencer has not released, and in
+the cycle after each beat moves, so a record takes at least two cycles a
+beat. At every other time while a record is being received (a long record's
+discarded beats included), or while ENABLE is 1 and the next knot buffer is
+free, solver_in_ready is high, so a record moves at one beat every two
+cycles when the solver offers one in every cycle. Ready is registered, so it
+follows a change of ENABLE or of a buffer one cycle later.
 
 Register port
 ~~~~~~~~~~~~~
@@ -150,6 +156,10 @@ bit    field          access  set when
 31:8   -              -       reserved
 =====  =============  ======  =====================================================================
 
+RECORD_ERROR for a record that ends early or late reads 1 from the third
+core_clk edge after the edge at which the beat that shows the error moves
+(a beat with solver_in_last before beat 6N-1, or beat 6N-1 without it).
+
 A write to STATUS is ignored. When RUNNING falls, up to two result rows can
 still wait at the output stream, so it is KNOT_COUNT that tells the host
 that a knot point's results have left.
@@ -165,10 +175,11 @@ JOINTS          3:0    N. Every value 0 to 15 is stored and reads back. Only a w
 KNOT_COUNT      31:0   Counts up one cycle after the last result beat of a knot point
                        has been taken (solver_out_last with valid and ready). It wraps from
                        0xFFFFFFFF to 0, and only a core reset clears it.
-RECORD_COUNT    31:0   Counts up when a good record has been written into its knot buffer
-                       and the buffer is handed to the sequencer. Short and long records
-                       are not counted, and a held record that is later dropped has been
-                       counted. It wraps, and only a core reset clears it.
+RECORD_COUNT    31:0   Counts up at the fourth core_clk edge after the edge at which the
+                       last beat of a good record moves, when the record is in its knot
+                       buffer and the buffer has been handed to the sequencer. Short and
+                       long records are not counted, and a held record that is later
+                       dropped has been counted. It wraps, and only a core reset clears it.
 BASE_ACCEL_X,   31:0   Q16.16, taken by the sequencer at each knot start.
 _Y, _Z
 PARENT_k        3:0    Parent link of link k, 15 for the base, taken by the sequencer at
@@ -255,7 +266,11 @@ Where requests meet
 -------------------
 
 Register accesses that meet the engine are given above, in section Register
-accesses and the engine.
+accesses and the engine. A reset in the rows below is the domain's
+synchronized reset, which asserts at the second edge of the domain's clock
+after the reset port falls and releases at the second edge after it rises.
+It changes only at clock edges, so each outcome holds whatever the phase of
+the port's fall.
 
 ===============================================  =========================================================
 case                                             outcome
@@ -267,13 +282,20 @@ write-back to the output register and a spine    only one source per cycle exist
 read in one cycle                                picks one
 register-port access during a core reset         not acknowledged until the core reset has ended;
                                                  it is then performed on the reset register values
-register-port access during a cfg reset          csr_ack stays low and the request is not seen
+register-port access during a cfg reset          csr_ack stays low and the request is not seen; a
+                                                 request still held high when the cfg reset ends is
+                                                 then served, once
 core reset while a read is crossing              the read-data register has no reset: a read
                                                  acknowledged across the reset returns the value read
                                                  before it; a read not yet performed waits (row above)
-core reset alone                                 all core_clk state returns to reset, registers too;
-                                                 stream beats in flight are lost, ready and valid fall
-                                                 in the cycle the reset is asserted
+core reset alone                                 every register of the map returns to its reset
+                                                 value, and the sequencer, both streams and the tiles
+                                                 return to idle. SRAM contents and the data registers
+                                                 of the tiles and the top keep their values, and so
+                                                 do the read-data register and the acknowledge of an
+                                                 access already performed. Stream beats in flight
+                                                 are lost. solver_in_ready and solver_out_valid are
+                                                 low in every cycle in which the reset is low
 cfg reset alone                                  the handshake returns to idle; a core access already
                                                  started completes in the core domain, its
                                                  acknowledge is dropped; core state is untouched

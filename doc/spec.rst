@@ -88,14 +88,18 @@ word   contents (link k)
 18-23  rotational inertia about the link origin (Ixx Iyy Izz Ixy Ixz Iyz)
 =====  ========================================================================
 
-Words 14 to 23 are constant for a robot, but the solver sends them with every
-record so that a record is complete on its own.
+Words 18 to 23 are elements of the inertia matrix about the link origin, so
+the off-diagonal words carry its sign (Ixy = -sum m x y), not products of
+inertia of the opposite sign. Words 14 to 23 are constant for a robot, but
+the solver sends them with every record so that a record is complete on its
+own.
 
 A record whose solver_in_last comes before beat 6N-1 is short, and one whose
 beat 6N-1 has no solver_in_last is long. Both set RECORD_ERROR in STATUS. A
 short record is dropped at its last beat. A long record is dropped, and beats
-are discarded up to and including the next beat with solver_in_last. The
-buffer being loaded is not handed to the sequencer in either case.
+are discarded up to and including the next beat with solver_in_last, also
+while ENABLE is 0. The buffer being loaded is not handed to the sequencer in
+either case.
 
 The N of a record is the value of JOINTS at its first beat. If JOINTS has
 been changed (with ENABLE at 0) by the time a held record would start its knot
@@ -173,7 +177,9 @@ product of its sum. The write-back register keeps its value until the lane's
 next last product reaches it, so op_out_sel 2 or 3 may pick it up in any
 later cycle until then.
 
-The spine input register loads spine_in_data whenever spine_in_valid is high.
+The spine input register loads spine_in_data whenever spine_in_valid is high,
+and the broadcast register loads broadcast_data whenever broadcast_valid is
+high. Both hold their value otherwise.
 op_in_wr in the operation registered at edge t writes the spine input register
 that was loaded at the same edge into the register file at edge t+1. The
 output register loads at edge t+1 for op_out_sel in the operation registered
@@ -190,6 +196,8 @@ spine input. Write data always comes from a register.
 A read in the cycle of a write to the same entry returns the new data. When
 two or three write ports name one entry in one cycle, the spine input wins
 over lane A, and lane A wins over lane B, and STATUS_WRITE_CLASH is set.
+Two write ports that name one entry at or above ENTRIES also set it, and
+their writes are dropped.
 
 Status outputs
 ~~~~~~~~~~~~~~
@@ -200,6 +208,23 @@ output               meaning (sticky, cleared by reset or op_clear_status)
 status_sat[1:0]      lane B, lane A: an accumulate or write-back saturated
 status_write_clash   two write ports named one entry in one cycle
 ===================  =================================================================
+
+A flag rises at the edge at which the saturated sum loads the accumulator,
+the clamped result loads the write-back register, or the clashing writes
+reach the register file. op_clear_status in an operation registered at edge
+t clears the flags at edge t+1, and an event at that same edge keeps its
+flag set.
+
+Reset
+~~~~~
+
+A core reset clears the operation register's enables (op_a_en, op_b_en,
+op_out_sel, op_in_wr and op_clear_status), the pipeline's valid bits,
+spine_out_valid and the status flags. The register file and the operand,
+multiplier, accumulator, write-back, broadcast, spine input and output data
+registers have no reset, and neither have the other operation fields. They
+keep their values through a reset and are unknown after power-up until
+written.
 
 Product mapping
 ~~~~~~~~~~~~~~~
@@ -235,7 +260,7 @@ fdd_csr_block       control, status and parent-table registers (core_clk)
 fdd_sram_256x64     wrapper of fakeram_256x64 with its read-data register
 fdd_sram_256x128    wrapper of fakeram_256x128 with its read-data register
 fdd_sync2           two-stage synchronizer
-fdd_reset_sync      reset synchronizer, asserted asynchronously and released in two stages
+fdd_reset_sync      reset synchronizer, two flops on the domain's clock, bypassed in scan mode
 ==================  ========================================================================
 
 Internal interfaces
@@ -311,22 +336,31 @@ cfg_clk    cfg_clk         5.0 ns      10 ns    fdd_csr_port
 The clocks are asynchronous. The only crossing is the register port: the
 request and the acknowledge each pass a two-stage synchronizer, and address,
 write data and read data cross as held data, stable while they are sampled.
+Because the port is a four-phase handshake with held data and two-stage
+synchronizers, the RTL works with either clock at its rated period or slower,
+in any ratio. Timing is signed off only at the periods in the table. The
+streams and the engine need only core_clk, so cfg_clk may stop while no
+register access is in progress (from csr_req rising until csr_ack has fallen)
+and cfg_rst_n is high.
 
-Each domain has an active-low reset port. fdd_reset_sync asserts the domain's
-reset at once (asynchronously) and releases it after two edges of its clock.
-Functional flops take the released reset synchronously, since ASAP7 scan
-flops have no asynchronous reset. Only the reset synchronizers use flops with
-an asynchronous clear (DFFASRHQNx1), and they are kept out of the scan chains.
-solver_in_ready and solver_out_valid are also gated by a copy of the core
-reset synchronizer at the west edge, so neither stream transfers in the cycle
-in which core_rst_n falls (DR8).
+Each domain has an active-low reset port. fdd_reset_sync samples it with two
+plain flops on the domain's clock, so the domain's reset asserts at the second
+edge after the port falls and releases at the second edge after it rises. A
+clock must run while its domain's reset port is low, and both clocks must run
+at power-up. Functional flops take the synchronized reset synchronously, and
+no flop in the design has an asynchronous clear. The synchronized resets
+therefore change only at clock edges. solver_in_ready and solver_out_valid are
+also gated by a copy of the core reset synchronizer at the west edge, which
+holds them low in every cycle in which the synchronized core reset is low, so
+that neither stream transfers while the logic behind it is in reset (DR8).
+Both outputs change only at core_clk edges, within the output budget.
 
-The tiles take core_rst_n as a synchronous input through a register stage at
-the top, so a core reset reaches every tile register at the second edge after
-the port falls. The stage is twelve registers (tile_rst_n), one for each
-tile and placed near it, so that no single register drives all twelve tiles
-across the die. Synthesis keeps them apart, although they hold the same
-value.
+The tiles take the synchronized core reset through one more register stage at
+the top, so the top's functional registers take their reset values at the
+third edge after core_rst_n falls and the tiles' registers at the fourth. The
+stage is twelve registers (tile_rst_n), one for each tile and placed near it,
+so that no single register drives all twelve tiles across the die. Synthesis
+keeps them apart, although they hold the same value.
 
 Minimum reset lengths, which the testbench uses:
 
@@ -340,8 +374,11 @@ cfg_rst_n       4 cfg_clk cycles      2 synchronizer edges and the cfg-side hand
 ==============  ====================  ==============================================
 
 Both resets may be asserted together, in either order, and released in
-either order. At power-up both must be asserted once, because the core side
-of the register port takes its idle state from the cfg side's request.
+either order. At power-up both must be asserted, and cfg_rst_n must be low
+for at least its minimum length before core_rst_n is released. The core side
+of the register port takes its idle state from the cfg side's request, and
+it cannot tell a request left high by power-up from one raised during a core
+reset, which it must perform.
 
 In func mode scan_mode and scan_en are low. In shift mode both are high and
 each clock runs at 100 MHz from its own port. Each tile has two scan chains.
@@ -353,10 +390,11 @@ on scan_en.
 With scan_mode high each fdd_reset_sync passes its reset port straight to its
 output: core_rst_n and cfg_rst_n then assert and release the resets of their
 domains at once, without the two synchronizer edges. The synchronizer flops
-have an asynchronous clear, have no scan twin and stay out of the chains, so
-without the bypass a tester could not set the functional reset. The west-edge
-copy is bypassed the same way. With scan_mode low the bypass is off and the
-resets behave as above.
+are scan flops like any other, the core ones on the core_clk chains and the
+cfg ones on chain 7. They carry scan data while the chains shift, so without
+the bypass the functional resets would follow the shifted pattern. The
+west-edge copy is bypassed the same way. With scan_mode low the bypass is off
+and the resets behave as above.
 
 
 Schedule and knot interval
@@ -421,7 +459,7 @@ RTL changes since the first freeze:
 * fdd_reset_sync.sv and godwit_fdd.sv: scan_mode bypasses the reset
   synchronizers (see Clocks, resets and modes). Reason: sign-off's structure
   check on the routed top of run top_12 reported scan_mode as an input that
-  no logic reads, and the synchronizer flops are outside the scan chains.
+  no logic reads, and the synchronizer flops were outside the scan chains.
 * fdd_sequencer.sv, fdd_spine.sv, godwit_fdd.sv and the generated
   fdd_kernel_rom.sv (commit a665f7f): the ROM holds the column-mapped kernel
   program (837 words instead of 1,484), and the sequencer decodes its three
@@ -436,6 +474,12 @@ RTL changes since the first freeze:
   its way to the tiles, in place of rising edges. Reason: the top bench's
   register-map checks found that a CLEAR meeting a lane saturation left the
   tiles' flags high, so no later saturation reached STATUS.
+* fdd_reset_sync.sv: the two stages are plain flops without an asynchronous
+  clear and go on the scan chains, so each reset asserts at the second clock
+  edge as well as releasing there. Reason: the asynchronous assertion reached
+  solver_in_ready, solver_out_valid and the enables of the register port's
+  unreset registers at any point of a clock cycle, untimed against the
+  clocks that sample them.
 
 The outlines are frozen with the RTL. They follow from the utilization
 targets, as the Godwit-FDD floorplan and constraints document derives them.
