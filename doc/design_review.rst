@@ -5,7 +5,8 @@ The plan was reviewed by reading it against the requirements, working
 concrete cases through it. Each finding below has the failing case, its
 severity, the change made to the plan and the test or run that covers it. No
 requirement was eased. A second reading of the plan (R1 to R3) found three
-more faults, entered the same way.
+more faults, entered the same way. DR10 is a fault in the reset timing of
+the built design, entered in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +88,23 @@ more faults, entered the same way.
        macros' supply stripes.
      - sign-off's ir check with the bump sources: 0.32% in the tile (run
        tile_16), 1.24% on VDD and 0.95% on VSS at the top (run top_15)
+   * - DR10
+     - The reset pins had no timing relation to a clock. When core_rst_n
+       falls 20 ps before a core_clk edge, the synchronizers' clear acts at
+       once, so solver_in_ready and solver_out_valid change inside the
+       solver's setup window, and the enables of the unreset cross_rdata
+       and cross_ack change inside theirs. A read can then be acknowledged
+       with a mix of old and new bits. A cfg_rst_n fall at the edge that
+       first sees a request does the same to the held request registers,
+       and the core can perform an access that the host never sent.
+     - high
+     - Each reset pin is a timed input of its own clock, driven from a
+       register on that clock. Static timing covers every path from the pin
+       through the synchronizers' clear, and recovery and removal at the
+       clear pins. The RTL needs no change, and DR8 still holds.
+     - ``make reset-timing``, a timing report on the placed or routed top
+       that fails unless every path from a reset pin is timed against that
+       pin's clock
    * - R1
      - RNEA had no joint accelerations in its inputs, so dtau/dq was taken at
        qdd = 0. A horizontal two-joint arm (1 m links, 1 kg at each link end,

@@ -145,19 +145,14 @@ port budgets count from it.
 Resets
 ------
 
-Each domain has an active-low reset. fdd_reset_sync samples the pin with two
-plain flops on the domain's clock, so the domain's reset asserts at the
-second clock edge after the pin falls and releases at the second edge after
-it rises. The domain's clock must therefore run while its reset pin is low,
-and both clocks must run at power-up. Functional flops take the synchronized
-reset synchronously. The tiles get it through one more register stage at
-the top, so a core reset reaches the top's registers at the third edge after
-the pin falls and every tile register at the fourth. A copy of the core
-synchronizer at the west edge also holds solver_in_ready and
-solver_out_valid low in every cycle in which the synchronized core reset is
-low, so no beat moves on either stream while the logic behind it is in
-reset. Both outputs change only within the output budget after a core_clk
-edge, like every other core_clk output.
+Each domain has an active-low reset. fdd_reset_sync asserts it at once,
+through the asynchronous clear of its two DFFASRHQNx1 stages, and releases it
+after two edges of the domain's clock. Functional flops then take it
+synchronously. The tiles get core_rst_n through one more register stage at
+the top, so a core reset reaches every tile register at the second edge
+after the pin falls. A copy of the core synchronizer at the west edge also
+pulls solver_in_ready and solver_out_valid low in the cycle in which
+core_rst_n falls, so no beat moves on either stream at the next edge.
 
 ===========  ====================  ================================================
 reset        minimum low time      what must clear in that time
@@ -177,11 +172,20 @@ asserted alone or together, in either order, and released in either order.
 After a core reset CONTROL.ENABLE is 0, and no knot record is taken until
 software sets it.
 
-The reset pins are not timed against a clock. In func mode each reaches
-only the first stage of its synchronizers, so the chip can drive them from
-any source that does not glitch. The SDC bounds each pin to 888 ps to those
-first stages, with no hold check. The synchronized resets change only at
-clock edges, so the outcomes below hold whatever the phase of a pin's fall.
+The reset pins are timed inputs of their own clocks. The chip must drive
+core_rst_n from a register on core_clk and cfg_rst_n from a register on
+cfg_clk, or otherwise change each within its budget in the table under Port
+budgets, at its fall and at its rise. A reset source that is not timed to
+the clock, such as a power-on detector, has to be synchronized on the chip
+first. Because assertion passes the synchronizers' clear at once, static
+timing follows each pin through that clear:
+
+* to solver_in_ready and solver_out_valid, against their output budget
+* to the enables of the registers without reset (cross_rdata and cross_ack
+  in the core, cross_we, cross_addr and cross_wdata on the cfg side)
+* to the tile reset registers and every register under the domain's
+  synchronous reset, cross_req among them
+* to the clear pins of the synchronizers, for recovery and removal
 
 A reset of one domain alone, in the Godwit-FDD interface description,
 section Where requests meet:
@@ -262,12 +266,18 @@ sign-off reads it:
      - BUFx2, 5 fF
      - +307.6 in (scan_in[0] to tile_0), +350.1 out
      - +16.0 in (scan_in[7]), +43.0 out (scan_out[6])
-   * - core_rst_n, cfg_rst_n
-     - none
-     - 888 ps bound inside, no hold
+   * - core_rst_n
+     - core_clk
+     - 100 ps, 0 ps
      - BUFx2
-     - recovery +865.2
-     - not checked
+     - not timed in run top_22
+     - not timed in run top_22
+   * - cfg_rst_n
+     - cfg_clk
+     - 2.5 ns, 0 ns
+     - BUFx2
+     - not timed in run top_22
+     - not timed in run top_22
 
 The scan ports do not toggle in func, so the SDC leaves them only 100 ps
 outside (on core_clk) and gives the rest of the cycle to chain 0, which
@@ -428,19 +438,17 @@ its netlist and SPEF, and its tiles from theirs, as our flat timing does.
 Scan test
 ---------
 
-In shift, scan_mode and scan_en are high and both clocks run at 100 MHz from
-their own pins. Every scan flop is an SDFH with only a QN output, so each
-stage inverts. The clock gates take their test enable from scan_en, so every
-gated clock runs while the chains shift. The reset synchronizers' flops are
-scan flops like the rest, the core ones on the core_clk chains and the cfg
-ones on chain 7. While the chains shift they carry scan data, so with
-scan_mode high each synchronizer passes its pin straight to its output, and
-the tester sets the functional resets from core_rst_n and cfg_rst_n. It
-holds both resets high while the chains shift. In shift, core_rst_n also
-reaches solver_in_ready and solver_out_valid without a register, so the
-tester changes a reset in one shift cycle and strobes those outputs in a
-later one. The shift SDC is the only test-mode SDC. Capture has no mode of
-its own.
+In shift, scan_mode and scan_en are high and both clocks run at 100 MHz
+from their own pins. Every scan flop is an SDFH with only a QN output, so
+each stage inverts. The clock gates take their test enable from scan_en, so
+every gated clock runs while the chains shift. The reset synchronizers use
+flops with an asynchronous clear, have no scan twin and stay out of the
+chains. With scan_mode high they pass core_rst_n and cfg_rst_n straight
+through, so the tester can set the functional resets. It holds both resets
+high while the chains shift. In shift, core_rst_n also reaches
+solver_in_ready and solver_out_valid without a register, so the tester
+changes a reset in one shift cycle and strobes those outputs in a later one.
+The shift SDC is the only test-mode SDC. Capture has no mode of its own.
 
 Chains of run top_22 (the top's chain description) and tile_20:
 

@@ -14,10 +14,8 @@ port                   dir  width  clock      description
 =====================  ===  =====  =========  ==================================================
 core_clk               in   1      -          core clock, 0.888 ns
 cfg_clk                in   1      -          register-port clock, 5.0 ns, asynchronous
-core_rst_n             in   1      async      core reset, active low, synchronized to
-                                                core_clk
-cfg_rst_n              in   1      async      register-port reset, active low,
-                                                synchronized to cfg_clk
+core_rst_n             in   1      core_clk   core reset, active low
+cfg_rst_n              in   1      cfg_clk    register-port reset, active low
 solver_in_valid        in   1      core_clk   input beat offered
 solver_in_ready        out  1      core_clk   input beat taken when valid and ready
 solver_in_data         in   128    core_clk   input beat
@@ -37,6 +35,12 @@ scan_en                in   1      -          scan shift enable, low in func
 scan_in                in   8      -          scan chain inputs
 scan_out               out  8      -          scan chain outputs
 =====================  ===  =====  =========  ==================================================
+
+The reset ports are timed like the other inputs of their clocks, so each
+must change only within its input budget after an edge of its own clock
+(Godwit-FDD integration notes, section Port budgets). A reset is asserted
+as soon as its port falls and released at the second edge of its clock after
+the port rises.
 
 Solver streams
 ~~~~~~~~~~~~~~
@@ -266,11 +270,7 @@ Where requests meet
 -------------------
 
 Register accesses that meet the engine are given above, in section Register
-accesses and the engine. A reset in the rows below is the domain's
-synchronized reset, which asserts at the second edge of the domain's clock
-after the reset port falls and releases at the second edge after it rises.
-It changes only at clock edges, so each outcome holds whatever the phase of
-the port's fall.
+accesses and the engine.
 
 ===============================================  =========================================================
 case                                             outcome
@@ -294,8 +294,8 @@ core reset alone                                 every register of the map retur
                                                  of the tiles and the top keep their values, and so
                                                  do the read-data register and the acknowledge of an
                                                  access already performed. Stream beats in flight
-                                                 are lost. solver_in_ready and solver_out_valid are
-                                                 low in every cycle in which the reset is low
+                                                 are lost. solver_in_ready and solver_out_valid fall
+                                                 in the cycle in which the reset is asserted
 cfg reset alone                                  the handshake returns to idle; a core access already
                                                  started completes in the core domain, its
                                                  acknowledge is dropped; core state is untouched

@@ -260,7 +260,7 @@ fdd_csr_block       control, status and parent-table registers (core_clk)
 fdd_sram_256x64     wrapper of fakeram_256x64 with its read-data register
 fdd_sram_256x128    wrapper of fakeram_256x128 with its read-data register
 fdd_sync2           two-stage synchronizer
-fdd_reset_sync      reset synchronizer, two flops on the domain's clock, bypassed in scan mode
+fdd_reset_sync      reset synchronizer, asserted asynchronously and released in two stages
 ==================  ========================================================================
 
 Internal interfaces
@@ -343,24 +343,30 @@ streams and the engine need only core_clk, so cfg_clk may stop while no
 register access is in progress (from csr_req rising until csr_ack has fallen)
 and cfg_rst_n is high.
 
-Each domain has an active-low reset port. fdd_reset_sync samples it with two
-plain flops on the domain's clock, so the domain's reset asserts at the second
-edge after the port falls and releases at the second edge after it rises. A
-clock must run while its domain's reset port is low, and both clocks must run
-at power-up. Functional flops take the synchronized reset synchronously, and
-no flop in the design has an asynchronous clear. The synchronized resets
-therefore change only at clock edges. solver_in_ready and solver_out_valid are
-also gated by a copy of the core reset synchronizer at the west edge, which
-holds them low in every cycle in which the synchronized core reset is low, so
-that neither stream transfers while the logic behind it is in reset (DR8).
-Both outputs change only at core_clk edges, within the output budget.
+Each domain has an active-low reset port. fdd_reset_sync asserts the domain's
+reset at once (asynchronously) and releases it after two edges of its clock.
+Functional flops take the released reset synchronously, since ASAP7 scan
+flops have no asynchronous reset. Only the reset synchronizers use flops with
+an asynchronous clear (DFFASRHQNx1), and they are kept out of the scan chains.
+solver_in_ready and solver_out_valid are also gated by a copy of the core
+reset synchronizer at the west edge, so neither stream transfers in the cycle
+in which core_rst_n falls (DR8).
 
-The tiles take the synchronized core reset through one more register stage at
-the top, so the top's functional registers take their reset values at the
-third edge after core_rst_n falls and the tiles' registers at the fourth. The
-stage is twelve registers (tile_rst_n), one for each tile and placed near it,
-so that no single register drives all twelve tiles across the die. Synthesis
-keeps them apart, although they hold the same value.
+Each reset port is a timed input of its own clock, and the chip must drive
+it from a register on that clock. Static timing covers every path from a
+reset port through the synchronizers' clear: to solver_in_ready and
+solver_out_valid, to the enables of the registers that have no reset, to the
+tile reset registers and to every register under the domain's synchronous
+reset. Recovery and removal at the clear pins are timed as well. The input
+budgets of both ports are given in the Godwit-FDD integration notes, section
+Port budgets.
+
+The tiles take core_rst_n as a synchronous input through a register stage at
+the top, so a core reset reaches every tile register at the second edge after
+the port falls. The stage is twelve registers (tile_rst_n), one for each
+tile and placed near it, so that no single register drives all twelve tiles
+across the die. Synthesis keeps them apart, although they hold the same
+value.
 
 Minimum reset lengths, which the testbench uses:
 
@@ -390,11 +396,10 @@ on scan_en.
 With scan_mode high each fdd_reset_sync passes its reset port straight to its
 output: core_rst_n and cfg_rst_n then assert and release the resets of their
 domains at once, without the two synchronizer edges. The synchronizer flops
-are scan flops like any other, the core ones on the core_clk chains and the
-cfg ones on chain 7. They carry scan data while the chains shift, so without
-the bypass the functional resets would follow the shifted pattern. The
-west-edge copy is bypassed the same way. With scan_mode low the bypass is off
-and the resets behave as above.
+have an asynchronous clear, have no scan twin and stay out of the chains, so
+without the bypass a tester could not set the functional reset. The west-edge
+copy is bypassed the same way. With scan_mode low the bypass is off and the
+resets behave as above.
 
 
 Schedule and knot interval
@@ -459,7 +464,7 @@ RTL changes since the first freeze:
 * fdd_reset_sync.sv and godwit_fdd.sv: scan_mode bypasses the reset
   synchronizers (see Clocks, resets and modes). Reason: sign-off's structure
   check on the routed top of run top_12 reported scan_mode as an input that
-  no logic reads, and the synchronizer flops were outside the scan chains.
+  no logic reads, and the synchronizer flops are outside the scan chains.
 * fdd_sequencer.sv, fdd_spine.sv, godwit_fdd.sv and the generated
   fdd_kernel_rom.sv (commit a665f7f): the ROM holds the column-mapped kernel
   program (837 words instead of 1,484), and the sequencer decodes its three
@@ -474,12 +479,6 @@ RTL changes since the first freeze:
   its way to the tiles, in place of rising edges. Reason: the top bench's
   register-map checks found that a CLEAR meeting a lane saturation left the
   tiles' flags high, so no later saturation reached STATUS.
-* fdd_reset_sync.sv: the two stages are plain flops without an asynchronous
-  clear and go on the scan chains, so each reset asserts at the second clock
-  edge as well as releasing there. Reason: the asynchronous assertion reached
-  solver_in_ready, solver_out_valid and the enables of the register port's
-  unreset registers at any point of a clock cycle, untimed against the
-  clocks that sample them.
 
 The outlines are frozen with the RTL. They follow from the utilization
 targets, as the Godwit-FDD floorplan and constraints document derives them.
