@@ -156,8 +156,11 @@ images-routed: doc/img/fdd_tile_routed.png doc/img/godwit_fdd_routed.png
 early-tile: $(TILE)/3_2_detail_place.odb
 	signoff run signoff/fdd_tile.toml --early $(TILE)/3_2_detail_place.odb --out build/signoff/fdd_tile.early
 
-early-top: $(TOP)/synth.v
-	signoff run signoff/godwit_fdd.toml --early $(TOP)/synth.v --out build/signoff/godwit_fdd.early
+# The top's early check runs on its placed database, with the tile's timing
+# views taken from TILE_VIEWS (the placed tile's abstract in CI).
+early-top: $(TOP)/3_2_detail_place.odb
+	signoff run signoff/godwit_fdd.toml --early $(TOP)/3_2_detail_place.odb -D tile_views=$(TILE_VIEWS) \
+		--out build/signoff/godwit_fdd.early
 
 include tests/xcheck/xcheck.mk
 include flow/backend.mk
@@ -197,7 +200,7 @@ signoff:
 	$(MAKE) THREADS=$(TILE_THREADS) scan-chains-tile
 	$(MAKE) -j2 signoff-side-tile signoff-side-top
 	signoff run signoff/godwit_fdd.toml -j $(TOP_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k THREADS=4 FLAT_THREADS=4 scan-top vt-top hop-top flat-timing check-floorplan xcheck
+	$(MAKE) -k THREADS=4 FLAT_THREADS=4 scan-top vt-top hop-top reset-timing flat-timing check-floorplan xcheck
 
 signoff-side-tile:
 	signoff run signoff/fdd_tile.toml -j $(SIDE_JOBS) $(SIGNOFF_FLAGS)
@@ -295,7 +298,13 @@ model-check:
 # under a load of about 25 on 15 cores the command's mutants check has twice
 # stopped with "Text file busy" when it started a bench script.
 CI_SIGNOFF_JOBS = 8
-ci-parts: model-check xcheck place-top early-top
+ci-parts: model-check xcheck place-top early-top reset-timing-placed reset-timing-bad
+
+.PHONY: reset-timing-placed
+reset-timing-placed: $(TOP)/3_2_detail_place.odb
+	$(MAKE) reset-timing DB=$< SPEF= CLOCK_TREE_BUILT=0 REQUIRE_SLACK=0
+
+reset-timing-bad: $(TOP)/3_2_detail_place.odb
 
 ci:
 	$(MAKE) function-tile SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS)

@@ -278,8 +278,10 @@ csr_*              2.5 ns      2 ns        input and output delay on cfg_clk
 scan_in/scan_out   100 ps or   2 ns        chain 7 on cfg_clk, the rest on core_clk;
                    2.5 ns                  static in func, where chain 0 crosses
                                            about 420 um to tile_0
-core_rst_n,        888 ps      888 ps      set_max_delay -ignore_clock_latency, no hold
-cfg_rst_n
+core_rst_n         100 ps      888 ps      func: input delay on core_clk; shift:
+                                           set_max_delay -ignore_clock_latency, no hold
+cfg_rst_n          2.5 ns      888 ps      func: input delay on cfg_clk; shift: as
+                                           core_rst_n
 core_rst_n to      -           10 ns       through the scan-mode reset bypass, one
 solver_in_ready,                           shift cycle
 solver_out_valid

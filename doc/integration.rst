@@ -187,6 +187,11 @@ timing follows each pin through that clear:
   synchronous reset, cross_req among them
 * to the clear pins of the synchronizers, for recovery and removal
 
+Timing through a clear pin needs the timer's preset and clear arcs, which
+OpenSTA leaves off by default. The func SDC and its integration copy
+therefore set ``sta_preset_clear_arcs_enabled``, and another timer needs
+its own equivalent setting.
+
 A reset of one domain alone, in the Godwit-FDD interface description,
 section Where requests meet:
 

@@ -240,6 +240,28 @@ removed from fdd_stream_in                     34.188 ns on (701 errors)
 iverilog and vvp not on the path               XCHECK FAIL: iverilog or vvp not found
 =============================================  ==============================================
 
+Reset timing
+------------
+
+A reset pin asserts through the asynchronous clear of its synchronizers,
+and the clear's output reaches solver_in_ready, solver_out_valid, the
+enables of the register port's unreset registers and every register under
+the domain's synchronous reset. ``make reset-timing``
+(``scripts/reset_timing.tcl``) reads a database of the top with the func SDC
+and searches every path from core_rst_n and cfg_rst_n, setup and hold. It
+fails when a path is not timed from the pin's own clock (no input delay, a
+false path or a max-delay bound), when an exception names a reset pin, when
+no path reaches solver_in_ready and solver_out_valid, or, on the routed top,
+when a slack is negative. CI runs it on the placed top with ideal clocks,
+where slack is only reported, and ``make signoff`` on the routed top at SS.
+``make reset-timing-bad`` reads the reset pins back as untimed inputs, as
+``tests/cases/reset_timing/untimed_resets.sdc`` writes them, and must see
+the check fail.
+
+The bench changes the reset pins at any point of a core_clk cycle. In its
+zero-delay simulation that is the same as just after the edge, so it tests
+what a reset does, and static timing alone tests when the reset may change.
+
 What the benches leave out
 --------------------------
 

@@ -4,9 +4,6 @@ set block [ord::get_db_block]
 set faults {}
 
 # Timing setup
-# The asynchronous resets have no input delay on purpose. They are bounded
-# by set_max_delay instead.
-set asynchronous_inputs {core_rst_n cfg_rst_n}
 utl::teeStringBegin
 check_setup -verbose
 set setup_report [string trim [utl::teeStringEnd]]
@@ -17,7 +14,7 @@ foreach line [split $setup_report \n] {
     if {![string match "*missing set_input_delay*" $heading]} {
       lappend faults "check_setup: $heading"
     }
-  } elseif {[string match "*missing set_input_delay*" $heading] && [string trim $line] ni $asynchronous_inputs} {
+  } elseif {[string match "*missing set_input_delay*" $heading] && [string trim $line] ne ""} {
     lappend faults "check_setup: input [string trim $line] has no input delay"
   }
 }

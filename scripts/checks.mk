@@ -52,3 +52,32 @@ port-reference-hold:
 		test $$status -eq 0 && tail -n 1 $(CHECK_DIR)/port_reference_hold_$$mode.log | grep -qx 'PORT REFERENCE HOLD REPORT DONE' \
 			|| { echo "port-reference-hold: the $$mode report did not finish (status $$status)"; exit 1; }; \
 	done
+
+# Reset pins timed from their own clocks, in func mode at one corner. On
+# the placed top (CI) the clocks are ideal and slack is only reported; on
+# the routed top a negative slack fails too. reset-timing-bad reads the
+# reset pins back as untimed inputs and must see the check fail.
+.PHONY: reset-timing reset-timing-bad
+reset-timing: DB ?= build/godwit_fdd/final.odb
+reset-timing: SPEF ?= build/godwit_fdd/views/godwit_fdd.spef
+reset-timing: CLOCK_TREE_BUILT ?= 1
+reset-timing: REQUIRE_SLACK ?= 1
+reset-timing: CORNER ?= SS
+reset-timing:
+	$(call run_check,RESET TIMING,reset_timing_$(CORNER).log,$(TOP_ENV) LEVEL=godwit_fdd BUILD=build/godwit_fdd \
+		THREADS=1 DB=$(DB) SPEF=$(SPEF) CORNER=$(CORNER) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+		REQUIRE_SLACK=$(REQUIRE_SLACK) FLOW_HOME=$(FLOW_HOME),scripts/reset_timing.tcl)
+
+reset-timing-bad: DB ?= build/godwit_fdd/3_2_detail_place.odb
+reset-timing-bad:
+	@mkdir -p $(CHECK_DIR)
+	$(TOP_ENV) LEVEL=godwit_fdd BUILD=build/godwit_fdd THREADS=1 DB=$(DB) CLOCK_TREE_BUILT=0 \
+		EXTRA_SDC=tests/cases/reset_timing/untimed_resets.sdc FLOW_HOME=$(FLOW_HOME) \
+		timeout 1800 $(OPENROAD) -exit -no_init -threads 1 scripts/reset_timing.tcl \
+		> $(CHECK_DIR)/reset_timing_bad.log 2>&1; status=$$?; \
+		grep -E '^(core_rst_n|cfg_rst_n|reset_timing:|RESET TIMING)' $(CHECK_DIR)/reset_timing_bad.log | head -n 12; \
+		test "$$(tail -n 1 $(CHECK_DIR)/reset_timing_bad.log)" = "RESET TIMING FAIL" \
+		&& grep -q 'exception names core_rst_n' $(CHECK_DIR)/reset_timing_bad.log \
+		&& grep -q 'core_rst_n setup: .* is not timed from core_clk' $(CHECK_DIR)/reset_timing_bad.log \
+		|| { echo "reset-timing-bad: the check did not fail on untimed reset pins (status $$status)"; exit 1; }
+	@echo "reset-timing-bad: the check failed on untimed reset pins, as it should"

@@ -17,8 +17,7 @@ set_propagated_clock [all_clocks]
 read_spef $parasitics
 
 # Port groups
-# Direction, ports, and whether a hold check is expected. The resets carry
-# a max-delay bound only, so they have no hold path.
+# Direction, ports, and whether a hold check is expected
 set groups {
   solver_inputs  from {solver_in_valid solver_in_data[*] solver_in_last solver_out_ready} 1
   solver_outputs to   {solver_in_ready solver_out_valid solver_out_data[*] solver_out_last} 1
@@ -26,7 +25,7 @@ set groups {
   csr_outputs    to   {csr_ack csr_rdata[*]} 1
   scan_in        from {scan_in[*]} 1
   scan_out       to   {scan_out[*]} 1
-  resets         from {core_rst_n cfg_rst_n} 0
+  resets         from {core_rst_n cfg_rst_n} 1
 }
 puts [format "%-15s %-5s %12s  %s" group check "slack (ps)" "start -> end"]
 foreach {group direction patterns hold} $groups {

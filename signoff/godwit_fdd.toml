@@ -2,6 +2,11 @@ include = ["signoff/godwit_fdd.limits.toml", "signoff/godwit_fdd.bumps.toml"]
 design = "designs/godwit_fdd.json"
 patience = 3
 
+# The tile's LEF and Liberty: the routed tile's views, or for the early
+# check in CI the placed tile's abstract (-D tile_views=build/fdd_tile)
+[vars]
+tile_views = "build/fdd_tile/views"
+
 [files]
 synth = "build/godwit_fdd/synth.v"
 odb = "build/godwit_fdd/final.odb"
@@ -26,10 +31,25 @@ model = ["tb/models/fakeram_256x128.v"]
 # The routed tile's views, each Liberty written in a session of its own
 [[macro]]
 name = "fdd_tile"
-lef = "build/fdd_tile/views/fdd_tile.lef"
+lef = "$tile_views/fdd_tile.lef"
 gds = "build/fdd_tile/final.gds"
-lib = { slow = "build/fdd_tile/views/fdd_tile_SS.lib", typical = "build/fdd_tile/views/fdd_tile_TT.lib", fast = "build/fdd_tile/views/fdd_tile_FF.lib" }
+lib = { slow = "$tile_views/fdd_tile_SS.lib", typical = "$tile_views/fdd_tile_TT.lib", fast = "$tile_views/fdd_tile_FF.lib" }
 report = "build/signoff/fdd_tile/report.json"
+
+# Reset pins in functional mode, timed inputs of their own clocks
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
 
 # Scan ports in functional mode, and every data port in shift
 [[timing.port]]
@@ -92,14 +112,10 @@ from = ["u_csr_block.cross_rdata*"]
 reason = "held from before the acknowledge rises, and sampled after the acknowledge's synchronizer"
 
 # Resets
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "both resets assert asynchronously and release through fdd_reset_sync"
-
+# In func mode each reset pin is an input of its own clock, timed through
+# the synchronizers' clear like any other input, so it is no crossing.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "in scan mode the resets bypass fdd_reset_sync, and the tester holds them inactive while the chains shift"
+reason = "with scan_mode high core_rst_n bypasses u_core_reset and u_west_reset and drives the core's synchronous resets, the tile reset registers, solver_in_ready and solver_out_valid, and cfg_rst_n bypasses u_cfg_reset to the cfg side's resets and the held request's enables; the tester holds both inactive while the chains shift and changes them only between shifts"

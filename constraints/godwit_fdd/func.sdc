@@ -81,9 +81,17 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
-# Asynchronous resets
-# Both resets assert at once through the asynchronous clear of their
-# synchronizers, and core_rst_n also gates the west-edge stream handshake, so
-# each is bounded to one core cycle and has no hold check.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# Resets (south edge)
+# Each reset asserts at once through the asynchronous clear of its
+# synchronizers, and the clear's output reaches solver_in_ready,
+# solver_out_valid and the enables of the register port's unreset registers.
+# The pins are therefore inputs of their own clocks, driven from a register
+# on that clock, so that those paths are timed. OpenSTA times through a
+# clear pin only with its preset and clear arcs enabled. core_rst_n keeps
+# 100 ps outside, because its path to the stream outputs also spends their
+# 400 ps.
+set sta_preset_clear_arcs_enabled 1
+set_input_delay {*}$core_outside -max 100 [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$cfg_outside -max 2500 [get_ports cfg_rst_n]
+set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]

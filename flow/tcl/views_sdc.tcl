@@ -29,5 +29,9 @@ file delete $written
 
 set channel [open $views/$level.$mode.sdc w]
 puts $channel "# $level $mode mode for integration (ps, fF), written by flow/tcl/views_sdc.tcl from constraints/$level/$mode.sdc"
+if {[sta::preset_clr_arcs_enabled]} {
+  # write_sdc leaves out the timer setting that the reset paths need
+  puts $channel "set sta_preset_clear_arcs_enabled 1"
+}
 puts -nonewline $channel $body
 close $channel
