@@ -528,8 +528,12 @@ These figures rest on the SRAMs' typical-only models or on an abstract:
 Open items
 ----------
 
-The pending list holds one miss, and the README (section Status) lists the
-other open points. All stand as of run top_22.
+The pending list holds every miss with its figure, and the README (section
+Status) lists the other open points. The items below stand as of run
+top_28 (make signoff at commit 7ee7f53, stopped in detailed routing) and
+run top_27 (make signoff at a578bdb), the last top that was signed off
+whole. Figures elsewhere in these notes name the run they come from, and
+runs before top_27 predate the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -538,55 +542,40 @@ other open points. All stand as of run top_22.
    * - item
      - figure
      - where it stands
-   * - Knot interval at 12 joints (the only entry in the pending list)
-     - 19,317 cycles against 160. Links run one after another and the
-       spine's one word a cycle binds (10,680 words into the tiles a knot
-       point).
-     - Needs a new architecture. Keeps the top at SIGNOFF OPEN.
-   * - Run top_22 is not a clean build
-     - Database to the patch stage from top_20 (commit e5bb026), swap stage
-       on from commit 488a79d.
-     - The clean build at 488a79d (tile_20, top_23) stopped after the
-       top's clock-tree stage. The top needs about five more hours.
-   * - Swap-stage corrections for port skew and slow tile clocks
-     - Port skew 44.67 ps in top_20, 38.2 ps in top_22, against 44.4 ps.
-       The tile derate is scaled from tile_11 alone (18.7 ps at 115.5 ps).
-     - tile_11's clock pin still sees 115.5 ps of slew at SS from a long
-       wire. The other tiles' figures are not measured.
-   * - Thin margins
-     - Top setup +2.14 ps and hold +1.28 ps (sign-off), flat +2.0 ps and
-       +0.6 ps. Tile setup +2.18 ps at SS, hold +1.16 ps at TT (tile_20).
-     - The flow carries 27 ps of its own setup margin on the tiles' clock
+   * - Knot interval at 12 joints
+     - 11,229 cycles against 160 in the RTL's workload run.
+     - Three attempts are recorded (Engine schedule, section Knot
+       interval). Keeps the top at SIGNOFF OPEN at best.
+   * - Reset pins timed through the synchronizers' clear
+     - top_28 at global route: setup -34.4 ps at SS from core_rst_n to
+       solver_in_ready, removal -71.2 ps at FF at u_west_reset's clear.
+     - Synthesis merged u_core_reset into u_west_reset, so the stream gates
+       hang off the core reset's tree in the central south channel. The
+       west copy must be kept apart and placed at the west edge.
+   * - No top signed off with the present constraints
+     - top_27 failed structure and slack, corrected in 099603c; on
+       top_27's database the corrections gave SIGNOFF OPEN (goals only).
+     - A build from placement on with both corrections has not reached
+       sign-off.
+   * - Flat timing
+     - Setup -4.2 ps at SS into tile_11 in top_27. The tile's view flatters
+       a path by up to 26 ps under 40 ps of slew at the pin and by up to
+       72 ps at 300 ps.
+     - The flow's 27 ps margin on the tiles' clock pins covers only sharp
        pins.
-   * - Tile reset registers merged
-     - Synthesis kept one register, tile_rst_n[0], which drives all twelve
-       tiles.
-     - Timing passes. One register near each tile would need a new build of
-       the top.
    * - Top cell count
-     - 29,364 cells at synthesis against 16,000 planned, mostly the kernel
-       ROM.
+     - 26,227 cells at synthesis in top_27 against 16,000 planned, mostly
+       the kernel ROM.
      - Sign-off's size check passes.
-   * - IR drop
-     - Judged by sign-off's ir check alone (1.23% at the top).
-     - The project has no IR script of its own.
    * - Patch-stage routing
      - The incremental route lost a pin's access (DRT-1231) at the top in
        top_19 and top_24. Since commit 53a5327 the top routes afresh after
-       the patch edits, to 0 markers in top_25 and top_26.
-     - How the incremental route loses the access was not traced. The
-       spacing markers at clock-tree pins had their cause in the clock
-       rules (floorplan document).
+       the patch edits.
+     - How the incremental route loses the access was not traced.
    * - CI in sign-off's mutants check
-     - Two of three CI attempts at commit 488a79d, and the attempt at
-       0519219, failed on a loaded machine ("Text file busy"). ``make ci``
-       now runs the function checks alone, at 8 jobs.
+     - Failed on a loaded machine ("Text file busy") at 488a79d and
+       0519219. ``make ci`` runs the function checks alone, at 8 jobs.
      - A fault in how the check starts its scripts, not in the design.
-   * - The top's build does not repeat exactly
-     - optimize_mirroring mirrored 19,314, 19,312 and 19,315 cells in three
-       builds, and port skew came out at 41.6 ps (top_18) and 44.67 ps
-       (top_20).
-     - Left in the flow. The stage's figures move by tens of picoseconds.
 
 Sign-off of run top_22 also leaves some things unchecked, as its notes say.
 DRC ran on 337 of the die's 1,682 windows (36 of 70 in tile_20), and

@@ -43,3 +43,5 @@ top_26_make_signoff,godwit_fdd,signoff FAIL (make signoff from a clean checkout 
 tile_22_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at a578bdb; views byte-identical to tile_21),2.2,0.0,1.2,0,0,3403
 top_27_make_signoff,godwit_fdd,signoff FAIL (make signoff from a clean checkout at a578bdb: structure on scan_out[0] to [5] named twice in the written netlist; slack hold at FF -1.746 ps on two scan inputs; goals open; 26 passed),2.9 (sign-off setup at SS),0.0,-1.7 (sign-off at FF),0,0,88569
 top_27_vt_probe,godwit_fdd,signoff OPEN on goals only (28 passed; swap stage of 099603c on top_27's patched database with the six stitch nets renamed by hand; not a clean build),2.9 (sign-off setup at SS),0.0,1.2 (sign-off at FF),0,0,88569
+tile_23_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at 7ee7f53; figures as tile_22's),2.2,0.0,1.2,0,0,3403
+top_28_make_signoff,godwit_fdd,stopped in detailed routing (make signoff at 7ee7f53 with the reset pins timed; global route 0 overflow; only misses the new reset paths: setup to solver_in_ready and removal at u_west_reset's clear; not signed off),-34.4 (OpenSTA at SS on the global-route database),-91.5 (flow at SS),-71.2 (removal at FF),0,-,88664

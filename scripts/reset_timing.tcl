@@ -16,6 +16,9 @@ if {![file isfile $db]} {
 read_db $db
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
 }
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE_BUILT)] ? $::env(CLOCK_TREE_BUILT) : 0}]
 set ::no_flow_margins 1

@@ -16,27 +16,27 @@ eight SRAM macros.
 ## Targets and results
 
 The two levels have not yet both been signed off from one clean checkout.
-The last clean build, `make signoff SIGNOFF_FLAGS=--record` at commit
-a578bdb (run record top_27), gave:
+Since commit 7ee7f53 the reset pins are timed inputs of their own clocks,
+so that the paths from each pin through its synchronizer's clear to the
+stream outputs and to the register port's unreset registers are timed.
+The last clean build, `make signoff SIGNOFF_FLAGS=--record` at that commit
+(run record top_28), gave:
 
-* fdd_tile, run tile_22: **SIGNOFF PASS**, 27 passed under the lock, the
-  die-area goal among them. Its views are byte-identical to tile_21's and
-  its figures to tile_20's, so the tile column below holds them.
-* godwit_fdd, run top_27 (present RTL): **SIGNOFF FAIL**, 26 passed,
-  failed structure and slack, goals OPEN. The scan stitch left the name
-  scan_out[0] to [5] on an internal net, so a netlist written from the
-  database drives each of those ports twice, and two scan inputs missed
-  hold at FF by up to 1.746 ps. Both are corrected at their cause in commit
-  099603c. On top_27's own database with that commit's swap stage and the
-  six nets renamed (run top_27_vt_probe, not a clean build), the whole
-  sign-off says SIGNOFF OPEN on the knot-interval goal alone, 28 passed,
-  with setup +2.868 ps and hold +1.163 ps. Flat timing still misses setup
-  on that database (below).
-* godwit_fdd, run top_22: the last top with SIGNOFF OPEN on the
-  knot-interval goal alone. It is not a clean build and has the RTL before
-  the present freeze.
+* fdd_tile, run tile_23: **SIGNOFF PASS**, 27 passed under the lock, the
+  die-area goal among them, with tile_22's figures. The tile column below
+  holds them.
+* godwit_fdd, run top_28: stopped in detailed routing, not signed off. At
+  global route (0 overflow) the only misses are the new reset paths:
+  setup -34.4 ps at SS from core_rst_n to solver_in_ready, and removal
+  -71.2 ps at FF at the clear of u_west_reset. Sign-off did not run on it.
+* godwit_fdd, run top_27 (make signoff at a578bdb, the reset pins not yet
+  timed): **SIGNOFF FAIL** on structure and slack, corrected in 099603c; on
+  top_27's own database with that commit's swap stage and the stitch nets
+  renamed (run top_27_vt_probe, not a clean build) the whole sign-off said
+  SIGNOFF OPEN on the knot-interval goal alone, 28 passed.
 
-The godwit_fdd column below is top_27's, from its sign-off and flow logs.
+The godwit_fdd column below is top_27's, from its sign-off and flow logs,
+but for the row of the reset paths, which is top_28's.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
@@ -56,20 +56,21 @@ The godwit_fdd column below is top_27's, from its sign-off and flow logs.
 | tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509.3 um (PASS) | top_27 |
 | scan: chains stitched, shift simulation | 2 chains of 852, PASS | top_27: FAIL, the shift simulation does not compile (scan_out[0] to [5] driven twice, the structure fault); top_22: 8 chains, PASS | tile_20, top_27 |
 | flat timing across the hierarchy, SS and FF, both modes | - | **FAIL**: setup -4.2 ps at SS, u_spine.broadcast_data[23] into tile_11 (the tile's view reads +38.5 ps; the view's error grows with the slew at the tile pin, 116 ps here); hold -1.7 ps at FF on the two scan inputs; 12 output-port drivers partly unannotated (the scan_out names) | top_27 |
+| reset pins timed from their own clocks through the synchronizers' clear | - | **miss** in top_28 at global route: setup -34.4 ps at SS to solver_in_ready, removal -71.2 ps at FF at u_west_reset; every path timed from its clock (CI's `make reset-timing` on the placed top) | top_28 |
 | no control output unknown after reset (four-state) | - | XCHECK PASS | top_27 |
 | cells, planned 26,000 and 16,000 | 26,526 at synthesis | 26,227 at synthesis, 28,427 placed (flow count) | tile_20, top_27 |
 | knot interval at 12 joints, at most 160 cycles | - | 11,229 cycles in the RTL's workload run (missed); 6,335 in the model with a three-context sequencer | RTL at fa1f345 |
 | bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 of 15, mutants 2 of 2; two control survivors noted) | tile_20, top_27 |
 | coverage 90% lines and branches | 100% / 100% | 99.50% / 99.35% | tile_20, RTL at fa1f345 |
-| sign-off verdict | **SIGNOFF PASS** | SIGNOFF FAIL (structure, slack; goals OPEN) in top_27; OPEN (goals only) with the corrected swap stage and stitch names on top_27's database | tile_22, top_27, top_27_vt_probe |
+| sign-off verdict | **SIGNOFF PASS** | not run on top_28 (stopped in detailed routing); SIGNOFF FAIL (structure, slack; goals OPEN) in top_27; OPEN (goals only) with the corrected swap stage and stitch names on top_27's database | tile_23, top_27, top_27_vt_probe |
 
 ## Status
 
 Closed:
 
-* fdd_tile is signed off: SIGNOFF PASS in runs tile_17 to tile_21, the
-  last four built by `make signoff` from clean checkouts, tile_21 at commit
-  53a5327 under the lock with the die-area goal.
+* fdd_tile is signed off: SIGNOFF PASS in runs tile_17 to tile_23, the
+  last six built by `make signoff` from clean checkouts, tile_23 at commit
+  7ee7f53 under the lock with the die-area goal.
 * Three attempts at the knot interval are recorded (Engine schedule,
   section Knot interval; runs/knot_02 to knot_05). The column-mapped
   program is in the RTL: 11,229 cycles at 12 joints against 19,317, every
@@ -106,9 +107,19 @@ Closed:
 * `make views` writes every hand-off view of both levels, reads each back
   (seen to fail on a damaged view) and writes runs/views_manifest.csv. The
   integration notes and the hand-off views document are in doc/.
-* `.ci/run` passed in a clean clone with an empty HOME at commit a578bdb
-  (1,119 s), the commit of the clean build, at 099603c (1,246 s) and at
-  9b09da1 (1,251 s); only records and this README changed after 9b09da1.
+* The reset pins are timed inputs of their own clocks (commit 7ee7f53):
+  the func SDC gives core_rst_n 100 ps on core_clk and cfg_rst_n 2.5 ns on
+  cfg_clk and enables OpenSTA's preset and clear arcs, and `make
+  reset-timing` fails on any path from a pin that is not timed from its
+  clock (seen to fail on the pins read back as untimed). The layout does
+  not meet those paths yet (below).
+* CI runs the top's early check on its placed database, with the placed
+  tile's abstract and Liberty given by `-D tile_views=build/fdd_tile`.
+* `.ci/run` passed in a clean clone with an empty HOME at commit 7ee7f53
+  (2,228 s on 7 cores, beside the tile's build).
+* The specification, interface description and integration notes give
+  the port behaviour that a testbench needs where requests meet, with the
+  RTL's latencies (commit 7ee7f53).
 
 Open (each miss of sign-off stands in signoff/pending with its figure):
 
@@ -116,11 +127,24 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   bind, and the busiest tile's own 1,410 operation slots a knot point rule
   out 160 for this formulation on 24 lanes. This keeps the top at SIGNOFF
   OPEN at best.
-* No top with the present RTL is signed off. The clean build at a578bdb
-  (top_27) failed structure and slack (rows in signoff/pending). Their
-  corrections (commit 099603c) passed sign-off's slack, clocks, electrical
-  and structure checks on top_27's database, but no build from placement
-  on has run them. The next `make signoff` at one commit is that build.
+* No top with the present constraints is signed off. The clean build at
+  7ee7f53 (top_28) was stopped in detailed routing because the new reset
+  paths miss and the later stages cannot close them: setup -34.4 ps at SS
+  from core_rst_n through u_west_reset's clear to solver_in_ready, and
+  removal -71.2 ps at FF at that clear (rows in signoff/pending). Synthesis
+  merged u_core_reset into u_west_reset, so the one pair sits beside the
+  pin in the central south channel and the stream gates hang off the core
+  reset's buffer tree, and the pair's clock leaf is up to 144 ps later than
+  the mean arrival that the pin's budget counts from. Keeping the west
+  copy apart in synthesis and placing it at the west edge, with core_rst_n
+  entering west of the tiles and the pair on a leaf at the mean arrival,
+  is the next change; a probe that moved the pin alone made setup worse
+  (-125.1 ps at placement). Sign-off, the views and the top's own checks
+  did not run on top_28.
+* The corrections of top_27's structure and hold misses (commit 099603c)
+  passed sign-off on top_27's database but have not reached sign-off in a
+  build from placement on. The scan shift simulation and flat timing last
+  ran on top_27 and failed there (rows in signoff/pending).
 * Flat timing misses setup at SS by 4.2 ps in top_27, on the spine's
   broadcast into tile_11 (u_spine.broadcast_data[23] to
   broadcast_q[23]). Sign-off, which times the tiles through their views,
@@ -194,13 +218,16 @@ The test command, which CI runs (`.ci/run`), is:
 It runs lock, design, bench, coverage and mutants at both levels, the
 model's check against the floating-point reference, the four-state check,
 synthesis and placement of both levels with the flow checks, `signoff run
---early` on each level, and the floorplan check of both levels.
+--early` on each level's placed database (the top's with the placed tile's
+abstract and Liberty, `-D tile_views=build/fdd_tile`), the reset timing
+check on the placed top with its bad case, and the floorplan check of both
+levels.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from synthesis to GDS and views (the tile at 8 threads, the top at 12, as in the recorded runs), the scan-chain descriptions, `signoff run` whole on the tile beside the top's build and then on the top, and the own checks (scan shift, SLVT share, register-file read ports, hop, flat timing, floorplan, four-state); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
+| `make signoff` | both levels from synthesis to GDS and views (the tile at 8 threads, the top at 12, as in the recorded runs), the scan-chain descriptions, `signoff run` whole on the tile beside the top's build and then on the top, and the own checks (scan shift, SLVT share, register-file read ports, hop, reset timing, flat timing, floorplan, four-state); `SIGNOFF_FLAGS=--record` writes runs/signoff.csv |
 | `make views RUN=NAME` | hand-off views of both levels (Godwit-FDD hand-off views): GDS, LEF, Liberty at SS, TT and FF (one session each), netlists with and without physical-only cells, SPEF, integration SDC by mode and the scan-chain description, then the read-back check and runs/views_manifest.csv (`TILE_RUN` and `TOP_RUN` when the levels come from different runs) |
 | `make views-check` | reads every view back in OpenROAD and KLayout and fails on a load error, a warning or a missing file |
 | `make views-check-damaged` | runs the read-back check on a tile abstract and GDS cut short, and passes only if it fails on both |
@@ -211,6 +238,7 @@ Other targets:
 | `make images-routed` | the routed pictures in doc/img |
 | `make integration-figures` | every figure of the integration notes, one report a step under build/integration, read from the build and from what `make signoff` left (fails on a missing input) |
 | `make tile-view-error` | setup slack at every tile input through the tile's view and in flat timing at SS, binned by the pin's slew (a report) |
+| `make reset-timing` | every path from core_rst_n and cfg_rst_n, through the synchronizers' clear, timed from the pin's own clock for setup and hold, with no exception on a pin; on the routed top at SS a negative slack fails too (`make reset-timing-bad` must see it fail on untimed pins) |
 | `make port-reference-hold` | port-path setup and hold at FF on the routed top, with the port budgets counted from the SS and from the FF reference register (a report) |
 
 `make ... ECO_REROUTE=no` keeps the routed database in the ECO stage
