@@ -120,6 +120,15 @@ Causes found
   so removal needs that much delay on the pin's wire, which the hold
   repair does not add.
 
+A synthesis probe set the keep attribute on fdd_reset_sync's two
+registers (Yosys ``setattr -set keep 1 fdd_reset_sync/t:$aldff``, after
+proc) and synthesized the top again: synth.v still held u_west_reset's and
+u_cfg_reset's pairs only, so the merge happens after those cells are mapped
+and the attribute does not reach it. The tile reset registers are kept
+apart the way ``flow/synth.tcl`` does it (mapped to single-bit cells first,
+then kept), which the asynchronous flops need too. The probe is not in the
+tree.
+
 Next
 ~~~~
 

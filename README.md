@@ -116,7 +116,8 @@ Closed:
 * CI runs the top's early check on its placed database, with the placed
   tile's abstract and Liberty given by `-D tile_views=build/fdd_tile`.
 * `.ci/run` passed in a clean clone with an empty HOME at commit 7ee7f53
-  (2,228 s on 7 cores, beside the tile's build).
+  (2,228 s on 7 cores, beside the tile's build) and at 6496d37 (2,292 s on
+  8 cores); only records and this README changed after 6496d37.
 * The specification, interface description and integration notes give
   the port behaviour that a testbench needs where requests meet, with the
   RTL's latencies (commit 7ee7f53).
