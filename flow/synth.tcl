@@ -18,6 +18,17 @@ foreach name [env_var_or_empty SYNTH_KEEP_REGISTERS] {
   select -assert-min 2 w:$name %ci1:+\$_DFF_P_\[Q\] w:$name %d
 }
 
+# Synchronizers kept apart
+# u_core_reset and u_west_reset sample the same pin on the same clock, and
+# synthesis merged them into one pair beside the pin, which left the solver
+# stream gates at the west edge on the core reset's buffer tree. The
+# asynchronous flops of every synchronizer instance are kept.
+foreach module [env_var_or_empty SYNTH_KEEP_SYNCHRONIZERS] {
+  yosys proc
+  setattr -set keep 1 $module\$*/t:\$aldff $module\$*/t:\$adff
+  select -assert-min 2 $module\$*/t:\$aldff $module\$*/t:\$adff
+}
+
 # Coarse synthesis, keeping the units apart where asked
 set generic_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 if {$::env(SYNTH_HIERARCHICAL)} {

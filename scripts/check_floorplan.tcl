@@ -90,7 +90,7 @@ foreach bterm [$block getBTerms] {
     if {!$on_south} {
       fault "pin $name is not on the south edge"
     }
-  } elseif {[string match solver_* $name]} {
+  } elseif {[string match solver_* $name] || $name eq "core_rst_n"} {
     if {!$on_west} {
       fault "pin $name is not on the west edge"
     }

@@ -25,4 +25,5 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc -nordff
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_KEEP_REGISTERS = tile_rst_n
+export SYNTH_KEEP_SYNCHRONIZERS = fdd_reset_sync
 export ABC_CLOCK_PERIOD_IN_PS = 888

@@ -70,10 +70,14 @@ foreach row [$block getRows] {
 }
 
 # Pins
-# Solver streams on the west edge. Register port, clocks, resets and scan on
-# the south edge, inside the channel between the two central south tiles.
+# Solver streams on the west edge. Register port, clocks, cfg_rst_n and scan
+# on the south edge, inside the channel between the two central south tiles.
+# core_rst_n enters among the stream handshakes, because its timed path runs
+# through u_west_reset's clear to solver_in_ready and solver_out_valid within
+# 388 ps at SS.
 set west_ports {solver_*}
-set south_ports {core_clk cfg_clk core_rst_n cfg_rst_n csr_* scan_*}
+set south_ports {core_clk cfg_clk cfg_rst_n csr_* scan_*}
 set_io_pin_constraint -region left:* -pin_names $west_ports
+set_io_pin_constraint -region left:135-138 -pin_names core_rst_n
 set_io_pin_constraint -region bottom:335.9-346.2 -pin_names $south_ports
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
