@@ -81,7 +81,7 @@ set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
-# Resets (south edge)
+# Resets
 # Each reset asserts at once through the asynchronous clear of its
 # synchronizers, and the clear's output reaches solver_in_ready,
 # solver_out_valid and the enables of the register port's unreset registers.
