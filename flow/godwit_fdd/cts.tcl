@@ -162,9 +162,12 @@ puts "trunk sinks moved: $moved"
 # 567 ps) the stream input registers behind their gate came at 521 ps, the
 # chain end u_csr_block.access_wdata[3] at 501 ps and five stream control
 # registers at 615 to 618 ps. Arrivals are taken at SS, where the tree's
-# spread is largest. scan_en, scan_mode, the resets and the clocks reach
-# every register or a synchronizer and are left out.
-set data_inputs [get_ports {solver_in_valid solver_in_data[*] solver_in_last solver_out_ready scan_in[*]}]
+# spread is largest. scan_en, scan_mode and the clocks reach every register
+# and are left out. The reset pins are timed inputs, and their registers are
+# the synchronizers, whose clear also needs the mean for removal: in run
+# top_28 u_west_reset came up to 144 ps after it and missed removal by
+# 71.2 ps at FF.
+set data_inputs [get_ports {solver_in_valid solver_in_data[*] solver_in_last solver_out_ready scan_in[*] core_rst_n cfg_rst_n}]
 set data_outputs [get_ports {solver_in_ready solver_out_valid solver_out_data[*] solver_out_last scan_out[*]}]
 
 proc port_registers {inputs outputs} {

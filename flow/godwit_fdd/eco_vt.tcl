@@ -7,7 +7,7 @@
 # changes nothing for them: in run top_20 u_stream_out.skid_valid came
 # 44.6 ps late after routing (24.4 ps at the clock-tree stage), and a leaf
 # swap here would only hide a tree that was not balanced well enough.
-set port_inputs [get_ports {solver_in_valid solver_in_data[*] solver_in_last solver_out_ready scan_in[*]}]
+set port_inputs [get_ports {solver_in_valid solver_in_data[*] solver_in_last solver_out_ready scan_in[*] core_rst_n cfg_rst_n}]
 set port_outputs [get_ports {solver_in_ready solver_out_valid solver_out_data[*] solver_out_last scan_out[*]}]
 
 set port_names {}
