@@ -194,11 +194,19 @@ Pins
 ports                                              edge                     layer
 =================================================  =======================  =========
 solver_in_*, solver_out_*                          west                     M4
-csr_*, core_clk, cfg_clk, core_rst_n, cfg_rst_n,   south, x = 335.9 to      M5
-scan_mode, scan_en, scan_in, scan_out              346.2 um (channel
+core_rst_n                                         west, y = 135 to 138 um  M4
+csr_*, core_clk, cfg_clk, cfg_rst_n, scan_mode,    south, x = 335.9 to      M5
+scan_en, scan_in, scan_out                         346.2 um (channel
                                                    between tile_8 and
                                                    tile_9)
 =================================================  =======================  =========
+
+core_rst_n enters among the stream handshakes. Its timed path runs from the
+pin through the clear of u_west_reset to solver_in_ready and
+solver_out_valid, and it has 388 ps at SS (888 ps less 100 ps outside at
+the input and 400 ps at the outputs). From the south channel that path
+crossed about 440 um of the die and missed by 34.4 ps at global route (run
+top_28).
 
 Power grid
 ~~~~~~~~~~
@@ -348,9 +356,10 @@ tile_11's 115.5 ps cost about 17.9 ps more than 25 ps would, close to the
 18.7 ps that flat timing showed. Sign-off and the hand-off views do not see
 the derate.
 
-The only exceptions are the register-port crossing and the two asynchronous
-resets. Both are bounded to one core cycle and have their hold check removed,
-with the reason written above each. In shift mode scan_mode bypasses the
+The only exceptions are the register-port crossing and, in shift mode, the
+two reset ports. They are bounded to one core cycle and have their hold
+check removed, with the reason written above each. In func mode the reset
+ports are timed inputs of their own clocks. In shift mode scan_mode bypasses the
 reset synchronizers, and core_rst_n then reaches solver_in_ready and
 solver_out_valid without a register. Those two outputs carry a 2 ns output
 delay, which a one-cycle bound from the reset can't meet (-1,495 ps in run
@@ -436,7 +445,9 @@ setup and hold repair.
   wire from its BUFx12, and its clock slew at TT was 138.8 ps against 60 ps.
 * The port registers are brought near the mean clock arrival of all
   registers, from which the port delays count. Sign-off allows 5% of the
-  period (44.4 ps) either side. A clock gate whose registers are mostly port
+  period (44.4 ps) either side. The stream and scan ports' registers count,
+  and so do the reset synchronizers, whose clear pins are the endpoints of
+  the reset ports' paths and need the mean for removal as well. A clock gate whose registers are mostly port
   registers gets BUFx2 buffers in front of its clock pin until they arrive
   within 6 ps of the mean at SS, and any other early port register gets a
   chain of its own. A late gate of the same kind hangs on a buffer of its

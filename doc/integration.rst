@@ -5,8 +5,10 @@ godwit_fdd is a hard block of 574.56 x 289.44 um on ASAP7 with one supply
 pair (VDD and VSS). Setup is timed at SS (0.63 V, 100 C) and hold at SS, TT
 and FF, all with 5% OCV. The solver feeds it knot records on a 128-bit
 stream at its west edge and takes the acceleration Jacobians back on a
-second stream beside the first. The register port, both clocks, both resets
-and the scan ports enter through a 10.2 um stretch of the south edge. Inside, twelve fdd_tile instances stand in two rows around a
+second stream beside the first, and core_rst_n enters among the two
+streams' handshakes. The register port, both clocks, cfg_rst_n and the scan
+ports enter through a 10.2 um stretch of the south edge. Inside, twelve
+fdd_tile instances stand in two rows around a
 horizontal spine band, and the eight SRAM macros sit at the west end. What
 the block does, and what is seen at its ports and registers, is in the
 Godwit-FDD specification and the Godwit-FDD interface description. The

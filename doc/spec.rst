@@ -349,8 +349,11 @@ Functional flops take the released reset synchronously, since ASAP7 scan
 flops have no asynchronous reset. Only the reset synchronizers use flops with
 an asynchronous clear (DFFASRHQNx1), and they are kept out of the scan chains.
 solver_in_ready and solver_out_valid are also gated by a copy of the core
-reset synchronizer at the west edge, so neither stream transfers in the cycle
-in which core_rst_n falls (DR8).
+reset synchronizer at the west edge (u_west_reset), so neither stream
+transfers in the cycle in which core_rst_n falls (DR8). Synthesis keeps the
+copy apart from u_core_reset, and core_rst_n enters on the west edge beside
+the stream handshakes, so that the path from the pin through the copy's
+clear to both outputs stays short.
 
 Each reset port is a timed input of its own clock, and the chip must drive
 it from a register on that clock. Static timing covers every path from a

@@ -45,8 +45,10 @@ level       pins                             edge     layer   count
 ==========  ===============================  =======  ======  ================
 fdd_tile    every signal port                south    M5      167
 fdd_tile    VDD, VSS                         -        M6      2
-godwit_fdd  solver_in_*, solver_out_*        west     M4      262
-godwit_fdd  csr_*, clocks, resets, scan_*    south    M5      101
+godwit_fdd  solver_in_*, solver_out_*,       west     M4      263
+            core_rst_n
+godwit_fdd  csr_*, clocks, cfg_rst_n,        south    M5      100
+            scan_*
 godwit_fdd  VDD, VSS                         -        M9      2
 ==========  ===============================  =======  ======  ================
 

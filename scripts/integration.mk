@@ -66,7 +66,7 @@ integration-pins:
 	$(begin_report)
 	python3 scripts/lef_pins.py --lef $(TOP)/views/godwit_fdd.lef \
 		--group 'solver_in=solver_in_*' --group 'solver_out=solver_out_*' --group 'csr=csr_*' \
-		--group 'clocks_resets=core_clk,cfg_clk,core_rst_n,cfg_rst_n' --group 'scan=scan_*' > $(report).tmp
+		--group 'clocks=core_clk,cfg_clk' --group 'core_reset=core_rst_n' --group 'cfg_reset=cfg_rst_n' --group 'scan=scan_*' > $(report).tmp
 	echo >> $(report).tmp
 	python3 scripts/lef_pins.py --lef $(TILE_VIEWS)/fdd_tile.lef \
 		--group 'op_a=op_a_*' --group 'op_b=op_b_*' \
