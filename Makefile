@@ -111,7 +111,7 @@ $(TOP)/2_5_scan.odb: $(TOP)/2_4_taps.odb flow/tcl/scan.tcl scripts/scan_swap.tcl
 	$(TOP_ENV) $(call stage,godwit_fdd,scan)
 
 $(TOP)/3_1_global_place.odb: $(TOP)/2_5_scan.odb flow/tcl/global_place.tcl $(PLACE_SCRIPTS) \
-		constraints/godwit_fdd/func.sdc flow/godwit_fdd/margins.tcl
+		constraints/godwit_fdd/func.sdc flow/godwit_fdd/margins.tcl flow/godwit_fdd/global_place.tcl
 	$(TOP_ENV) $(call stage,godwit_fdd,global_place)
 
 $(TOP)/3_2_detail_place.odb: $(TOP)/3_1_global_place.odb flow/tcl/detail_place.tcl scripts/report_placed.tcl

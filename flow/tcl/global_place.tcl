@@ -9,6 +9,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Placement
 global_placement -timing_driven -routability_driven -density $density -pad_left 1 -pad_right 1
 global_connect
+if {[file exists flow/$level/global_place.tcl]} {
+  source flow/$level/global_place.tcl
+}
 
 # Scan chains
 source scripts/scan_stitch.tcl
