@@ -208,6 +208,18 @@ the input and 400 ps at the outputs). From the south channel that path
 crossed about 440 um of the die and missed by 34.4 ps at global route (run
 top_28).
 
+The pin alone does not bring u_west_reset west. The global placer put the
+pair beside u_core_reset near x = 205 um, pulled by the pin net that both
+pairs share and by scan_mode, and the path missed by 40.9 ps after
+placement with the stream gates at x = 54 um (probe of commit fe2f106 at 7
+threads). The global-placement stage therefore moves the pair and its
+scan-mode mux to the mean position of the two gates that drive
+solver_in_ready and solver_out_valid, and removes the buffers that the
+timing-driven placer had put on those nets, so that repair buffers them
+from there (``flow/godwit_fdd/global_place.tcl``). With that step the
+placed top met setup at SS with +10.6 ps and no failing endpoint (probe of
+commit 0e48afa).
+
 Power grid
 ~~~~~~~~~~
 
