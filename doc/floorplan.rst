@@ -371,7 +371,9 @@ the derate.
 The only exceptions are the register-port crossing and, in shift mode, the
 two reset ports. They are bounded to one core cycle and have their hold
 check removed, with the reason written above each. In func mode the reset
-ports are timed inputs of their own clocks. In shift mode scan_mode bypasses the
+ports are timed inputs of their own clocks, and only the removal checks at
+the synchronizers' clears are left out (Godwit-FDD specification, section
+Clocks, resets and modes). In shift mode scan_mode bypasses the
 reset synchronizers, and core_rst_n then reaches solver_in_ready and
 solver_out_valid without a register. Those two outputs carry a 2 ns output
 delay, which a one-cycle bound from the reset can't meet (-1,495 ps in run

@@ -149,7 +149,9 @@ Resets
 
 Each domain has an active-low reset. fdd_reset_sync asserts it at once,
 through the asynchronous clear of its two DFFASRHQNx1 stages, and releases it
-after two edges of the domain's clock. Functional flops then take it
+two or three edges of the domain's clock after the pin rises. The removal
+checks at the synchronizers are left out of the func SDC, so which edge
+takes the release is not timed. Functional flops then take it
 synchronously. The tiles get core_rst_n through one more register stage at
 the top, so a core reset reaches every tile register at the second edge
 after the pin falls. A copy of the core synchronizer at the west edge also

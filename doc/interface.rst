@@ -39,8 +39,9 @@ scan_out               out  8      -          scan chain outputs
 The reset ports are timed like the other inputs of their clocks, so each
 must change only within its input budget after an edge of its own clock
 (Godwit-FDD integration notes, section Port budgets). A reset is asserted
-as soon as its port falls and released at the second edge of its clock after
-the port rises.
+as soon as its port falls and released at the second or third edge of its
+clock after the port rises. Which of the two is not timed, so a host must
+not count on it.
 
 Solver streams
 ~~~~~~~~~~~~~~

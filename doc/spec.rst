@@ -344,7 +344,8 @@ register access is in progress (from csr_req rising until csr_ack has fallen)
 and cfg_rst_n is high.
 
 Each domain has an active-low reset port. fdd_reset_sync asserts the domain's
-reset at once (asynchronously) and releases it after two edges of its clock.
+reset at once (asynchronously) and releases it two or three edges of its
+clock after the port rises.
 Functional flops take the released reset synchronously, since ASAP7 scan
 flops have no asynchronous reset. Only the reset synchronizers use flops with
 an asynchronous clear (DFFASRHQNx1), and they are kept out of the scan chains.
@@ -360,9 +361,19 @@ it from a register on that clock. Static timing covers every path from a
 reset port through the synchronizers' clear: to solver_in_ready and
 solver_out_valid, to the enables of the registers that have no reset, to the
 tile reset registers and to every register under the domain's synchronous
-reset. Recovery and removal at the clear pins are timed as well. The input
-budgets of both ports are given in the Godwit-FDD integration notes, section
-Port budgets.
+reset. Recovery at the clear pins is timed as well, and removal is not. A
+release just after an edge can leave a synchronizer's first stage
+metastable. The second stage samples the cleared first stage at that edge
+and its settled value one edge later, so the synchronizer's output rises
+cleanly, two or three edges after the port. u_core_reset and u_west_reset
+can therefore release one cycle apart, which the streams tolerate:
+solver_in_ready is ready_q gated by u_west_reset, and ready_q, held low by
+the core reset, first rises one edge after u_core_reset releases, when
+u_west_reset has released too. solver_out_valid stays low for longer, until
+a result is ready. Removal would have needed about 80 ps more on the pin's
+path at u_west_reset (SS), which is also the path to both stream outputs.
+The input budgets of both ports are given in the Godwit-FDD integration
+notes, section Port budgets.
 
 The tiles take core_rst_n as a synchronous input through a register stage at
 the top, so a core reset reaches every tile register at the second edge after

@@ -252,7 +252,10 @@ and searches every path from core_rst_n and cfg_rst_n, setup and hold. It
 fails when a path is not timed from the pin's own clock (no input delay, a
 false path or a max-delay bound), when an exception names a reset pin, when
 no path reaches solver_in_ready and solver_out_valid, or, on the routed top,
-when a slack is negative. CI runs it on the placed top with ideal clocks and
+when a slack is negative. The removal checks at the synchronizers' clears,
+which the func SDC leaves out (Godwit-FDD specification, section Clocks,
+resets and modes), are the one exception: the hold search lists them as
+excepted. CI runs it on the placed top with ideal clocks and
 placement parasitics, where slack is only reported, and ``make signoff`` on
 the routed top at SS with its SPEF.
 ``make reset-timing-bad`` reads the reset pins back as untimed inputs, as

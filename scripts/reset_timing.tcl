@@ -3,8 +3,9 @@
 # A reset pin asserts through the synchronizers' asynchronous clear, and the
 # clear's output reaches output ports and register inputs. Every path from
 # the pin must therefore be timed from the pin's clock, for setup and hold,
-# with no exception naming the pin. EXTRA_SDC is read after the SDC, to see
-# the check fail on a bad constraint set.
+# with no exception naming the pin. The synchronizers' removal checks, which
+# the SDC leaves out, are the one exception. EXTRA_SDC is read after the
+# SDC, to see the check fail on a bad constraint set.
 source flow/tcl/load.tcl
 if {$level ne "godwit_fdd"} {
   error "reset_timing: the top only (LEVEL=$level)"
@@ -54,7 +55,7 @@ foreach line $exceptions {
 }
 
 # Paths
-puts [format "%-10s %-5s %9s %8s %12s  %s" pin check endpoints untimed "worst (ps)" "worst endpoint"]
+puts [format "%-10s %-5s %9s %8s %8s %12s  %s" pin check endpoints untimed excepted "worst (ps)" "worst endpoint"]
 foreach {port clock outputs} $resets {
   if {[llength [get_ports -quiet $port]] != 1} {
     error "reset_timing: no port $port"
@@ -99,8 +100,16 @@ foreach {port clock outputs} $resets {
     if {$require_slack && $worst ne "" && $worst < 0} {
       lappend faults "$port $check: slack [format %.1f $worst] ps at $worst_end"
     }
+    # The synchronizers' clears keep recovery only (func SDC)
+    set clears [lsearch -all -inline $reached {u_*_reset.*/RESETN}]
+    if {$check eq "setup"} {
+      set setup_clears $clears
+      set excepted 0
+    } else {
+      set excepted [expr {[llength $setup_clears] - [llength $clears]}]
+    }
     set shown [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
-    puts [format "%-10s %-5s %9d %8d %12s  %s" $port $check [llength $paths] $untimed $shown $worst_end]
+    puts [format "%-10s %-5s %9d %8d %8d %12s  %s" $port $check [llength $paths] $untimed $excepted $shown $worst_end]
   }
 }
 

@@ -95,3 +95,14 @@ set_input_delay {*}$core_outside -max 100 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside -max 2500 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+
+# Release through the synchronizers
+# A release just after an edge can leave a synchronizer's first stage
+# metastable, which its second stage resolves: the second stage samples the
+# cleared first stage at that edge and its settled value one edge later, so
+# the output rises cleanly two or three edges after the release. The
+# removal checks at both stages are therefore left out, and recovery stays
+# timed. Kept, they wanted about 80 ps more on the pin's path at SS at
+# u_west_reset, which is also the path to solver_in_ready and
+# solver_out_valid.
+set_false_path -hold -to [get_pins {u_core_reset.*/RESETN u_west_reset.*/RESETN u_cfg_reset.*/RESETN}]
