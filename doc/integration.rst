@@ -534,9 +534,9 @@ Open items
 
 The pending list holds every miss with its figure, and the README (section
 Status) lists the other open points. The items below stand as of run
-top_28 (make signoff at commit 7ee7f53, stopped in detailed routing) and
-run top_27 (make signoff at a578bdb), the last top that was signed off
-whole. Figures elsewhere in these notes name the run they come from, and
+top_29 (make signoff from a clean clone moved to 3bbd475, in its ECO stage
+when this was written) and run top_27 (make signoff at a578bdb), the last
+top that was signed off whole. Figures elsewhere in these notes name the run they come from, and
 runs before top_27 predate the present RTL.
 
 .. list-table::
@@ -551,16 +551,16 @@ runs before top_27 predate the present RTL.
      - Three attempts are recorded (Engine schedule, section Knot
        interval). Keeps the top at SIGNOFF OPEN at best.
    * - Reset pins timed through the synchronizers' clear
-     - top_28 at global route: setup -34.4 ps at SS from core_rst_n to
-       solver_in_ready, removal -71.2 ps at FF at u_west_reset's clear.
-     - Synthesis merged u_core_reset into u_west_reset, so the stream gates
-       hang off the core reset's tree in the central south channel. The
-       west copy must be kept apart and placed at the west edge.
+     - top_29 at global route: setup +89.8 ps at SS from core_rst_n to
+       solver_in_ready and +87.2 ps to solver_out_valid; removal at the
+       synchronizers' clears is not timed (func SDC).
+     - Met at global route. ``make reset-timing`` has not yet run on the
+       routed top.
    * - No top signed off with the present constraints
      - top_27 failed structure and slack, corrected in 099603c; on
        top_27's database the corrections gave SIGNOFF OPEN (goals only).
-     - A build from placement on with both corrections has not reached
-       sign-off.
+     - top_29 carries both corrections and had not reached sign-off when
+       this was written.
    * - Flat timing
      - Setup -4.2 ps at SS into tile_11 in top_27. The tile's view flatters
        a path by up to 26 ps under 40 ps of slew at the pin and by up to

@@ -36,7 +36,7 @@ top_22_tile_derate,godwit_fdd,top_20 from its patch stage with port-leaf swaps a
 tile_20_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at 488a79d; identical to tile_19),2.2,0.0,1.2,0,0,3403
 top_23_make_signoff,godwit_fdd,stopped by hand after the clock-tree stage (make signoff from a clean checkout at 488a79d; placement identical to top_20; 19314 mirrored),not timed,not timed,not timed,not run,not routed,not routed
 tile_20_die_area,fdd_tile,signoff PASS again on tile_20's products under the lock with the die-area goal (6183.1 um2; run from commit c1c52c1),2.2,0.0,1.2,0,0,3403
-top_25_column_rtl,godwit_fdd,eco_vt (RTL of 156fad4 with the column program; flow of 51532d1 with the patch stage of 53a5327 and the swap-stage SRAM leaf of 2774a57; clock tree and global route at 4 threads, later stages at 7),2.0 (flow at SS),0.0,1.1 (FF),0,0,88757
+top_25_column_rtl,godwit_fdd,eco_vt (RTL of 156fad4 with the column program; flow of 51532d1 with the patch stage of 53a5327 and the swap-stage SRAM leaf of 2774a57; clock tree and global route at 4 threads and later stages at 7),2.0 (flow at SS),0.0,1.1 (FF),0,0,88757
 top_24_flow_corrections,godwit_fdd,patch stage stopped (DRT-1231; the fallback route in the same session stuck at 546 markers); RTL of 372f8dc with the flow of c1c52c1; ECO-stage end shown,-80.4 (flow with 27 ps margin; ECO stage),-1994.3,-4.4 (FF),0,546,89011
 tile_21_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at 53a5327; sign-off figures and views equal to tile_20),2.2,0.0,1.2,0,0,3403
 top_26_make_signoff,godwit_fdd,signoff FAIL (make signoff from a clean checkout at 53a5327; sign-off run again on its products: equiv and rtl on the scan stitch and ROM merge; electrical 323.1 ps; slack -4.7 ps output setup; DRC not reached),-4.7 (sign-off output setup at SS),-4.7,1.0 (flow at FF),0,0,88718
@@ -45,3 +45,5 @@ top_27_make_signoff,godwit_fdd,signoff FAIL (make signoff from a clean checkout 
 top_27_vt_probe,godwit_fdd,signoff OPEN on goals only (28 passed; swap stage of 099603c on top_27's patched database with the six stitch nets renamed by hand; not a clean build),2.9 (sign-off setup at SS),0.0,1.2 (sign-off at FF),0,0,88569
 tile_23_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at 7ee7f53; figures as tile_22's),2.2,0.0,1.2,0,0,3403
 top_28_make_signoff,godwit_fdd,stopped in detailed routing (make signoff at 7ee7f53 with the reset pins timed; global route 0 overflow; only misses the new reset paths: setup to solver_in_ready and removal at u_west_reset's clear; not signed off),-34.4 (OpenSTA at SS on the global-route database),-91.5 (flow at SS),-71.2 (removal at FF),0,-,88664
+tile_24_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean clone of 0e48afa moved to 3bbd475 before the top's stages; views byte-identical to tile_23),2.2,0.0,1.2,0,0,3403
+top_29_make_signoff,godwit_fdd,ECO stage when recorded (routed to 0 router markers; reset paths met at global route; patch and swap stages and views and sign-off and own checks not yet run),-9.0 (flow at SS at global route),0.0 (flow at SS at global route),5.1 (flow at FF at global route),0,0,88588

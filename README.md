@@ -16,19 +16,23 @@ eight SRAM macros.
 ## Targets and results
 
 The two levels have not yet both been signed off from one clean checkout.
-Since commit 7ee7f53 the reset pins are timed inputs of their own clocks,
-so that the paths from each pin through its synchronizer's clear to the
-stream outputs and to the register port's unreset registers are timed.
-The last clean build, `make signoff SIGNOFF_FLAGS=--record` at that commit
-(run record top_28), gave:
+The reset pins are timed inputs of their own clocks (commit 7ee7f53). The
+last clean build, `make signoff SIGNOFF_FLAGS=--record` from a clean clone
+of 0e48afa that was moved to 3bbd475 before the top's first stage (run
+record top_29; the commits between change only top constraints, a top
+check and documents), gave by the time this README was written:
 
-* fdd_tile, run tile_23: **SIGNOFF PASS**, 27 passed under the lock, the
-  die-area goal among them, with tile_22's figures. The tile column below
-  holds them.
-* godwit_fdd, run top_28: stopped in detailed routing, not signed off. At
-  global route (0 overflow) the only misses are the new reset paths:
-  setup -34.4 ps at SS from core_rst_n to solver_in_ready, and removal
-  -71.2 ps at FF at the clear of u_west_reset. Sign-off did not run on it.
+* fdd_tile, run tile_24: **SIGNOFF PASS**, 27 passed under the lock, the
+  die-area goal among them, with tile_22's figures and views
+  byte-identical to tile_23's. The tile column below holds them.
+* godwit_fdd, run top_29: routed to 0 router markers. The reset paths that
+  stopped top_28 are met: at global route (0 overflow) OpenSTA on the
+  database gives setup +89.8 ps at SS from core_rst_n to solver_in_ready
+  and +87.2 ps to solver_out_valid, where top_28 had -34.4 ps and
+  -26.8 ps; the removal checks at the synchronizers' clears are left out
+  of the func SDC (commit 3bbd475, argument in the specification). The
+  ECO, patch and swap stages, the views, sign-off and the top's own checks
+  were still running; their results are not in this README.
 * godwit_fdd, run top_27 (make signoff at a578bdb, the reset pins not yet
   timed): **SIGNOFF FAIL** on structure and slack, corrected in 099603c; on
   top_27's own database with that commit's swap stage and the stitch nets
@@ -36,7 +40,7 @@ The last clean build, `make signoff SIGNOFF_FLAGS=--record` at that commit
   SIGNOFF OPEN on the knot-interval goal alone, 28 passed.
 
 The godwit_fdd column below is top_27's, from its sign-off and flow logs,
-but for the row of the reset paths, which is top_28's.
+but for the row of the reset paths, which is top_29's.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
@@ -56,21 +60,21 @@ but for the row of the reset paths, which is top_28's.
 | tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509.3 um (PASS) | top_27 |
 | scan: chains stitched, shift simulation | 2 chains of 852, PASS | top_27: FAIL, the shift simulation does not compile (scan_out[0] to [5] driven twice, the structure fault); top_22: 8 chains, PASS | tile_20, top_27 |
 | flat timing across the hierarchy, SS and FF, both modes | - | **FAIL**: setup -4.2 ps at SS, u_spine.broadcast_data[23] into tile_11 (the tile's view reads +38.5 ps; the view's error grows with the slew at the tile pin, 116 ps here); hold -1.7 ps at FF on the two scan inputs; 12 output-port drivers partly unannotated (the scan_out names) | top_27 |
-| reset pins timed from their own clocks through the synchronizers' clear | - | **miss** in top_28 at global route: setup -34.4 ps at SS to solver_in_ready, removal -71.2 ps at FF at u_west_reset; every path timed from its clock (CI's `make reset-timing` on the placed top) | top_28 |
+| reset pins timed from their own clocks through the synchronizers' clear | - | met in top_29 at global route (OpenSTA on the database): setup +89.8 ps at SS to solver_in_ready, +87.2 ps to solver_out_valid, recovery at least +561 ps; removal at the synchronizers left out by the func SDC; `make reset-timing` not yet run on the routed top (CI runs it on the placed top) | top_29 |
 | no control output unknown after reset (four-state) | - | XCHECK PASS | top_27 |
 | cells, planned 26,000 and 16,000 | 26,526 at synthesis | 26,227 at synthesis, 28,427 placed (flow count) | tile_20, top_27 |
 | knot interval at 12 joints, at most 160 cycles | - | 11,229 cycles in the RTL's workload run (missed); 6,335 in the model with a three-context sequencer | RTL at fa1f345 |
 | bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 of 15, mutants 2 of 2; two control survivors noted) | tile_20, top_27 |
 | coverage 90% lines and branches | 100% / 100% | 99.50% / 99.35% | tile_20, RTL at fa1f345 |
-| sign-off verdict | **SIGNOFF PASS** | not run on top_28 (stopped in detailed routing); SIGNOFF FAIL (structure, slack; goals OPEN) in top_27; OPEN (goals only) with the corrected swap stage and stitch names on top_27's database | tile_23, top_27, top_27_vt_probe |
+| sign-off verdict | **SIGNOFF PASS** | not yet run on top_29; SIGNOFF FAIL (structure, slack; goals OPEN) in top_27; OPEN (goals only) with the corrected swap stage and stitch names on top_27's database | tile_24, top_27, top_27_vt_probe |
 
 ## Status
 
 Closed:
 
-* fdd_tile is signed off: SIGNOFF PASS in runs tile_17 to tile_23, the
-  last six built by `make signoff` from clean checkouts, tile_23 at commit
-  7ee7f53 under the lock with the die-area goal.
+* fdd_tile is signed off: SIGNOFF PASS in runs tile_17 to tile_24, the
+  last seven built by `make signoff` from clean checkouts, tile_24 in the
+  build of 3bbd475 under the lock with the die-area goal.
 * Three attempts at the knot interval are recorded (Engine schedule,
   section Knot interval; runs/knot_02 to knot_05). The column-mapped
   program is in the RTL: 11,229 cycles at 12 joints against 19,317, every
@@ -111,13 +115,20 @@ Closed:
   the func SDC gives core_rst_n 100 ps on core_clk and cfg_rst_n 2.5 ns on
   cfg_clk and enables OpenSTA's preset and clear arcs, and `make
   reset-timing` fails on any path from a pin that is not timed from its
-  clock (seen to fail on the pins read back as untimed). The layout does
-  not meet those paths yet (below).
+  clock (seen to fail on the pins read back as untimed).
+* The reset paths meet timing at global route in top_29 (+89.8 ps at SS
+  to solver_in_ready): synthesis keeps the synchronizers apart,
+  core_rst_n enters on the west edge, the global-placement stage moves
+  u_west_reset and its mux to the stream gates, the clock-tree stage
+  balances the synchronizers as port registers, and the func SDC leaves
+  out the removal checks at the synchronizers' clears, which the
+  specification argues are not needed (section Clocks, resets and
+  modes).
 * CI runs the top's early check on its placed database, with the placed
   tile's abstract and Liberty given by `-D tile_views=build/fdd_tile`.
-* `.ci/run` passed in a clean clone with an empty HOME at commit 7ee7f53
-  (2,228 s on 7 cores, beside the tile's build) and at 6496d37 (2,292 s on
-  8 cores); only records and this README changed after 6496d37.
+* `.ci/run` passed in a clean clone with an empty HOME at commit 3bbd475
+  (2,263 s on 7 cores, beside the tile's build); after it only records,
+  documents and this README changed.
 * The specification, interface description and integration notes give
   the port behaviour that a testbench needs where requests meet, with the
   RTL's latencies (commit 7ee7f53).
@@ -128,23 +139,14 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   bind, and the busiest tile's own 1,410 operation slots a knot point rule
   out 160 for this formulation on 24 lanes. This keeps the top at SIGNOFF
   OPEN at best.
-* No top with the present constraints is signed off. The clean build at
-  7ee7f53 (top_28) was stopped in detailed routing because the new reset
-  paths miss and the later stages cannot close them: setup -34.4 ps at SS
-  from core_rst_n through u_west_reset's clear to solver_in_ready, and
-  removal -71.2 ps at FF at that clear (rows in signoff/pending). Synthesis
-  merged u_core_reset into u_west_reset, so the one pair sits beside the
-  pin in the central south channel and the stream gates hang off the core
-  reset's buffer tree, and the pair's clock leaf is up to 144 ps later than
-  the mean arrival that the pin's budget counts from. Keeping the west
-  copy apart in synthesis and placing it at the west edge, with core_rst_n
-  entering west of the tiles and the pair on a leaf at the mean arrival,
-  is the next change; a probe that moved the pin alone made setup worse
-  (-125.1 ps at placement). Sign-off, the views and the top's own checks
-  did not run on top_28.
+* No top with the present constraints is signed off. Run top_29 had
+  reached its ECO stage when this README was written (routed to 0
+  markers, hold -45.0 ps on the ECO's first extraction, 44 hold buffers);
+  its patch and swap stages, views, sign-off and own checks were still to
+  run.
 * The corrections of top_27's structure and hold misses (commit 099603c)
   passed sign-off on top_27's database but have not reached sign-off in a
-  build from placement on. The scan shift simulation and flat timing last
+  build from placement on (top_29 carries them). The scan shift simulation and flat timing last
   ran on top_27 and failed there (rows in signoff/pending).
 * Flat timing misses setup at SS by 4.2 ps in top_27, on the spine's
   broadcast into tile_11 (u_spine.broadcast_data[23] to
