@@ -534,7 +534,7 @@ Open items
 
 The pending list holds every miss with its figure, and the README (section
 Status) lists the other open points. The items below stand as of run
-top_29 (make signoff from a clean clone moved to 3bbd475, in its ECO stage
+top_29 (make signoff from a clean clone moved to 3bbd475, past its ECO stage
 when this was written) and run top_27 (make signoff at a578bdb), the last
 top that was signed off whole. Figures elsewhere in these notes name the run they come from, and
 runs before top_27 predate the present RTL.

@@ -120,10 +120,24 @@ global route (36 min)                  0 overflow; setup -9.0 ps (SS, in
                                        u_recip), hold +17.0 ps (SS), +5.1 ps
                                        (FF); 525 more hold buffers
 detailed route (40 min)                0 router markers
-ECO (from 01:20)                       hold -45.0 ps on the first extraction,
-                                       16 slew misses, 44 hold buffers; still
-                                       rerouting when this record was written
+ECO (40 min)                           hold -45.0 ps on the first extraction,
+                                       16 slew misses, 44 hold buffers,
+                                       rerouted to 0 markers; setup -51.7 ps
+                                       (SS, TNS -551.4 ps), hold -5.2 ps (FF)
 =====================================  ==========================================
+
+After the ECO's reroute the setup misses are the kernel ROM's field
+registers in the sequencer (OpenSTA on the ECO database with its SPEF,
+func SDC alone)::
+
+    u_sequencer.rom_a_rd1[2]$_DFFE_PP_/D   required 1435.4  arrival 1487.1  -51.7
+    u_sequencer.rom_b_rd1[2]$_DFFE_PP_/D   required 1434.0  arrival 1480.6  -46.6
+    u_sequencer.rom_a_rd0[4]$_DFFE_PP_/D   required 1441.3  arrival 1471.2  -29.9
+    u_sequencer.rom_a_wr_addr[1]$_DFFE_PP_/D                                 -17.8
+
+The same session gives +93.3 ps at SS from core_rst_n to solver_in_ready
+and +89.8 ps to solver_out_valid. top_27 came out of its ECO at -35.6 ps
+and its patch and swap stages took it to +2.9 ps.
 
 Figures in this table are the flow's own. The global-route database read
 in OpenSTA with the func SDC alone (no flow margins, global-route
@@ -155,9 +169,9 @@ the hold buffers.
 Not run or not finished at the time of writing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO stage was rerouting; the patch and swap stages, fill, GDS, the
-views, the top's sign-off and the top's own checks (scan-top, vt-top,
-hop-top, reset-timing, flat-timing, check-floorplan, xcheck) had not run.
+The patch and swap stages were running; fill, GDS, the views, the top's
+sign-off and the top's own checks (scan-top, vt-top, hop-top,
+reset-timing, flat-timing, check-floorplan, xcheck) had not run.
 The build continues outside the repository; its results belong to a later
 record.
 

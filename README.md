@@ -29,10 +29,11 @@ check and documents), gave by the time this README was written:
   stopped top_28 are met: at global route (0 overflow) OpenSTA on the
   database gives setup +89.8 ps at SS from core_rst_n to solver_in_ready
   and +87.2 ps to solver_out_valid, where top_28 had -34.4 ps and
-  -26.8 ps; the removal checks at the synchronizers' clears are left out
+  -26.8 ps, and after the ECO's reroute the same paths have +93.3 ps and
+  +89.8 ps. The removal checks at the synchronizers' clears are left out
   of the func SDC (commit 3bbd475, argument in the specification). The
-  ECO, patch and swap stages, the views, sign-off and the top's own checks
-  were still running; their results are not in this README.
+  patch and swap stages, the views, sign-off and the top's own checks were
+  still running; their results are not in this README.
 * godwit_fdd, run top_27 (make signoff at a578bdb, the reset pins not yet
   timed): **SIGNOFF FAIL** on structure and slack, corrected in 099603c; on
   top_27's own database with that commit's swap stage and the stitch nets
@@ -140,10 +141,11 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   out 160 for this formulation on 24 lanes. This keeps the top at SIGNOFF
   OPEN at best.
 * No top with the present constraints is signed off. Run top_29 had
-  reached its ECO stage when this README was written (routed to 0
-  markers, hold -45.0 ps on the ECO's first extraction, 44 hold buffers);
-  its patch and swap stages, views, sign-off and own checks were still to
-  run.
+  passed its ECO stage when this README was written: routed to 0 markers,
+  setup -51.7 ps at SS on the kernel ROM's field registers in the
+  sequencer and hold -5.2 ps at FF (flow figures; top_27 was at -35.6 ps
+  there and ended at +2.9 ps after its patch and swap stages). Its patch
+  and swap stages, views, sign-off and own checks were still to run.
 * The corrections of top_27's structure and hold misses (commit 099603c)
   passed sign-off on top_27's database but have not reached sign-off in a
   build from placement on (top_29 carries them). The scan shift simulation and flat timing last
