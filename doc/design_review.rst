@@ -100,8 +100,8 @@ the built design, entered in the same form.
      - high
      - Each reset pin is a timed input of its own clock, driven from a
        register on that clock. Static timing covers every path from the pin
-       through the synchronizers' clear, and recovery and removal at the
-       clear pins. The RTL needs no change, and DR8 still holds.
+       through the synchronizers' clear, and recovery at the clear
+       pins. The RTL needs no change, and DR8 still holds.
      - ``make reset-timing``, a timing report on the placed or routed top
        that fails unless every path from a reset pin is timed against that
        pin's clock

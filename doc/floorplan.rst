@@ -461,7 +461,7 @@ setup and hold repair.
   registers, from which the port delays count. Sign-off allows 5% of the
   period (44.4 ps) either side. The stream and scan ports' registers count,
   and so do the reset synchronizers, whose clear pins are the endpoints of
-  the reset ports' paths and need the mean for removal as well. A clock gate whose registers are mostly port
+  the reset ports' paths. A clock gate whose registers are mostly port
   registers gets BUFx2 buffers in front of its clock pin until they arrive
   within 6 ps of the mean at SS, and any other early port register gets a
   chain of its own. A late gate of the same kind hangs on a buffer of its

@@ -189,7 +189,7 @@ timing follows each pin through that clear:
   in the core, cross_we, cross_addr and cross_wdata on the cfg side)
 * to the tile reset registers and every register under the domain's
   synchronous reset, cross_req among them
-* to the clear pins of the synchronizers, for recovery and removal
+* to the clear pins of the synchronizers, for recovery
 
 Timing through a clear pin needs the timer's preset and clear arcs, which
 OpenSTA leaves off by default. The func SDC and its integration copy

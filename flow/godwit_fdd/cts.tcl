@@ -164,9 +164,7 @@ puts "trunk sinks moved: $moved"
 # registers at 615 to 618 ps. Arrivals are taken at SS, where the tree's
 # spread is largest. scan_en, scan_mode and the clocks reach every register
 # and are left out. The reset pins are timed inputs, and their registers are
-# the synchronizers, whose clear also needs the mean for removal: in run
-# top_28 u_west_reset came up to 144 ps after it and missed removal by
-# 71.2 ps at FF.
+# the synchronizers, which sign-off's check counts as port registers.
 set data_inputs [get_ports {solver_in_valid solver_in_data[*] solver_in_last solver_out_ready scan_in[*] core_rst_n cfg_rst_n}]
 set data_outputs [get_ports {solver_in_ready solver_out_valid solver_out_data[*] solver_out_last scan_out[*]}]
 
