@@ -233,6 +233,8 @@ proc pin_slew {pin} {
 }
 set slew_buffers 0
 set upsized 0
+set tie_cells 0
+set port_nets {}
 foreach sta_net [get_nets *] {
   set net [sta::sta_to_db_net $sta_net]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
@@ -258,7 +260,47 @@ foreach sta_net [get_nets *] {
       lappend slow $iterm
     }
   }
-  if {$driver eq "NULL" || ![llength $slow]} {
+  if {![llength $slow]} {
+    continue
+  }
+  # A net driven straight from an input port has no cell to size or to
+  # buffer from; those nets are repaired after this loop.
+  if {$driver eq "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      lappend port_nets $net
+    }
+    continue
+  }
+  # A tie cell's slow loads get tie cells of their own
+  # Synthesis ties a constant to one TIEHI or TIELO cell per module, and the
+  # stages before this one leave a constant net unrepaired, so a tie net can
+  # run to loads across the block. Each slow load gets a tie cell of the
+  # same kind at its own place, shared by slow loads within 10 um of it.
+  if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    set master [[$driver getInst] getMaster]
+    set new_ties {}
+    foreach iterm $slow {
+      lassign [$iterm getAvgXY] found x y
+      set branch ""
+      foreach {tx ty tie_net} $new_ties {
+        if {abs($x - $tx) + abs($y - $ty) <= 10 * $dbu} {
+          set branch $tie_net
+          break
+        }
+      }
+      if {$branch eq ""} {
+        incr tie_cells
+        set tie [odb::dbInst_create $block $master tie_split_$tie_cells]
+        set branch [odb::dbNet_create $block tie_split_net_$tie_cells]
+        [$tie findITerm [[$driver getMTerm] getName]] connect $branch
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        lappend new_ties $x $y $branch
+      }
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    puts "slew: [$net getName] tie loads at up to [format %.1f $worst] ps, [llength $slow] loads to [expr {[llength $new_ties] / 3}] new tie cells"
     continue
   }
   set driver_slew [pin_slew $driver_pin]
@@ -331,7 +373,44 @@ foreach sta_net [get_nets *] {
   $buffer setPlacementStatus PLACED
   puts "slew: [$net getName] loads at up to [format %.1f $worst] ps, [llength $moved] of $loads loads to [$buffer getName]"
 }
-puts "slew: $slew_buffers buffers, $upsized drivers resized"
+puts "slew: $slew_buffers buffers, $upsized drivers resized, $tie_cells tie cells"
+
+# Port nets over the slew limit
+# repair_design buffers these nets alone, every other net held by
+# dont_touch. It leaves a net that case analysis holds constant, so a port
+# that the func SDC holds (scan_mode, scan_en) is freed for the repair and
+# held again after it.
+if {[llength $port_nets]} {
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && $net ni $port_nets} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set sdc_file [open constraints/$level/func.sdc]
+  set cases [regexp -all -inline {set_case_analysis ([01]) \[get_ports ([A-Za-z_0-9]+)\]} [read $sdc_file]]
+  close $sdc_file
+  set lifted {}
+  foreach net $port_nets {
+    foreach bterm [$net getBTerms] {
+      foreach {all value port} $cases {
+        if {$port eq [$bterm getName]} {
+          unset_case_analysis [get_ports $port]
+          lappend lifted $port $value
+        }
+      }
+    }
+    puts "slew: port net [$net getName] repaired alone"
+  }
+  repair_design -max_wire_length 100
+  foreach {port value} $lifted {
+    set_case_analysis $value [get_ports $port]
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
 
 # Legalize new cells only
 set locked {}
