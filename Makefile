@@ -147,7 +147,7 @@ doc/img/godwit_fdd_placed.png: $(TOP)/3_2_detail_place.odb scripts/placement_ima
 doc/img/fdd_tile_routed.png: $(TILE)/5_5_eco_vt.odb scripts/placement_image.tcl
 	PLACED=$< IMAGE=$@ WIDTH=300 $(OPENROAD) -exit -no_init scripts/placement_image.tcl
 
-doc/img/godwit_fdd_routed.png: $(TOP)/5_5_eco_vt.odb scripts/placement_image.tcl
+doc/img/godwit_fdd_routed.png: $(TOP)/5_6_eco_slew.odb scripts/placement_image.tcl
 	PLACED=$< IMAGE=$@ WIDTH=640 $(OPENROAD) -exit -no_init scripts/placement_image.tcl
 
 images: doc/img/fdd_tile_placed.png doc/img/godwit_fdd_placed.png

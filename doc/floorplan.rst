@@ -515,8 +515,8 @@ from run top_24's placement at 12 threads wrote byte-identical databases
 Routing and ECO stages
 ----------------------
 
-After detailed routing four stages work on the routed block, each saved as
-a database:
+After detailed routing four stages work on the routed block, and at the
+top a fifth, each saved as a database:
 
 =====  ==========  ==========================================================
 stage  script      what it does
@@ -531,7 +531,11 @@ stage  script      what it does
                    without it, gives a signal net whose loads pass 300 ps a
                    BUFx8 at the centre of the slow loads (or, where the
                    driver's own output passes 240 ps, the driver two sizes
-                   up), legalizes the new cells only and routes the changed
+                   up), gives each slow load of a tie net a tie cell of its
+                   own beside it, repairs a net driven from a port alone
+                   with repair_design (the func SDC's case analysis on the
+                   port lifted, since repair leaves a constant net),
+                   legalizes the new cells only and routes the changed
                    nets (the tile incrementally, the top from a fresh
                    global route); with nothing changed it keeps the routing
 5.5    eco_vt      threshold swaps on the patched routing's parasitics, with
@@ -551,6 +555,13 @@ stage  script      what it does
                    registers more than 35.5 ps (80% of the limit) from the
                    mean clock arrival are listed first, and the tiles get
                    the late derate above
+5.6    eco_slew    top only: a signal net whose loads still pass 310 ps at
+                   any corner gets a BUFx8 at the centre of the slow loads
+                   (halfway there beyond 100 um), as in 5.4, and only the
+                   changed nets are routed again, from an incremental global
+                   route, so that every other net keeps the wires that the
+                   swaps were timed on; with no such net it keeps 5.5's
+                   database. It runs at 6 threads whatever THREADS is.
 6      finish      filler cells and the final database
 =====  ==========  ==========================================================
 

@@ -113,8 +113,17 @@ $(TOP)/5_5_eco_vt.odb: $(TOP)/5_4_eco_patch.odb flow/tcl/eco_vt.tcl flow/godwit_
 		$(TILE_VIEWS)/fdd_tile_clock_slew_SS.txt
 	$(TOP_ENV) $(call stage,godwit_fdd,eco_vt)
 
-$(TOP)/6_final.odb: $(TOP)/5_5_eco_vt.odb flow/tcl/finish.tcl
-	$(TOP_ENV) $(call stage,godwit_fdd,finish)
+# Slew repair after the swaps, routed incrementally (top only: the tile's
+# swap stage leaves no net over its limit). The stage runs at 6 threads
+# whatever THREADS is, so that its route repeats.
+ECO_SLEW_THREADS = 6
+
+$(TOP)/5_6_eco_slew.odb: $(TOP)/5_5_eco_vt.odb flow/tcl/eco_slew.tcl
+	$(TOP_ENV) THREADS=$(ECO_SLEW_THREADS) LEVEL=godwit_fdd BUILD=$(TOP) $(OPENROAD) -exit -no_init \
+		-threads $(ECO_SLEW_THREADS) -log $(TOP)/logs/eco_slew.log flow/tcl/eco_slew.tcl
+
+$(TOP)/6_final.odb: $(TOP)/5_6_eco_slew.odb flow/tcl/finish.tcl
+	FINISH_INPUT=5_6_eco_slew $(TOP_ENV) $(call stage,godwit_fdd,finish)
 
 # The SRAMs have no layout in the kit, so their cells stay empty in the GDS,
 # and the stream's warning for each of them is expected.

@@ -1,6 +1,7 @@
 # Stage 6: filler cells and the final database and DEF
 source flow/tcl/load.tcl
-read_db $build/5_5_eco_vt.odb
+# The top reads its slew-repair stage's database (FINISH_INPUT)
+read_db $build/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_5_eco_vt"}].odb
 
 # Fill
 # Only the plain fillers are used. Decap cells placed after routing can
