@@ -557,10 +557,14 @@ stage  script      what it does
                    the late derate above
 5.6    eco_slew    top only: a signal net whose loads still pass 310 ps at
                    any corner gets a BUFx8 at the centre of the slow loads
-                   (halfway there beyond 100 um), as in 5.4, and only the
+                   (halfway there beyond 100 um), as in 5.4, and a clock
+                   net whose registers pass 60 ps at SS a BUFx4 halfway
+                   between its driver and them, which takes the registers
+                   nearer to it (with a BUFx2 at the scan input of each
+                   moved register that has 100 ps of setup room); only the
                    changed nets are routed again, from an incremental global
                    route, so that every other net keeps the wires that the
-                   swaps were timed on; with no such net it keeps 5.5's
+                   swaps were timed on; with nothing to mend it keeps 5.5's
                    database. It runs at 6 threads whatever THREADS is.
 6      finish      filler cells and the final database
 =====  ==========  ==========================================================

@@ -1,4 +1,5 @@
 # Stage 5.6: slew repair after the threshold swaps, routed incrementally
+# Signal nets first, then clock nets (below).
 # The patch stage judges slews on the ECO stage's routing and then routes
 # the block afresh, so a net can come out of that route slower than its
 # slew step saw it, and the swap stage can only take its driver to SLVT.
@@ -101,8 +102,26 @@ foreach sta_net [get_nets *] {
   lappend slow_nets [list $net $driver $slow $worst]
 }
 
-if {![llength $slow_nets]} {
-  puts "eco_slew: no net over $slew_limit ps, the swap stage's database kept"
+# Clock nets with slow register pins
+# Sign-off holds register clock pins to 60 ps at TT. The patch stage splits
+# a clock net whose registers see more than 56 ps at SS on the ECO stage's
+# routing, and its fresh route can take a register past that afterwards,
+# where the swap stage finds its buffer already SLVT. A clock net whose
+# registers pass 60 ps at SS (about 56 at TT) gets a BUFx4 halfway between
+# its driver and the slow registers' centre, which takes every register
+# nearer to it than to the driver, and each moved register whose scan input
+# has 100 ps of setup room gets a BUFx2 at that input for the latency that
+# the new buffer adds, as in the patch stage.
+set clock_slew_limit 60.0
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[pin_slew $pin] > $clock_slew_limit} {
+    dict lappend slow_clock_pins [sta::sta_to_db_net [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+  }
+}
+
+if {![llength $slow_nets] && ![dict size $slow_clock_pins]} {
+  puts "eco_slew: no signal net over $slew_limit ps and no register clock pin over $clock_slew_limit ps, the swap stage's database kept"
   file copy -force $build/5_5_eco_vt.odb $build/5_6_eco_slew.odb
   file mtime $build/5_6_eco_slew.odb [clock seconds]
   file copy -force $build/eco_patch.spef $build/eco_slew.spef
@@ -167,6 +186,73 @@ foreach entry $slow_nets {
 }
 puts "slew: $buffers buffers"
 
+set splits 0
+set new_clock_buffers {}
+set moved_registers {}
+dict for {net slow} $slow_clock_pins {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "clock net [$net getName]: no driver cell, left"
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set cx 0
+  set cy 0
+  set worst 0.0
+  foreach iterm $slow {
+    lassign [$iterm getAvgXY] found x y
+    incr cx $x
+    incr cy $y
+  }
+  set cx [expr {($cx / [llength $slow] + $dx) / 2}]
+  set cy [expr {($cy / [llength $slow] + $dy) / 2}]
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
+      lappend moved $iterm
+    }
+  }
+  if {![llength $moved]} {
+    puts "clock net [$net getName]: no register nearer the new buffer than the driver, left"
+    continue
+  }
+  incr splits
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_slew_$splits]
+  set branch [odb::dbNet_create $block clknet_slew_$splits]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $branch
+    lappend moved_registers [$iterm getInst]
+  }
+  $buffer setLocation $cx $cy
+  $buffer setPlacementStatus PLACED
+  lappend new_clock_buffers $buffer
+  puts [format "clock net %s: %d slow registers, %d registers to %s at (%.1f, %.1f) um" [$net getName] \
+    [llength $slow] [llength $moved] [$buffer getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+}
+puts "clock nets split: $splits"
+
+set scan_buffers 0
+foreach inst $moved_registers {
+  set pin [get_pins -quiet [$inst getName]/SI]
+  if {$pin eq "" || [get_property $pin slack_max] < 100.0} {
+    continue
+  }
+  incr scan_buffers
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_hold_slew_$scan_buffers -net_name scan_hold_slew_net_$scan_buffers
+}
+puts "scan inputs buffered behind new clock buffers: $scan_buffers"
+
 # Legalize the new cells only
 set locked {}
 foreach inst [$block getInsts] {
@@ -182,6 +268,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
+
+# The new clock buffers are frozen like the rest of the tree. global_connect
+# skips a dont_touch cell, so this comes after it.
+foreach buffer $new_clock_buffers {
+  $buffer setDoNotTouch 1
+}
 
 # Route the changed nets
 set after [net_pins]
