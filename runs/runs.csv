@@ -46,4 +46,4 @@ top_27_vt_probe,godwit_fdd,signoff OPEN on goals only (28 passed; swap stage of 
 tile_23_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean checkout at 7ee7f53; figures as tile_22's),2.2,0.0,1.2,0,0,3403
 top_28_make_signoff,godwit_fdd,stopped in detailed routing (make signoff at 7ee7f53 with the reset pins timed; global route 0 overflow; only misses the new reset paths: setup to solver_in_ready and removal at u_west_reset's clear; not signed off),-34.4 (OpenSTA at SS on the global-route database),-91.5 (flow at SS),-71.2 (removal at FF),0,-,88664
 tile_24_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean clone of 0e48afa moved to 3bbd475 before the top's stages; views byte-identical to tile_23),2.2,0.0,1.2,0,0,3403
-top_29_make_signoff,godwit_fdd,ECO stage done when recorded (routed to 0 router markers; reset paths met; patch and swap stages and views and sign-off and own checks not yet run),-51.7 (flow at SS after the ECO reroute),-551.4 (flow at SS),-5.2 (flow at FF),0,0,88588
+top_29_make_signoff,godwit_fdd,signoff OPEN on the knot-interval goal alone (make signoff from a clean clone of 0e48afa moved to 3bbd475; resumed from the patch stage with 490df28 and the slew-repair stage of 056a514; 28 passed; own checks pass but flat timing),2.1,0.0,1.3,0,0,88595

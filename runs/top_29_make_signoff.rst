@@ -1,9 +1,11 @@
 Both levels by `make signoff` from a clean clone (runs tile_24 and top_29)
-========================================================================
+==========================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
 0e48afa, started 21:27 UTC on 26 December 2026, tile at 8 threads, top at
-12. During the tile's detailed routing, before any stage of the top had
+12, and resumed on 27 December from the top's patch stage after a session
+stop, with the corrections of 490df28, 0506ef4 and 056a514 (sections
+below). During the tile's detailed routing, before any stage of the top had
 started, the clone was moved to commit 3bbd475 (``git pull``). The commits
 between change only the top's func SDC, the reset-timing check and
 documents, none of them an input of a tile stage, so every stage of both
@@ -166,14 +168,181 @@ scan inputs' hold (shift paths, timed because the flow leaves scan_en
 free) to +11.4 ps. Cell area and utilization were not read separately for
 the hold buffers.
 
-Not run or not finished at the time of writing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Resumption after the session stop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patch and swap stages were running; fill, GDS, the views, the top's
-sign-off and the top's own checks (scan-top, vt-top, hop-top,
-reset-timing, flat-timing, check-floorplan, xcheck) had not run.
-The build continues outside the repository; its results belong to a later
-record.
+The session that started the build ended while the patch stage was
+running, and that stage's run was lost with it. The build folder
+survived; the clone did not. On 27 December a new clone of 21109d0 (the
+commits after 3bbd475 change records, documents and the README only) was
+pointed at the same build folder, with every tracked file's time set back
+to before the build, so that make took the existing stage outputs as
+current; their inputs' contents were unchanged. ``make signoff
+SIGNOFF_FLAGS=--record`` was started again at 03:05 and stopped at 03:10,
+before the patch stage had edited anything, for the reason below.
+
+Constant nets after the ECO stage. OpenSTA on the ECO database with its
+SPEF (func SDC) listed three nets far over the 320 ps limit at SS that no
+stage had repaired, all of them constant in the func mode:
+
+==========================  ==========================================  ==========
+net                         loads                                       worst slew
+==========================  ==========================================  ==========
+scan_mode (port)            u_west_reset's scan-mode mux _44081_ at      1,114 ps
+                            x = 54 um, two gates at x = 207 um and an
+                            inverter at the port, no buffer
+_23898_ (one TIEHI at       set pins and first stages of all three         766 ps
+(337.9, 20.3) um)           synchronizers, at x = 54, 205 and 338 um
+_11077_ (NAND2x1 of the     _44081_ at x = 54 um and _28764_ at 207 um     547 ps
+scan-mode muxes)
+==========================  ==========================================  ==========
+
+repair_design leaves a net that case analysis holds constant (the
+clock-tree stage already lifts the case on scan_en for this reason), a tie
+cell's net is never split by the flow, and the global-placement hook had
+moved u_west_reset's mux 152 um west of the rest. The patch stage's slew
+step skipped scan_mode, which has no driver cell. Commit 490df28 gives a
+tie net's slow loads tie cells of their own and repairs a port net alone
+with repair_design, the func SDC's case on its port lifted. In a probe on
+the ECO database the repair put 4 buffers on scan_mode.
+
+The tile's patch stage reads the same script. OpenSTA on the tile's ECO
+database with its SPEF found no net with a load over 250 ps but two
+(273.5 and 251.8 ps, cell drivers), so neither the old nor the new steps
+act there and the tile's stage makes the same edits; the tile's stage
+outputs were kept, with the script's time set back in the clone (as was
+the comment-only change of flow/godwit_fdd/cts.tcl in f31a952). The clone
+moved to 490df28 and ``make signoff SIGNOFF_FLAGS=--record`` started again
+at 03:13.
+
+Patch and swap stages (12 threads)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==========================================
+stage                                  result
+=====================================  ==========================================
+patch (03:13 to 04:01)                 5 clock nets split (32 scan-input
+                                       buffers), 1 ECO hold buffer taken out
+                                       (on u_sequencer.rom_a_rd1[2], hold
+                                       about +17.2 ps without it), _11077_'s
+                                       driver to NAND2x2, 2 new tie cells for
+                                       6 loads of _23898_, 2 slew buffers,
+                                       scan_mode repaired alone (4 buffers);
+                                       89 nets changed, the block routed
+                                       afresh to 0 markers; setup -45.0 ps
+                                       (SS, TNS -498.2 ps), hold -4.0 ps;
+                                       4 load pins at 336.5 to 338.1 ps
+swap (04:01 to 04:03)                  12 clock buffers, 67 setup swaps,
+                                       2 slew drivers to SLVT, 8 hold swaps;
+                                       setup +2.1 ps (SS), hold +13.8 ps
+                                       (SS), +8.4 ps (TT), +1.4 ps (FF);
+                                       4 load pins still over, 324.5 to
+                                       329.5 ps
+=====================================  ==========================================
+
+The setup misses after the ECO were the kernel ROM's field registers: a
+path from u_sequencer.pc[2] through a 30-load BUFx16f net (78 ps of wire
+to place9866, 237 ps of slew), eleven mostly RVT gates and an ECO hold
+buffer, captured behind a clock gate whose branch arrives 53 ps before
+the launch register's. The hold buffer's removal and the setup swaps
+closed them.
+
+Sign-off of the swapped database (make signoff, 04:10 to 05:37):
+**SIGNOFF FAIL**, 26 passed; slack 42 of 42 (setup +2.1 ps at SS, hold
++1.4 ps at FF in both modes), goals OPEN on the knot interval alone, and
+two failures:
+
+* electrical: slew/func/SS and slew/shift/SS, 4 pins over, worst
+  _41583_/A and _27555_/A at 329.5 ps (at most 320). The two nets run from
+  BUFx5 drivers at x = 401 and 408 um to loads 205 um west; the patch
+  stage had judged them under 300 ps on the ECO stage's routing, its fresh
+  route took them to 338 ps, and the swap stage's SLVT driver to 329.5 ps.
+* clocks: slew/func/TT and slew/shift/TT, 62.656 ps (at most 60) at
+  u_csr_block.access_wdata[6]$_DFFE_PP_/CLK, 1 of 5,640 pins, 78 um from
+  its SLVT BUFx12 (66.8 ps at SS).
+
+Slew-repair stage 5.6 (commits 0506ef4 and 056a514)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both misses come from the patch stage's fresh route after its own checks.
+The new stage mends what is left after the swaps and routes only the
+changed nets incrementally. It ran at 6 threads, its pinned count, in a
+folder of its own on the build's swapped database and the patch stage's
+SPEF (links to the build's files), and its database, SPEF, log and
+reports were copied into the build; make then took it as done. Two
+sessions ran:
+
+==========================================  ==============  ==============
+stage 5.6 on the swapped database           signal step     both steps
+                                            (0506ef4)       (056a514)
+==========================================  ==============  ==============
+signal nets buffered (slewfix_1, _2)        2               2
+clock nets split (clkbuf_slew_1)            -               1 (1 register)
+scan-input buffers                          -               1
+nets changed                                4               8
+markers after the first pass                112             283
+router markers at the end                   0               0
+setup at SS / hold at FF / hold at TT       +2.1 / +1.4 /   +2.1 / +1.3 /
+(own session, extracted)                    +8.2 ps         +6.2 ps
+slew violators                              none            none
+==========================================  ==============  ==============
+
+The incremental route at the top lost no pin access (no DRT-1231) in
+either session. The build's figures are those of the second.
+
+Fill, views and sign-off of the repaired top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the clone at 056a514, the top's remaining steps ran by make from
+06:25: finish, bumps, views (one corner a session), GDS and the
+scan-chain description at 12 threads, then ``signoff run
+signoff/godwit_fdd.toml -j 11 --record`` (06:34 to 07:51) and, beside it,
+the top's own checks at 4 threads. The tile was not signed off again at
+this point: its stage outputs and views are those that gave SIGNOFF PASS
+at 03:28 in this build (clone at 21109d0, tile inputs unchanged since
+3bbd475), and that verdict is the one the top's levels check read.
+
+godwit_fdd sign-off: **SIGNOFF OPEN**, 28 passed, open: goals (the knot
+interval, 11,229 cycles against 160; the die-area goal passes); not
+applicable: frozen, antenna, rebuilt, faults, record.
+
+=========================================  ===============================
+figure (sign-off's report)                 top_29
+=========================================  ===============================
+setup at SS, func / shift                  +2.1 ps / +188.6 ps
+hold at FF (both modes)                    +1.3 ps (TT +6.2, SS +10.9)
+worst slew (electrical)                    297.1 ps at SS, place8812/A
+clock-pin slew at TT                       51.65 ps, 0 of 5,640 over
+port registers, core_clk, SS / TT / FF     34.4 / 30.3 / 27.9 ps of 44.4
+router markers, DRC                        0, 0
+IR drop                                    1.24% (8.68 mV)
+power (workload activity)                  182.1 mW
+cells at synthesis                         26,335
+=========================================  ===============================
+
+Own checks (``make -k THREADS=4 FLAT_THREADS=4 scan-top vt-top hop-top
+reset-timing flat-timing check-floorplan xcheck``), which exited with 2
+for flat-timing alone:
+
+* SCAN PASS: 8 chains (seven of 3,711 to 3,715 flops through the tiles,
+  one of 81), 0 mismatches.
+* VT_SHARE PASS: SLVT 5.50% (2,193 cells), limit 25%.
+* HOP PASS: 5 cycles, tile_5 to tile_6, 509.3 um.
+* RESET TIMING PASS on the routed top with its SPEF: from core_rst_n
+  1,071 setup endpoints, worst +34.3 ps (_44588_/ENA), and 1,067 hold
+  endpoints, worst +79.7 ps, 4 excepted (the synchronizers' clears); from
+  cfg_rst_n worst setup +1,983.4 ps and hold +60.7 ps, 2 excepted; no
+  untimed endpoint.
+* check_floorplan PASS at both levels, XCHECK PASS.
+* FLAT FAIL: func SS setup -6.6 ps (u_spine.broadcast_data[6] to
+  tile_5's broadcast_q[6]; bit 16 at -2.9 ps), hold -5.6 ps at FF in both
+  modes (tile_7's spine_out_data[29] to u_spine.res_data[253]; bit 4 at
+  -4.5 ps); shift SS passes; no unannotated driver. Sign-off, which times
+  the tiles through their Liberty views, passes the same paths. The row
+  flat-timing in signoff/pending holds the figures.
+
+The routed picture in the README (doc/img/godwit_fdd_routed.png) is drawn
+from this build's stage-5.6 database.
 
 Correction to the record of top_28
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

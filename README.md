@@ -11,63 +11,56 @@ eight SRAM macros.
 
 ![godwit_fdd routed](doc/img/godwit_fdd_routed.png)
 
-*Routed top after the threshold swaps (run top_27, present RTL), before fill: SRAM bank at the west edge, two rows of six tiles around the spine band, sequencer, kernel ROM and spine logic in the band, keep-out (red) in the band between tile columns 4 and 5. Cells are coloured by unit; fill is left out so that they show.*
+*Routed top after the slew-repair stage (run top_29, present RTL), before fill: SRAM bank at the west edge, two rows of six tiles around the spine band, sequencer, kernel ROM and spine logic in the band, keep-out (red) in the band between tile columns 4 and 5. Cells are coloured by unit; fill is left out so that they show.*
 
 ## Targets and results
 
-The two levels have not yet both been signed off from one clean checkout.
-The reset pins are timed inputs of their own clocks (commit 7ee7f53). The
-last clean build, `make signoff SIGNOFF_FLAGS=--record` from a clean clone
-of 0e48afa that was moved to 3bbd475 before the top's first stage (run
-record top_29; the commits between change only top constraints, a top
-check and documents), gave by the time this README was written:
+The figures below come from the build of run top_29 (run record top_29):
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of 0e48afa that
+was moved to 3bbd475 before the top's first stage, stopped by a session
+stop in the top's patch stage, and resumed from that stage on the same
+build folder with the patch stage of 490df28 and the new slew-repair stage
+of 056a514 (run in a folder of its own at its pinned 6 threads and copied
+in). The commits after 3bbd475 change no input of a stage before the top's
+patch stage but for a comment in the top's clock-tree script. It is
+therefore not a single-commit clean build; the files of 056a514 rebuild
+it.
 
 * fdd_tile, run tile_24: **SIGNOFF PASS**, 27 passed under the lock, the
-  die-area goal among them, with tile_22's figures and views
-  byte-identical to tile_23's. The tile column below holds them.
-* godwit_fdd, run top_29: routed to 0 router markers. The reset paths that
-  stopped top_28 are met: at global route (0 overflow) OpenSTA on the
-  database gives setup +89.8 ps at SS from core_rst_n to solver_in_ready
-  and +87.2 ps to solver_out_valid, where top_28 had -34.4 ps and
-  -26.8 ps, and after the ECO's reroute the same paths have +93.3 ps and
-  +89.8 ps. The removal checks at the synchronizers' clears are left out
-  of the func SDC (commit 3bbd475, argument in the specification). The
-  patch and swap stages, the views, sign-off and the top's own checks were
-  still running; their results are not in this README.
-* godwit_fdd, run top_27 (make signoff at a578bdb, the reset pins not yet
-  timed): **SIGNOFF FAIL** on structure and slack, corrected in 099603c; on
-  top_27's own database with that commit's swap stage and the stitch nets
-  renamed (run top_27_vt_probe, not a clean build) the whole sign-off said
-  SIGNOFF OPEN on the knot-interval goal alone, 28 passed.
-
-The godwit_fdd column below is top_27's, from its sign-off and flow logs,
-but for the row of the reset paths, which is top_29's.
+  die-area goal among them (again at 03:28 on 27 December in the same
+  build), with views byte-identical to tile_23's.
+* godwit_fdd, run top_29: **SIGNOFF OPEN**, 28 passed, open only on the
+  knot-interval goal (11,229 cycles against 160), which stands in
+  signoff/pending. Setup +2.1 ps at SS, hold +1.3 ps at FF. The own
+  checks pass (scan shift, SLVT share, hop, reset timing on the routed
+  top, floorplan, four-state) except flat timing, which misses setup by
+  6.6 ps and hold by 5.6 ps and stands in signoff/pending.
 
 | target (specification) | fdd_tile | godwit_fdd | run |
 |---|---|---|---|
-| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | +2.2 ps | +2.9 ps in func, +36.0 ps in shift (sign-off on the tile's Liberty) | tile_20, top_27 |
-| hold at FF, 8 ps uncertainty | +1.2 ps (+1.16 ps at TT) | **-1.7 ps** at FF on 2 scan inputs (+4.2 ps at SS); +1.2 ps with the corrected swap stage | tile_20, top_27, top_27_vt_probe |
-| slew at most 320 ps | electrical PASS | electrical PASS, worst 292.6 ps | tile_20, top_27 |
-| clock slew at most 60 ps (TT) | 39.8 ps | 40.7 ps | tile_20, top_27 |
-| port registers within 5% of the period (44.4 ps) of the mean clock arrival | 11.9 ps | 23.5 ps (SS), 19.4 ps (TT), 17.0 ps (FF) | tile_20, top_27 |
-| routing, DRC, LVS | pass, 0 markers | pass, 0 router markers | tile_20, top_27 |
-| IR drop, tile 0.4%, top 1.6% | 0.32% | 1.25% (8.7 mV) | tile_20, top_27 |
-| power from the workload activity | 9.41 mW (TT) | 182.3 mW | tile_20, top_27 |
+| setup at SS, core_clk 0.888 ns, 5% OCV, 27 ps uncertainty | +2.2 ps | +2.1 ps in func, +188.6 ps in shift (sign-off on the tile's Liberty) | tile_20, top_29 |
+| hold at FF, 8 ps uncertainty | +1.2 ps (+1.16 ps at TT) | +1.3 ps (+6.2 ps at TT) | tile_20, top_29 |
+| slew at most 320 ps | electrical PASS | electrical PASS, worst 297.1 ps | tile_20, top_29 |
+| clock slew at most 60 ps (TT) | 39.8 ps | 51.65 ps | tile_20, top_29 |
+| port registers within 5% of the period (44.4 ps) of the mean clock arrival | 11.9 ps | 34.4 ps (SS), 30.3 ps (TT), 27.9 ps (FF) | tile_20, top_29 |
+| routing, DRC, LVS | pass, 0 markers | pass, 0 router markers | tile_20, top_29 |
+| IR drop, tile 0.4%, top 1.6% | 0.32% | 1.24% (8.7 mV) | tile_20, top_29 |
+| power from the workload activity | 9.41 mW (TT) | 182.1 mW | tile_20, top_29 |
 | register file 16 to 32 entries, read in one cycle | 24 entries; read ports at SS +4.0, +9.5, +36.4, +64.7, +52.3 ps | - | tile_20 |
-| SLVT at most 25% | 23.10% | 6.12% | tile_20, top_27 |
-| utilization 54% (tile), 52% (top) at placement | 54.6% | 53.7% | tile_16, top_27 |
-| die area at the frozen outline | 6,183.1 um2 (goal PASS) | 166,300.6 um2 (goal PASS) | tile_20, top_27 |
-| keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI | top_27 |
-| tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509.3 um (PASS) | top_27 |
-| scan: chains stitched, shift simulation | 2 chains of 852, PASS | top_27: FAIL, the shift simulation does not compile (scan_out[0] to [5] driven twice, the structure fault); top_22: 8 chains, PASS | tile_20, top_27 |
-| flat timing across the hierarchy, SS and FF, both modes | - | **FAIL**: setup -4.2 ps at SS, u_spine.broadcast_data[23] into tile_11 (the tile's view reads +38.5 ps; the view's error grows with the slew at the tile pin, 116 ps here); hold -1.7 ps at FF on the two scan inputs; 12 output-port drivers partly unannotated (the scan_out names) | top_27 |
-| reset pins timed from their own clocks through the synchronizers' clear | - | met in top_29 at global route (OpenSTA on the database): setup +89.8 ps at SS to solver_in_ready, +87.2 ps to solver_out_valid, recovery at least +561 ps; removal at the synchronizers left out by the func SDC; `make reset-timing` not yet run on the routed top (CI runs it on the placed top) | top_29 |
-| no control output unknown after reset (four-state) | - | XCHECK PASS | top_27 |
-| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 26,227 at synthesis, 28,427 placed (flow count) | tile_20, top_27 |
+| SLVT at most 25% | 23.10% | 5.50% | tile_20, top_29 |
+| utilization 54% (tile), 52% (top) at placement | 54.6% | 53.7% | tile_16, top_29 |
+| die area at the frozen outline | 6,183.1 um2 (goal PASS) | 166,300.6 um2 (goal PASS) | tile_20, top_29 |
+| keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI | top_29 |
+| tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509.3 um (PASS) | top_29 |
+| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains, PASS | tile_24, top_29 |
+| flat timing across the hierarchy, SS and FF, both modes | - | **FAIL**: setup -6.6 ps at SS, u_spine.broadcast_data[6] into tile_5; hold -5.6 ps at FF, tile_7's spine_out_data[29] into u_spine.res_data[253]; sign-off passes both paths through the tile's views | top_29 |
+| reset pins timed from their own clocks through the synchronizers' clear | - | RESET TIMING PASS on the routed top: from core_rst_n setup +34.3 ps, hold +79.7 ps; from cfg_rst_n +1,983.4 ps and +60.7 ps; removal at the synchronizers' clears excepted by the func SDC (4 and 2 endpoints) | top_29 |
+| no control output unknown after reset (four-state) | - | XCHECK PASS | top_29 |
+| cells, planned 26,000 and 16,000 | 26,526 at synthesis | 26,335 at synthesis, 28,528 placed (flow count) | tile_20, top_29 |
 | knot interval at 12 joints, at most 160 cycles | - | 11,229 cycles in the RTL's workload run (missed); 6,335 in the model with a three-context sequencer | RTL at fa1f345 |
-| bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 of 15, mutants 2 of 2; two control survivors noted) | tile_20, top_27 |
-| coverage 90% lines and branches | 100% / 100% | 99.50% / 99.35% | tile_20, RTL at fa1f345 |
-| sign-off verdict | **SIGNOFF PASS** | not yet run on top_29; SIGNOFF FAIL (structure, slack; goals OPEN) in top_27; OPEN (goals only) with the corrected swap stage and stitch names on top_27's database | tile_24, top_27, top_27_vt_probe |
+| bench, mutants | PASS, 30/30 and 20/20 | PASS (bench 15 of 15, mutants 2 of 2; two control survivors noted) | tile_20, top_29 |
+| coverage 90% lines and branches | 100% / 100% | 99.50% / 99.35% | tile_20, top_29 |
+| sign-off verdict | **SIGNOFF PASS** | **SIGNOFF OPEN** (goals: knot interval only) | tile_24, top_29 |
 
 ## Status
 
@@ -97,14 +90,17 @@ Closed:
   and the clock NDRs kept at default spacing on M1 to M3 (floorplan
   document).
 * The patch stage routes the top from a fresh global route after its
-  edits (commit 53a5327): in runs top_25 and top_26 it routed to 0
-  markers with no DRT-1231; the incremental route and its fallback are
-  gone at the top.
-* The four sign-off failures of run top_26 (equiv, rtl, electrical,
-  slack) are gone in top_27, the clean build at a578bdb that carries their
-  corrections (run record top_26): equiv 6 of 6, rtl 7 of 7, electrical
-  13 of 13 with the worst slew at 292.6 ps, and output setup at SS
-  +31.3 ps.
+  edits (commit 53a5327), and gives tie nets and port nets over the slew
+  limit tie cells and buffers of their own (commit 490df28). What that
+  fresh route leaves over a slew limit, stage 5.6 mends after the swaps
+  and routes incrementally (commits 0506ef4 and 056a514): in top_29 it
+  buffered two signal nets and split one clock net, and routed 8 nets to
+  0 markers with no DRT-1231.
+* The top reaches SIGNOFF OPEN on the knot-interval goal alone in run
+  top_29, with the reset pins timed (28 passed; setup +2.1 ps at SS, hold
+  +1.3 ps at FF). The corrections of top_27's structure and hold misses
+  (commit 099603c) are in that build, and its scan shift simulation
+  passes on 8 chains.
 * The hold side of the port budgets is measured (`make
   port-reference-hold`): on top_27 the SS and FF reference registers lie
   0.1 ps apart at FF for core_clk, and every port path keeps at least
@@ -117,8 +113,9 @@ Closed:
   cfg_clk and enables OpenSTA's preset and clear arcs, and `make
   reset-timing` fails on any path from a pin that is not timed from its
   clock (seen to fail on the pins read back as untimed).
-* The reset paths meet timing at global route in top_29 (+89.8 ps at SS
-  to solver_in_ready): synthesis keeps the synchronizers apart,
+* The reset paths meet timing in the routed top_29 (`make reset-timing`
+  PASS on its routed database and SPEF, worst setup +34.3 ps and hold
+  +79.7 ps from core_rst_n): synthesis keeps the synchronizers apart,
   core_rst_n enters on the west edge, the global-placement stage moves
   u_west_reset and its mux to the stream gates, the clock-tree stage
   balances the synchronizers as port registers, and the func SDC leaves
@@ -127,9 +124,10 @@ Closed:
   modes).
 * CI runs the top's early check on its placed database, with the placed
   tile's abstract and Liberty given by `-D tile_views=build/fdd_tile`.
-* `.ci/run` passed in a clean clone with an empty HOME at commit 3bbd475
-  (2,263 s on 7 cores, beside the tile's build); after it only records,
-  documents and this README changed.
+* `.ci/run` passed in a clean clone with an empty HOME at commit 490df28
+  (2,332 s on 3 cores, beside the top's patch stage); the commits after it
+  change the top's stages after the swaps, records, documents and this
+  README, none of which CI runs.
 * The specification, interface description and integration notes give
   the port behaviour that a testbench needs where requests meet, with the
   RTL's latencies (commit 7ee7f53).
@@ -140,25 +138,20 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   bind, and the busiest tile's own 1,410 operation slots a knot point rule
   out 160 for this formulation on 24 lanes. This keeps the top at SIGNOFF
   OPEN at best.
-* No top with the present constraints is signed off. Run top_29 had
-  passed its ECO stage when this README was written: routed to 0 markers,
-  setup -51.7 ps at SS on the kernel ROM's field registers in the
-  sequencer and hold -5.2 ps at FF (flow figures; top_27 was at -35.6 ps
-  there and ended at +2.9 ps after its patch and swap stages). Its patch
-  and swap stages, views, sign-off and own checks were still to run.
-* The corrections of top_27's structure and hold misses (commit 099603c)
-  passed sign-off on top_27's database but have not reached sign-off in a
-  build from placement on (top_29 carries them). The scan shift simulation and flat timing last
-  ran on top_27 and failed there (rows in signoff/pending).
-* Flat timing misses setup at SS by 4.2 ps in top_27, on the spine's
-  broadcast into tile_11 (u_spine.broadcast_data[23] to
-  broadcast_q[23]). Sign-off, which times the tiles through their views,
-  passes that path at +38.5 ps. `make tile-view-error` compared every
-  tile input of top_27 (1,488 pins): the view's setup slack exceeds the
+* The top build of top_29 was resumed after a session stop and finished
+  with stages added during the build (patch-stage steps, stage 5.6), so no
+  single-commit clean build of both levels has reached sign-off yet.
+* Flat timing misses in top_29: setup at SS by 6.6 ps on the spine's
+  broadcast into tile_5 (u_spine.broadcast_data[6] to broadcast_q[6]),
+  and hold at FF by 5.6 ps from tile_7's spine_out_data[29] into
+  u_spine.res_data[253]; sign-off, which times the tiles through their
+  views, passes both paths. On top_27 (setup -4.2 ps into tile_11)
+  `make tile-view-error` compared every tile input (1,488 pins): the
+  view's setup slack exceeds the
   flat figure by a median of 18 ps and at most 26 ps where the pin's slew
   is under 40 ps, but by up to 42 ps at 80 to 100 ps and 72 ps at 300 ps.
   The flow's extra 27 ps of setup uncertainty on the tile clock pins
-  (from run top_15) covers only the sharp pins, and the missed bit reaches
+  (from run top_15) covers only the sharp pins, and top_27's missed bit reached
   its pin with 116 ps. No correction is in the flow yet; a slew limit at
   the tile inputs, or a margin that grows with the pin's slew, is the
   next change.
@@ -170,8 +163,12 @@ Open (each miss of sign-off stands in signoff/pending with its figure):
   databases from global routing on differ from tile_20's by a few bytes
   while their logs, figures and views are the same; the cause was not
   traced.
-* How the incremental route lost a pin's access (DRT-1231) at the top was
-  not traced; the top no longer routes incrementally.
+* How the incremental route lost a pin's access (DRT-1231) at the top in
+  earlier builds was not traced. The patch stage routes the top afresh;
+  stage 5.6 routes incrementally and did not lose one in its two top_29
+  sessions, which is no proof that it cannot.
+* Stage 5.6 has run on one build only, in a folder of its own whose
+  results were copied into the build; make has not yet run it in place.
 * The top holds about 28,000 cells against the planned 16,000.
 * IR drop is judged by sign-off's ir check alone.
 * `.ci/run` failed twice at 488a79d and once at 0519219 in sign-off's
