@@ -26,9 +26,13 @@ Every check passes except goals, which stays open on the knot interval, so
 the block is not signed off. The clean build at commit a578bdb (runs
 tile_22 and top_27) signed off the tile again, but its top failed
 sign-off's structure and slack checks (run record top_27), so its figures
-do not replace top_22's here. The first clean build whose top passes will
-replace them, and ``make integration-figures`` writes every figure of this
-document from such a build.
+do not replace top_22's here. Run top_29 reached SIGNOFF OPEN on the
+knot-interval goal alone, but its build was resumed after a stop and
+finished with stages added on the way (run record top_29), and
+``make integration-figures`` was not run on it, so its figures appear only
+where a table names it. The first single-commit clean build whose top
+reaches sign-off will replace them, and ``make integration-figures``
+writes every figure of this document from such a build.
 
 Outline and views
 -----------------
@@ -534,9 +538,9 @@ Open items
 
 The pending list holds every miss with its figure, and the README (section
 Status) lists the other open points. The items below stand as of run
-top_29 (make signoff from a clean clone moved to 3bbd475, past its ECO stage
-when this was written) and run top_27 (make signoff at a578bdb), the last
-top that was signed off whole. Figures elsewhere in these notes name the run they come from, and
+top_29 (make signoff from a clean clone moved to 3bbd475, resumed from
+the patch stage with the stages of 056a514), whose sign-off says SIGNOFF
+OPEN on the knot-interval goal alone. Figures elsewhere in these notes name the run they come from, and
 runs before top_27 predate the present RTL.
 
 .. list-table::
@@ -551,30 +555,35 @@ runs before top_27 predate the present RTL.
      - Three attempts are recorded (Engine schedule, section Knot
        interval). Keeps the top at SIGNOFF OPEN at best.
    * - Reset pins timed through the synchronizers' clear
-     - top_29 at global route: setup +89.8 ps at SS from core_rst_n to
-       solver_in_ready and +87.2 ps to solver_out_valid; removal at the
-       synchronizers' clears is not timed (func SDC).
-     - Met at global route. ``make reset-timing`` has not yet run on the
-       routed top.
-   * - No top signed off with the present constraints
-     - top_27 failed structure and slack, corrected in 099603c; on
-       top_27's database the corrections gave SIGNOFF OPEN (goals only).
-     - top_29 carries both corrections and had not reached sign-off when
-       this was written.
+     - top_29, routed, with its SPEF: worst setup +34.3 ps and hold
+       +79.7 ps on paths from core_rst_n, +1,983.4 ps and +60.7 ps from
+       cfg_rst_n; removal at the synchronizers' clears is not timed (func
+       SDC).
+     - ``make reset-timing`` passes on the routed top; sign-off's slack
+       check passes.
+   * - Top sign-off
+     - top_29: SIGNOFF OPEN, 28 passed, open on the knot interval alone;
+       setup +2.1 ps at SS, hold +1.3 ps at FF.
+     - The build was resumed after a stop and finished with stages added
+       on the way; no single-commit clean build of both levels has reached
+       sign-off yet.
    * - Flat timing
-     - Setup -4.2 ps at SS into tile_11 in top_27. The tile's view flatters
-       a path by up to 26 ps under 40 ps of slew at the pin and by up to
-       72 ps at 300 ps.
+     - top_29: setup -6.6 ps at SS into tile_5 and hold -5.6 ps at FF
+       into u_spine.res_data from tile_7. On top_27 the tile's view
+       flattered a path by up to 26 ps under 40 ps of slew at the pin and
+       by up to 72 ps at 300 ps.
      - The flow's 27 ps margin on the tiles' clock pins covers only sharp
        pins.
    * - Top cell count
-     - 26,227 cells at synthesis in top_27 against 16,000 planned, mostly
+     - 26,335 cells at synthesis in top_29 against 16,000 planned, mostly
        the kernel ROM.
      - Sign-off's size check passes.
    * - Patch-stage routing
      - The incremental route lost a pin's access (DRT-1231) at the top in
        top_19 and top_24. Since commit 53a5327 the top routes afresh after
-       the patch edits.
+       the patch edits; stage 5.6 routes its few changed nets
+       incrementally, and did so in top_29 to 0 markers with no
+       DRT-1231.
      - How the incremental route loses the access was not traced.
    * - CI in sign-off's mutants check
      - Failed on a loaded machine ("Text file busy") at 488a79d and
