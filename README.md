@@ -106,7 +106,8 @@ Closed:
   0.1 ps apart at FF for core_clk, and every port path keeps at least
   +8.96 ps of hold at FF under either (run record top_27).
 * `make views` writes every hand-off view of both levels, reads each back
-  (seen to fail on a damaged view) and writes runs/views_manifest.csv. The
+  (seen to fail on a damaged view) and writes runs/views_manifest.csv,
+  which lists the views of runs tile_24 and top_29. The
   integration notes and the hand-off views document are in doc/.
 * The reset pins are timed inputs of their own clocks (commit 7ee7f53):
   the func SDC gives core_rst_n 100 ps on core_clk and cfg_rst_n 2.5 ns on
