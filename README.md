@@ -23,8 +23,8 @@ build folder with the patch stage of 490df28 and the new slew-repair stage
 of 056a514 (run in a folder of its own at its pinned 6 threads and copied
 in). The commits after 3bbd475 change no input of a stage before the top's
 patch stage but for a comment in the top's clock-tree script. It is
-therefore not a single-commit clean build; the files of 056a514 rebuild
-it.
+therefore not a single-commit clean build, and a build of both levels
+from a clean checkout of 056a514 or later has not run yet.
 
 * fdd_tile, run tile_24: **SIGNOFF PASS**, 27 passed under the lock, the
   die-area goal among them (again at 03:28 on 27 December in the same
