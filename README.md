@@ -125,10 +125,9 @@ Closed:
   modes).
 * CI runs the top's early check on its placed database, with the placed
   tile's abstract and Liberty given by `-D tile_views=build/fdd_tile`.
-* `.ci/run` passed in a clean clone with an empty HOME at commit 490df28
-  (2,332 s on 3 cores, beside the top's patch stage); the commits after it
-  change the top's stages after the swaps, records, documents and this
-  README, none of which CI runs.
+* `.ci/run` passed in a clean clone with an empty HOME at commit 9d0717b
+  (1,810 s on 9 cores), which carries the top's stage 5.6; after it only
+  documents, the views manifest and this README changed.
 * The specification, interface description and integration notes give
   the port behaviour that a testbench needs where requests meet, with the
   RTL's latencies (commit 7ee7f53).
