@@ -163,6 +163,7 @@ early-top: $(TOP)/3_2_detail_place.odb
 		--out build/signoff/godwit_fdd.early
 
 include tests/xcheck/xcheck.mk
+include tests/entries/entries.mk
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/integration.mk
@@ -298,7 +299,7 @@ model-check:
 # under a load of about 25 on 15 cores the command's mutants check has twice
 # stopped with "Text file busy" when it started a bench script.
 CI_SIGNOFF_JOBS = 8
-ci-parts: model-check xcheck place-top early-top reset-timing-placed reset-timing-bad
+ci-parts: model-check xcheck tile-cases-current entries entries-bad place-top early-top reset-timing-placed reset-timing-bad
 
 .PHONY: reset-timing-placed
 reset-timing-placed: $(TOP)/3_2_detail_place.odb

@@ -13,7 +13,7 @@
   "bench": {
     "top": "fdd_tile_tb",
     "files": ["tb/fdd_tile_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 10,
@@ -21,6 +21,7 @@
       "+case=tile_products",
       "+case=tile_bypass",
       "+case=tile_clash",
+      "+case=tile_boundary",
       "+case=tile_saturate",
       "+case=tile_rounding",
       "+case=tile_reset",

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the fdd_tile bench vectors, tests/cases/tile_*.hex."""
+"""Write the fdd_tile bench vectors, tests/cases/tile_*.hex, for one register-file size."""
 
 import argparse
 import pathlib
@@ -15,6 +15,9 @@ ONE = tile.ONE
 MOST_NEGATIVE = 0x80000000
 MOST_POSITIVE = 0x7FFFFFFF
 SPECIALS = (0, 1, ONE, 0xFFFF0000, 0xFFFFFFFF, MOST_NEGATIVE, MOST_POSITIVE, 0x00008000, 0xFFFF8000)
+
+# register-file size of the tile that the vectors are written for (--entries)
+ENTRIES = tile.ENTRIES
 
 
 class Program:
@@ -104,7 +107,7 @@ def mixed(rng):
 def begin(rng, values=None):
     program = Program()
     program.reset(0, 4)
-    values = values or [small(rng) for _ in range(tile.ENTRIES)]
+    values = values or [small(rng) for _ in range(ENTRIES)]
     program.fill(4, values)
     return program
 
@@ -112,13 +115,13 @@ def begin(rng, values=None):
 def random_operand0(rng, broadcast):
     if rng.random() < 0.3:
         return ("broadcast", broadcast)
-    return ("entry", rng.randrange(tile.ENTRIES))
+    return ("entry", rng.randrange(ENTRIES))
 
 
 def random_operand1(rng):
     if rng.random() < 0.25:
         return ("one",)
-    return ("entry", rng.randrange(tile.ENTRIES))
+    return ("entry", rng.randrange(ENTRIES))
 
 
 def case_products(rng):
@@ -145,7 +148,7 @@ def case_products(rng):
     # product rows: tile j keeps its column of dtau/dq in 0-11 and dtau/dqd in 12-23
     for joints in (12, 7, 3, 2, 1):
         start = program.end + 8
-        columns = [small(rng) for _ in range(tile.ENTRIES)]
+        columns = [small(rng) for _ in range(ENTRIES)]
         start = program.fill(start, columns) + 1
         spacing = max(joints, 2)
         for row in range(joints):
@@ -210,7 +213,7 @@ def case_bypass(rng):
             cycle += 10
 
     # entries past ENTRIES read as zero and keep nothing
-    for entry in range(tile.ENTRIES, 32):
+    for entry in range(ENTRIES, 32):
         program.load(cycle, entry, rng.getrandbits(32) | 1)
         program.output(cycle, 1, entry)
         program.output(cycle + 1, 1, entry)
@@ -287,9 +290,9 @@ def case_clash(rng):
     for repeat in range(3):
         for ports, distinct in trials:
             if distinct:
-                targets = rng.sample(range(tile.ENTRIES), 3)
+                targets = rng.sample(range(ENTRIES), 3)
             else:
-                targets = [rng.randrange(tile.ENTRIES)] * 3
+                targets = [rng.randrange(ENTRIES)] * 3
             last = cycle + 1
             for port, target in zip(("spine", "a", "b"), targets):
                 if port not in ports:
@@ -309,9 +312,80 @@ def case_clash(rng):
     return program
 
 
+def case_boundary(rng):
+    """Each write port at the last entry, at ENTRIES and at 31, read in the edge of the write and after."""
+    program = begin(rng)
+    cycle = program.end + 2
+    read_ports = ("a_rd0", "a_rd1", "b_rd0", "b_rd1", "out")
+    one_entry = 4
+    sources = (0, 1, 2, 3)
+    source_values = [small(rng) | 1 for _ in sources]
+    for entry, value in zip(sources, source_values):
+        program.load(cycle, entry, value)
+        cycle += 1
+    program.load(cycle, one_entry, ONE)
+    cycle += 2
+    addresses = sorted({ENTRIES - 1, ENTRIES, 31} & set(range(32)))
+
+    def read_at(cycle, port, entry):
+        """Read entry through one read port in the operation of this cycle; give nothing."""
+        if port == "out":
+            program.output(cycle, 1, entry)
+            return
+        lane, operand = port.split("_")
+        if operand == "rd0":
+            terms = [(("entry", entry), ("one",), 0)]
+        else:
+            terms = [(("entry", one_entry), ("entry", entry), 0)]
+        last = program.sum(cycle, lane, terms)
+        program.output(last + 5, 2 if lane == "a" else 3)
+
+    def write_at(cycle, writer, entry):
+        """A write by one port; give the cycle of the operation that reads in its edge."""
+        if writer == "spine":
+            program.load(cycle, entry, small(rng) | 1)
+            return cycle
+        source = rng.randrange(len(sources))
+        program.sum(cycle, writer, [(("entry", sources[source]), ("one",), 0)], wr_addr=entry)
+        return cycle + 5
+
+    for writer in ("spine", "a", "b"):
+        for entry in addresses:
+            for port in read_ports:
+                for delay in (0, 1):
+                    if entry < ENTRIES:
+                        # a value in the entry that the write replaces
+                        program.load(cycle, entry, small(rng) | 0x40000)
+                    start = cycle + 2
+                    read_at(write_at(start, writer, entry) + delay, port, entry)
+                    cycle = start + 14
+
+    # two and three ports on one of these entries in one edge, read in it and after
+    for ports in (("spine", "a"), ("spine", "b"), ("a", "b"), ("spine", "a", "b")):
+        for entry in addresses:
+            if entry < ENTRIES:
+                program.load(cycle, entry, small(rng) | 0x40000)
+            start = cycle + 2
+            for writer in ports:
+                if writer == "spine":
+                    program.load(start + 5, entry, small(rng) | 1)
+                else:
+                    write_at(start, writer, entry)
+            program.output(start + 5, 1, entry)
+            program.output(start + 6, 1, entry)
+            program.at(start + 12, clear_status=1)
+            cycle = start + 18
+
+    # none of those writes reached another entry
+    for entry in range(32):
+        program.output(cycle + entry, 1, entry)
+    program.idle(8)
+    return program
+
+
 def case_saturate(rng):
     """Full-range operands, saturation of the sum and the write-back, flags and clearing."""
-    values = [small(rng) for _ in range(tile.ENTRIES)]
+    values = [small(rng) for _ in range(ENTRIES)]
     values[0] = MOST_NEGATIVE
     values[1] = MOST_POSITIVE
     values[2] = ONE
@@ -494,12 +568,12 @@ def case_random(rng, cycles=3000):
             program.reset(cycle, length)
             cycle += length
             in_sum = {"a": False, "b": False}
-            values = [mixed(rng) for _ in range(tile.ENTRIES)]
+            values = [mixed(rng) for _ in range(ENTRIES)]
             for entry, value in enumerate(values):
                 program.load(cycle + entry, entry, value)
                 if rng.random() < 0.3:
                     program.output(cycle + entry, 1, rng.randrange(32))
-            cycle += tile.ENTRIES
+            cycle += ENTRIES
             continue
 
         broadcast = mixed(rng)
@@ -507,14 +581,14 @@ def case_random(rng, cycles=3000):
         for lane in ("a", "b"):
             if rng.random() < 0.75:
                 operand0 = random_operand0(rng, broadcast)
-                if rng.random() < 0.05:
-                    operand0 = ("entry", rng.randrange(tile.ENTRIES, 32))
+                if rng.random() < 0.05 and ENTRIES < 32:
+                    operand0 = ("entry", rng.randrange(ENTRIES, 32))
                 operand1 = random_operand1(rng)
                 broadcast_used |= operand0[0] == "broadcast"
                 last = rng.random() < 0.3
                 write = None
                 if last and rng.random() < 0.6:
-                    write = rng.randrange(tile.ENTRIES) if rng.random() < 0.9 else rng.randrange(tile.ENTRIES, 32)
+                    write = rng.randrange(ENTRIES) if rng.random() < 0.9 or ENTRIES == 32 else rng.randrange(ENTRIES, 32)
                 program.issue(cycle, lane, operand0, operand1, acc=int(in_sum[lane]),
                               neg=rng.getrandbits(1), last=int(last), wr_addr=write)
                 in_sum[lane] = not last
@@ -527,7 +601,7 @@ def case_random(rng, cycles=3000):
         select = rng.choices((0, 1, 2, 3), weights=(50, 25, 12, 12))[0]
         program.output(cycle, select, rng.randrange(32))
         if rng.random() < 0.3:
-            program.load(cycle, rng.randrange(32) if rng.random() < 0.1 else rng.randrange(tile.ENTRIES), mixed(rng))
+            program.load(cycle, rng.randrange(32) if rng.random() < 0.1 else rng.randrange(ENTRIES), mixed(rng))
         elif rng.random() < 0.15:
             program.at(cycle, spine_in_valid=1, spine_in_data=mixed(rng), in_addr=rng.randrange(32))
         if rng.random() < 0.03:
@@ -541,6 +615,7 @@ CASES = {
     "tile_products": (case_products, 1),
     "tile_bypass": (case_bypass, 2),
     "tile_clash": (case_clash, 3),
+    "tile_boundary": (case_boundary, 7),
     "tile_saturate": (case_saturate, 4),
     "tile_rounding": (case_rounding, 5),
     "tile_reset": (case_reset, 6),
@@ -550,13 +625,19 @@ CASES = {
 }
 
 
+# Cases written for the other register-file sizes, tile_eN_*: those whose
+# purpose does not depend on the size of the register file are left out.
+SIZE_CASES = ("tile_bypass", "tile_clash", "tile_boundary", "tile_reset", "tile_random_1")
+
+
 def write_case(name, program, folder):
     stimuli = program.stimuli()
-    expected = tile.simulate(stimuli)
+    expected = tile.simulate(stimuli, entries=ENTRIES)
     stimulus_width = tile.total_width(tile.STIMULUS_FIELDS)
     expected_width = tile.total_width(tile.EXPECTED_FIELDS)
     digits = (stimulus_width + expected_width + 3) // 4
-    lines = [f"// {name}: {len(stimuli)} cycles, written by tests/gen_tile_cases.py", f"{len(stimuli):0{digits}x}"]
+    size = "" if ENTRIES == tile.ENTRIES else f", {ENTRIES} entries"
+    lines = [f"// {name}: {len(stimuli)} cycles{size}, written by tests/gen_tile_cases.py", f"{len(stimuli):0{digits}x}"]
     for stimulus, outputs in zip(stimuli, expected):
         line = tile.pack(stimulus, tile.STIMULUS_FIELDS) << expected_width | tile.pack(outputs, tile.EXPECTED_FIELDS)
         lines.append(f"{line:0{digits}x}")
@@ -566,12 +647,23 @@ def write_case(name, program, folder):
 
 
 def main():
+    global ENTRIES
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--entries", type=int, default=tile.ENTRIES,
+                        help=f"register-file size, 16 to 32; other than {tile.ENTRIES} the cases "
+                             "are named tile_eN_*")
     args = parser.parse_args()
+    if not 16 <= args.entries <= 32:
+        parser.error("--entries must be 16 to 32")
+    ENTRIES = args.entries
     folder = pathlib.Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
     for name, (build, seed) in CASES.items():
+        if ENTRIES != tile.ENTRIES:
+            if name not in SIZE_CASES:
+                continue
+            name = name.replace("tile_", f"tile_e{ENTRIES}_", 1)
         cycles, checked = write_case(name, build(random.Random(seed)), folder)
         print(f"{name}: {cycles} cycles, data compared in {checked}")
 
