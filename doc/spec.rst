@@ -522,6 +522,10 @@ tile: operations and bypass          every operand source, sums of every length,
 tile: saturation                     DR6 and write-back clamps, sticky flags and their clear
 tile: clashes and reset              write priority, WRITE_CLASH, reset in mid-operation
 tile: product rows                   the Product mapping at 24 entries (DR3)
+tile: register-file boundary         each write port at entries ENTRIES-1, ENTRIES and 31, read
+                                     by every read port in the write's edge and after
+tile: other sizes (make entries)     the tile at 16 and 32 entries: bypass, clashes, boundary,
+                                     reset and a random stream written for that size
 top: workload                        12-joint chain over several knot points, FIGURE
                                      knot_cycles, activity for power (DR1, DR5)
 top: trees                           branched 12-joint tree, 1 and 7 joints (R1, R2)

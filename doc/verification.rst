@@ -2,8 +2,9 @@ Verification
 ============
 
 The unit is checked against the register-level model in ``model/`` at two
-levels. The tile testbench (``tb/fdd_tile_tb.sv``) drives one fdd_tile with
-the ``tile_*`` vectors, and the top-level testbench (``tb/godwit_fdd_tb.sv``)
+levels. The tile testbench (``tb/fdd_tile_tb.sv``, with the replay in
+``tb/fdd_tile_replay.svh``) drives one fdd_tile with the ``tile_*`` vectors,
+and the top-level testbench (``tb/godwit_fdd_tb.sv``)
 drives godwit_fdd through its ports alone with the knot-point cases in
 ``tests/cases``. Both compare every output word with the model bit for bit.
 The runs and what each one shows are listed in the Godwit-FDD specification,
@@ -207,6 +208,51 @@ been repeated on the bench with the register-map checks or with
 RANGE_PHASE at 20, and which two control mutants survived is not recorded
 here.
 
+Register-file sizes
+-------------------
+
+The Godwit-FDD specification, section Register file, makes ENTRIES a
+parameter of 16 to 32, and godwit_fdd places the tile at 24. Sign-off's
+bench builds the design as it stands and may not override a parameter, so it
+sees 24 entries only. ``make entries`` builds fdd_tile in Verilator at 16 and
+at 32 entries, from ``tb/fdd_tile_entries_tb.sv``: the same replay as the
+tile bench, with ENTRIES set by ``-GENTRIES=N``. It replays five cases
+written for that size by ``tests/gen_tile_cases.py --entries N`` (bypass,
+clash, boundary, reset and random_1, as ``tile_eN_*``), and the bench fails
+on vectors written for another size. Products, saturation and rounding do
+not depend on the size and are left out. CI runs the target.
+
+The boundary case is also the tile bench's tenth run (tile_boundary, at 24
+entries). Each write port (spine input, lane A, lane B) writes entry
+ENTRIES-1, entry ENTRIES and entry 31 in turn (at 32 entries only 31), and
+each of the five read ports reads that entry in the edge of the write,
+through the bypass, and in the edge after. The entry below ENTRIES holds
+another value before each write. A lane read multiplies the entry by one,
+so the word reaches the output unchanged. Two and three ports then write one
+of these entries in one edge, and at the end the spine read port reads all
+32 entries, so a write that reached another entry shows.
+
+With the bound of a write port's enable moved from ``< ENTRIES`` to ``<=
+ENTRIES`` (fdd_tile_regfile lines 39 to 41), these runs fail (run record
+bench_01):
+
+=============  ==============================  ===========================
+bound changed  24 entries, tile bench          16 entries, make entries
+=============  ==============================  ===========================
+spine input    tile_bypass, tile_boundary      tile_e16_boundary,
+                                               tile_e16_bypass
+lane A         tile_boundary, tile_random_3    tile_e16_boundary
+lane B         tile_boundary                   tile_e16_boundary,
+                                               tile_e16_bypass
+=============  ==============================  ===========================
+
+At 32 entries no output can show these faults: a write address has five
+bits, so it is always below 32, and ``<`` and ``<=`` give the same enable.
+``make entries-bad`` repeats the lane B fault at 16 entries in a copy of the
+RTL and passes only when the replay fails. ``make tile-cases-current``
+writes the tile vectors again and fails when a committed file differs from
+them or is missing, or when an extra one is committed.
+
 Four-state check
 ----------------
 
@@ -283,6 +329,12 @@ cannot be seen at the ports in this sequence, because solver_in_ready is
 still held low by ENABLE when the copy releases, so a fault on that copy's
 scan_mode input alone would go unnoticed. The gate-level
 runs and coverage are part of sign-off and are not repeated here.
+
+The tile model leaves STATUS_WRITE_CLASH open (not compared) after two write
+ports name one entry at or above ENTRIES, although the specification says
+that such a clash sets the flag. The boundary case's clashes on those
+entries therefore check the data only, and no bench checks the flag there.
+Register-file sizes other than 16, 24 and 32 are not simulated.
 
 A model probe that loaded a record into one knot buffer and ran the other
 returned all-zero rows, which first looked like a dependence of knot buffer 1
