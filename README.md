@@ -131,9 +131,10 @@ Closed:
   modes).
 * CI runs the top's early check on its placed database, with the placed
   tile's abstract and Liberty given by `-D tile_views=build/fdd_tile`.
-* `.ci/run` passed in a clean clone with an empty HOME at commit 9d0717b
-  (1,810 s on 9 cores), which carries the top's stage 5.6; after it only
-  documents, the views manifest and this README changed.
+* `.ci/run` passed in a clean clone with an empty HOME at commit 50aca56
+  (2,496 s on 7 cores, with a tile build on the other 8), which carries
+  the tile's boundary case and the replay at 16 and 32 entries; after it
+  only documents and this README changed.
 * The specification, interface description and integration notes give
   the port behaviour that a testbench needs where requests meet, with the
   RTL's latencies (commit 7ee7f53).
