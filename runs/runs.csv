@@ -47,3 +47,4 @@ tile_23_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff fr
 top_28_make_signoff,godwit_fdd,stopped in detailed routing (make signoff at 7ee7f53 with the reset pins timed; global route 0 overflow; only misses the new reset paths: setup to solver_in_ready and removal at u_west_reset's clear; not signed off),-34.4 (OpenSTA at SS on the global-route database),-91.5 (flow at SS),-71.2 (removal at FF),0,-,88664
 tile_24_make_signoff,fdd_tile,signoff PASS (whole run with lock; make signoff from a clean clone of 0e48afa moved to 3bbd475 before the top's stages; views byte-identical to tile_23),2.2,0.0,1.2,0,0,3403
 top_29_make_signoff,godwit_fdd,signoff OPEN on the knot-interval goal alone (make signoff from a clean clone of 0e48afa moved to 3bbd475; resumed from the patch stage with 490df28 and the slew-repair stage of 056a514; 28 passed; own checks pass but flat timing),2.1,0.0,1.3,0,0,88595
+tile_25_make_signoff,fdd_tile,signoff PASS (whole run with lock; tile part of make signoff from a clean clone of 50aca56 with the ten-run bench; figures as tile_24),2.2,0.0,1.2,0,0,3403

@@ -26,9 +26,11 @@ patch stage but for a comment in the top's clock-tree script. It is
 therefore not a single-commit clean build, and a build of both levels
 from a clean checkout of 056a514 or later has not run yet.
 
-* fdd_tile, run tile_24: **SIGNOFF PASS**, 27 passed under the lock, the
-  die-area goal among them (again at 03:28 on 27 December in the same
-  build), with views byte-identical to tile_23's.
+* fdd_tile, run tile_25: **SIGNOFF PASS**, 28 passed under the lock, the
+  die-area goal among them, from a clean clone of 50aca56 with the tile
+  bench's ten runs (the tile part of `make signoff`; figures as tile_24's,
+  whose build the top_29 build used). Its LEF, Liberty, netlist, SDC and
+  chain views are byte-identical to tile_24's.
 * godwit_fdd, run top_29: **SIGNOFF OPEN**, 28 passed, open only on the
   knot-interval goal (11,229 cycles against 160), which stands in
   signoff/pending. Setup +2.1 ps at SS, hold +1.3 ps at FF. The own
@@ -52,7 +54,7 @@ from a clean checkout of 056a514 or later has not run yet.
 | die area at the frozen outline | 6,183.1 um2 (goal PASS) | 166,300.6 um2 (goal PASS) | tile_20, top_29 |
 | keep-out, channels at most 12 um, pin sides, no supply shape over a macro | - | check_floorplan PASS, also in CI | top_29 |
 | tile-to-tile hop at most 5 cycles | - | 5 cycles, tile_5 to tile_6, 509.3 um (PASS) | top_29 |
-| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains, PASS | tile_24, top_29 |
+| scan: chains stitched, shift simulation | 2 chains of 852, PASS | 8 chains, PASS | tile_25, top_29 |
 | flat timing across the hierarchy, SS and FF, both modes | - | **FAIL**: setup -6.6 ps at SS, u_spine.broadcast_data[6] into tile_5; hold -5.6 ps at FF, tile_7's spine_out_data[29] into u_spine.res_data[253]; sign-off passes both paths through the tile's views | top_29 |
 | reset pins timed from their own clocks through the synchronizers' clear | - | RESET TIMING PASS on the routed top: from core_rst_n setup +34.3 ps, hold +79.7 ps; from cfg_rst_n +1,983.4 ps and +60.7 ps; removal at the synchronizers' clears excepted by the func SDC (4 and 2 endpoints) | top_29 |
 | no control output unknown after reset (four-state) | - | XCHECK PASS | top_29 |
@@ -60,15 +62,16 @@ from a clean checkout of 056a514 or later has not run yet.
 | knot interval at 12 joints, at most 160 cycles | - | 11,229 cycles in the RTL's workload run (missed); 6,335 in the model with a three-context sequencer | RTL at fa1f345 |
 | bench, mutants | PASS, 10 runs, 30/30 and 20/20; at 16 and 32 entries `make entries` PASS (10 runs) | PASS (bench 15 of 15, mutants 2 of 2; two control survivors noted) | bench_01, top_29 |
 | coverage 90% lines and branches | 100% / 100% | 99.50% / 99.35% | bench_01, top_29 |
-| sign-off verdict | **SIGNOFF PASS** | **SIGNOFF OPEN** (goals: knot interval only) | tile_24, top_29 |
+| sign-off verdict | **SIGNOFF PASS** | **SIGNOFF OPEN** (goals: knot interval only) | tile_25, top_29 |
 
 ## Status
 
 Closed:
 
-* fdd_tile is signed off: SIGNOFF PASS in runs tile_17 to tile_24, the
-  last seven built by `make signoff` from clean checkouts, tile_24 in the
-  build of 3bbd475 under the lock with the die-area goal.
+* fdd_tile is signed off: SIGNOFF PASS in runs tile_17 to tile_25, the
+  last eight built from clean checkouts, tile_24 in the build of 3bbd475
+  and tile_25 at 50aca56 with the ten-run bench, both under the lock with
+  the die-area goal.
 * Three attempts at the knot interval are recorded (Engine schedule,
   section Knot interval; runs/knot_02 to knot_05). The column-mapped
   program is in the RTL: 11,229 cycles at 12 joints against 19,317, every
@@ -134,7 +137,7 @@ Closed:
 * `.ci/run` passed in a clean clone with an empty HOME at commit 50aca56
   (2,496 s on 7 cores, with a tile build on the other 8), which carries
   the tile's boundary case and the replay at 16 and 32 entries; after it
-  only documents and this README changed.
+  only documents, run records and this README changed.
 * The specification, interface description and integration notes give
   the port behaviour that a testbench needs where requests meet, with the
   RTL's latencies (commit 7ee7f53).
